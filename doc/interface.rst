@@ -1,0 +1,457 @@
+Adapazari-INTC interface
+========================
+
+Adapazari-INTC is seen from outside through five interfaces: two event ports that carry
+interrupt messages from the I/O fabric, a presenter link over which the 32 cores of the
+quadrant accept and end interrupts, 32 interrupt lines, an AXI4-Lite port for the source
+table and configuration, and the test ports (TAP, scan and test controls). This page gives
+everything that a testbench or a driver needs: the ports, the timing of each handshake,
+the registers, and the outcome wherever two requests meet on one source or resource.
+
+Ports
+-----
+
+Every output comes from a register. Inputs are sampled on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 851 ps
+   * - ``rst_n``
+     - in
+     -
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     -
+     - configuration clock, 1,702 ps, rising edges on every other ``clk`` rising edge
+   * - ``cfg_rst_n``
+     - in
+     -
+     - configuration reset, active low
+   * - ``ev0_valid``, ``ev0_ready``
+     - in, out
+     - clk
+     - event port 0 handshake
+   * - ``ev0_source[10:0]``
+     - in
+     - clk
+     - source number, 0 to 1535
+   * - ``ev0_assert``
+     - in
+     - clk
+     - 1 asserts the source, 0 deasserts a level source
+   * - ``ev1_*``
+     -
+     - clk
+     - event port 1, as port 0
+   * - ``link_req_valid``, ``link_req_ready``
+     - in, out
+     - clk
+     - presenter link request handshake
+   * - ``link_req_core[4:0]``
+     - in
+     - clk
+     - core whose presenter is addressed
+   * - ``link_req_reg[2:0]``
+     - in
+     - clk
+     - presenter register (table below)
+   * - ``link_req_write``, ``link_req_data[31:0]``
+     - in
+     - clk
+     - write flag and write data
+   * - ``link_rsp_valid``, ``link_rsp_ready``
+     - out, in
+     - clk
+     - response handshake
+   * - ``link_rsp_core[4:0]``, ``link_rsp_data[31:0]``
+     - out
+     - clk
+     - core of the request, read data (0 for writes)
+   * - ``irq[31:0]``
+     - out
+     - clk
+     - interrupt line of each core, active high
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
+     - in, out, in
+     - cfg_clk
+     - AXI4-Lite write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - cfg_clk
+     - AXI4-Lite write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - cfg_clk
+     - AXI4-Lite write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``
+     - in, out, in
+     - cfg_clk
+     - AXI4-Lite read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - cfg_clk
+     - AXI4-Lite read data
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - tck
+     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - clk
+     - scan chains; ``scan_out`` is low in the RTL until the chains are stitched
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     -
+     - 1 in scan test: resets come straight from the ports; 0 in functional use
+
+Port timing against the clock's mean arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps)
+     - output delay (ps)
+   * - ``ev0_*``, ``ev1_*``
+     - 383
+     - 383
+   * - ``link_*``
+     - 340
+     - 340
+   * - ``irq``
+     -
+     - 425
+   * - ``axi_*`` (on ``cfg_clk``)
+     - 851
+     - 851
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is ``clk`` divided by two at its source, so both are timed together and no
+signal between them is synchronized. ``tck`` is asynchronous to both.
+
+Each clock has its own reset. ``rst_n`` and ``cfg_rst_n`` are sampled by two flops in their
+own domain, so both their assertion and their release act two to three cycles after the
+port changes, and the clock must run while a reset is asserted. ``trst_n`` clears the TAP
+at once, with or without ``tck``. With ``test_mode`` at 1 the two functional resets bypass
+their synchronizers.
+
+A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Clears the pending, active and trigger bits of every source, every presenter (CPPR
+       0x00, MFRR 0xFF, no candidate, ``irq`` low), the sweep, the link and the error
+       registers. The event ports and the link are not ready. The AXI port stops taking
+       accesses, and an access already taken is answered with SLVERR. After release the
+       table is initialized (every entry masked, priority 0xFF) in 64 cycles, and the AXI
+       port takes accesses again once that ends. The event ports are ready from the second
+       cycle after release. BIST status is cleared.
+   * - ``cfg_rst_n``
+     - Clears the AXI port. An access that the core side was serving is finished there and
+       its response is dropped. After release the AXI port stays not ready until the core
+       side is idle. Nothing on the core side is cleared.
+   * - ``trst_n``
+     - Clears the TAP to Test-Logic-Reset with IDCODE in the instruction register. A BIST
+       that is running continues.
+
+Event ports
+-----------
+
+An event is taken in a cycle where ``evN_valid`` and ``evN_ready`` are both high.
+``evN_ready`` is high in every cycle outside reset and BIST, so each port takes one event a
+cycle. An event with ``evN_assert`` at 1 sets the source's pending bit P. One with
+``evN_assert`` at 0 clears P of a level-triggered source and is ignored for an
+edge-triggered one. A source number of 1536 or more is dropped and sets
+``ERRORS.event_range``. Events never touch the source table, so they are taken during
+table initialization too.
+
+Presenter link
+--------------
+
+A request is taken when ``link_req_valid`` and ``link_req_ready`` are both high. Each request
+gets exactly one response, in the order of the requests, with ``link_rsp_core`` equal to the
+request's core. ``link_req_ready`` falls only while the response queue is full, which happens
+only when ``link_rsp_ready`` is held low. The link takes one request a cycle and answers it
+in the second cycle after it is taken, unless responses are held back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - reg
+     - name
+     - access
+     - read / write
+   * - 0
+     - XIRR_POLL
+     - R
+     - returns {CPPR, XISR} that an accept would return now, with no side effect; writes
+       are ignored
+   * - 1
+     - XIRR
+     - RW
+     - read is accept; write is EOI
+   * - 2
+     - CPPR
+     - RW
+     - current processor priority in bits 7:0
+   * - 3
+     - MFRR
+     - RW
+     - most favored request register (inter-processor interrupt) in bits 7:0
+   * - 4
+     - REJECT
+     - W
+     - any write drops the present candidate; reads return 0
+   * - 5 to 7
+     -
+     -
+     - reads return 0, writes are ignored
+
+XIRR holds XISR in bits 23:0 and CPPR in bits 31:24. XISR is 16 + n for source n, 2 for
+the inter-processor interrupt (IPI) and 0 for none, as in the XICS presentation
+controller of the reference (*XICS presenter and source controller*, the ICP's XIRR and
+MFRR registers). A lower priority value is more favored and 0xFF is the least favored.
+CPPR resets to 0x00, so a core sees no interrupt until it lowers its priority by writing
+CPPR. MFRR resets to 0xFF.
+
+Presentation. Each presenter holds at most one candidate source, loaded from its core's
+sweep result once a sweep. Every cycle it decides what is presented:
+
+* the candidate, when its priority is below both CPPR and MFRR;
+* otherwise the IPI, when MFRR is below CPPR and not above the candidate's priority (0xFF
+  when there is no candidate), so a tie between the candidate and MFRR goes to the IPI;
+* otherwise nothing.
+
+``irq[c]`` is high in the cycle after something is presented to core c, and low in the
+cycle after nothing is.
+
+Accept (XIRR read) returns {CPPR, XISR} with the CPPR from before the accept. If a source
+is presented, CPPR takes its priority, the candidate is cleared and the source becomes
+active (A set, and P cleared for an edge source). If the IPI is presented, CPPR takes
+MFRR. If nothing is presented, nothing changes and XISR is 0. Accept acts on the state of
+the cycle it is served in, so a second accept from the same core in the next cycle sees the
+raised CPPR and no candidate.
+
+EOI (XIRR write) sets CPPR to bits 31:24 of the data. When bits 23:0 name a source
+(16 to 1551), that source's A is cleared. Any other value changes CPPR alone, so the EOI
+of an IPI is a write with XISR 2. The IPI itself is withdrawn by writing MFRR to 0xFF.
+
+Reject (REJECT write) drops the candidate. The source stays pending, so the next sweep
+presents it again.
+
+AXI4-Lite port
+--------------
+
+Addresses are byte addresses of 32-bit registers; the two low address bits are ignored.
+The port serves one access at a time. When a complete write (address and data) and a read
+address are both waiting, the write is served first. Responses are OKAY (0), SLVERR (2)
+or DECERR (3):
+
+* an address that holds no register gets DECERR, and a write there has no effect;
+* a write with ``axi_wstrb`` other than 4'b1111 gets SLVERR and has no effect;
+* a read of a table entry whose check bits show an uncorrectable error gets SLVERR, with
+  the entry's stored bits as data;
+* an access owed a response when ``rst_n`` asserts gets SLVERR;
+* a write to a read-only register or field is ignored and gets OKAY.
+
+The register map is declared once, in ``model/regmap.py``, which also generates the RTL
+package. Access types are those of the reference (*Python model and Vitis register map*,
+Describing the Register Map in Python): read-only (R), read-write (RW),
+write-one-to-set (W1S) and write-one-to-clear (W1C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 58
+
+   * - register
+     - offset
+     - access
+     - fields
+   * - INFO
+     - 0x0000
+     - R
+     - sources[10:0] = 1536, cores_minus_one[20:16] = 31, lanes[28:24] = scan lanes (24)
+   * - STATUS
+     - 0x0004
+     - R
+     - init_busy[0], bist_active[1], table_busy[2]
+   * - ERRORS
+     - 0x0008
+     - W1C
+     - ecc_corrected[0], ecc_uncorrectable[1], event_range[2]; sticky
+   * - ECC_SOURCE
+     - 0x000C
+     - R
+     - source[10:0] and uncorrectable[31] of the last ECC error found
+   * - ECC_INJECT
+     - 0x0010
+     - RW
+     - flip[27:0]: bits inverted in every codeword that a table write stores
+   * - PENDING[n]
+     - 0x0100 + 4n, n < 64
+     - W1S
+     - P of sources 24n to 24n + 23 in bits 23:0; writing 1 sets P
+   * - PENDING_CLEAR[n]
+     - 0x0200 + 4n, n < 64
+     - W1C
+     - P of the same sources; writing 1 clears P
+   * - ACTIVE[n]
+     - 0x0300 + 4n, n < 64
+     - R
+     - A of the same sources
+   * - TABLE[n]
+     - 0x2000 + 4n, n < 1536
+     - RW
+     - source entry n (below)
+
+A table entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 66
+
+   * - bits
+     - field
+     - access
+     - meaning
+   * - 7:0
+     - priority
+     - RW
+     - lower is more favored; 0xFF never presents
+   * - 12:8
+     - target
+     - RW
+     - core 0 to 31
+   * - 13
+     - mask
+     - RW
+     - 1 keeps the source out of every sweep
+   * - 14
+     - trigger
+     - RW
+     - 0 edge, 1 level
+   * - 15
+     - queued
+     - R
+     - P and A both set: an event arrived while the source was being served
+   * - 21:16
+     - software
+     - RW
+     - stored and returned, no effect
+   * - 27:22
+     - check
+     - R
+     - SEC-DED check bits as stored
+
+A table read returns the corrected entry with the check bits as stored. A table write of
+a masked entry (mask 1) takes effect in one step. A write of an unmasked entry is stored
+masked first and as written about two sweeps later (about 140 core cycles), so that no core
+can still hold the source under its old target when the new one takes effect; the write
+response comes after the second step. Each entry resets to priority 0xFF, target 0,
+mask 1, edge, software 0.
+
+The sweep corrects a single-bit error on the fly, sets ``ERRORS.ecc_corrected`` and
+``ECC_SOURCE``, and the entry is rewritten corrected shortly after. An entry with an
+uncorrectable error is never presented, and sets ``ERRORS.ecc_uncorrectable``.
+``ECC_INJECT`` exists to test this: with it nonzero, every table write stores the
+codeword with those bits inverted.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1: a 16-state controller, a 4-bit instruction register that
+captures 4'b0001 and resets to IDCODE. The block has no boundary register, so only the
+instructions below exist and every other code selects BYPASS. Data shifts in on ``tdi``
+least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 66
+
+   * - instruction
+     - code
+     - DR bits
+     - meaning
+   * - IDCODE
+     - 0x1
+     - 32
+     - 0x10A1C001: version 1, part 0x0A1C, manufacturer code 0 (assigned at chip level)
+   * - MBIST_START
+     - 0x8
+     - 1
+     - Update-DR with 1 starts the memory BIST
+   * - MBIST_STATUS
+     - 0x9
+     - 26
+     - captured in Capture-DR: fail[23:0] per bank, done[24], running[25]
+   * - BYPASS
+     - 0xF
+     - 1
+     - captures 0
+
+A BIST start is ignored while ``rst_n`` is asserted or a BIST runs. A BIST holds the event
+ports and the AXI port not ready, lets the table access in progress finish, stops the
+sweep, drops every presenter's candidate, runs March C- on all 24 banks at once at the core
+clock, and then writes every entry to its reset value before the ports open again. P and A
+keep their values, and the trigger copies return to edge with the entries. The done and
+fail bits stay until the next start or ``rst_n``. A run takes about 700 core cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests in one cycle
+     - outcome
+   * - two events on one source
+     - applied in port order, port 1 last: assert on both sets P; assert on port 0 and
+       deassert of a level source on port 1 leaves P clear; the reverse leaves P set
+   * - event and accept of one source
+     - the accept acts first, then the event: an edge source ends active with P set
+       (queued), so it is presented again after EOI
+   * - event and EOI of one source
+     - EOI clears A, the event sets P: the source is pending and not active
+   * - deassert and accept of one level source
+     - the accept sets A, the deassert clears P: the source is active and not pending
+   * - pending set or clear by register and an event on one source
+     - the register write acts first, the event last
+   * - pending set and clear of one bit in one write
+     - cannot happen: PENDING and PENDING_CLEAR are separate registers
+   * - table write and sweep read of one entry
+     - cannot meet: the write takes the bank in a cycle that the sweep skips, and the
+       sweep reads the entry afterwards
+   * - accept or reject and the sweep result load at one presenter
+     - the request acts on the old candidate, then the new result loads; a result equal
+       to a source that this presenter accepted since the load before last is dropped
+   * - AXI write and read both waiting
+     - the write is served first
+   * - two link requests
+     - cannot meet: the link takes one request a cycle, served in order
+
+A sweep result can arrive after its source has been withdrawn (a deassert or a pending
+clear during the sweep). Such a source can be presented once; its accept returns it and
+its EOI retires it.
