@@ -10,6 +10,7 @@ all: final
 include tools/tools.mk
 -include tb/tb.mk
 -include formal/formal.mk
+-include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 

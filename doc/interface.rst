@@ -273,7 +273,8 @@ or DECERR (3):
 * a write with ``axi_wstrb`` other than 4'b1111 gets SLVERR and has no effect;
 * a read of a table entry whose check bits show an uncorrectable error gets SLVERR, with
   the entry's stored bits as data;
-* an access owed a response when ``rst_n`` asserts gets SLVERR;
+* an access taken but not yet answered when ``rst_n`` asserts gets SLVERR (a response
+  already presented on the bus stays as it is);
 * a write to a read-only register or field is ignored and gets OKAY.
 
 The register map is declared once, in ``model/regmap.py``, which also generates the RTL
@@ -371,6 +372,12 @@ masked first and as written about two sweeps later (about 140 core cycles), so t
 can still hold the source under its old target when the new one takes effect; the write
 response comes after the second step. Each entry resets to priority 0xFF, target 0,
 mask 1, edge, software 0.
+
+Error flags and the last error source are set by the sweep and by table reads. When one
+row shows several errors, the lowest bank is reported and the others are found in later
+sweeps. A flag set in the same cycle as a write that clears it stays set. ``ECC_INJECT``
+is cleared by ``rst_n``, applies only to table writes from the AXI port (never to scrubs or
+initialization), and the trigger copy takes the trigger bit as written.
 
 The sweep corrects a single-bit error on the fly, sets ``ERRORS.ecc_corrected`` and
 ``ECC_SOURCE``, and the entry is rewritten corrected shortly after. An entry with an

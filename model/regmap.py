@@ -6,6 +6,7 @@ from enum import Enum
 
 class Access(Enum):
     R = "read-only"
+    W = "write-only"
     RW = "read-write"
     W1S = "write-one-to-set"
     W1C = "write-one-to-clear"
@@ -108,7 +109,7 @@ LINK_REGISTERS = (
              description="read is accept, write is EOI"),
     Register("CPPR", 2, Access.RW, (Field("cppr", 0, 8),), stride=1),
     Register("MFRR", 3, Access.RW, (Field("mfrr", 0, 8, 0xFF),), stride=1),
-    Register("REJECT", 4, Access.W1C, (Field("candidate", 0, 1),), stride=1,
+    Register("REJECT", 4, Access.W, (Field("candidate", 0, 1),), stride=1,
              description="any write drops the present candidate"),
 )
 LINK_RESET = {"CPPR": 0x00, "MFRR": 0xFF}

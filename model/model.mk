@@ -1,0 +1,7 @@
+# Reference model and its tests
+
+PYTHON ?= python3
+
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q tests

@@ -1,0 +1,953 @@
+"""Reference model cases: registers, presentation, the review findings and the workload."""
+
+import copy
+import json
+import random
+from collections import defaultdict
+from pathlib import Path
+
+import pytest
+
+import intc_model as im
+from intc_model import (CORES, ENTRY, ENTRY_RESET, ENTRY_RESET_WORD, LANES, LINK, REGISTER, ROWS,
+                        SOURCES, Bench, Presenter, UpdateEngine, entry, get_field)
+
+CASES = Path(__file__).parent / "cases"
+XIRR = LINK["XIRR"].offset
+POLL = LINK["XIRR_POLL"].offset
+CPPR = LINK["CPPR"].offset
+MFRR = LINK["MFRR"].offset
+REJECT = LINK["REJECT"].offset
+LATENCY_LIMIT = 140
+
+
+# Bench shortcuts
+
+def table(source):
+    return REGISTER["TABLE"].address(source)
+
+
+def xisr(value):
+    return get_field(value, im.XISR_FIELD)
+
+
+def cppr(value):
+    return get_field(value, im.XIRR_CPPR_FIELD)
+
+
+def settle(bench, limit=500):
+    bench.run_until(lambda: not bench.requests and not bench.in_flight, limit)
+
+
+def open_cores(bench, cores, value=0xFF):
+    for core in cores:
+        bench.write_cppr(core, value)
+    settle(bench)
+
+
+def pending(model, source):
+    return model.state.bit(model.state.pending, source)
+
+
+def active(model, source):
+    return model.state.bit(model.state.active, source)
+
+
+def delivered(bench, source):
+    return [(cycle, core) for cycle, core, number in bench.deliveries if number == source]
+
+
+def check_each_event_once(bench, sources):
+    """Every delivery of an edge source needs an event taken since the previous accept."""
+    events = defaultdict(list)
+    for cycle, _, source, asserted in bench.taken:
+        if asserted:
+            events[source].append(cycle)
+    for source in sources:
+        previous = -1
+        for served, core in sorted(delivered(bench, source)):
+            fresh = [t for t in events[source] if previous <= t < served]
+            assert fresh, f"source {source} delivered to core {core} at {served} without an event"
+            previous = served
+
+
+def candidate_source(model, core):
+    candidate = model.presenters[core].candidate
+    return candidate[1] if candidate else None
+
+
+# TAP sequences
+
+def tap_idle(model):
+    for tms in (1, 1, 1, 1, 1, 0):
+        model.tck(tms, 0)
+
+
+def tap_instruction(model, code):
+    for tms in (1, 1, 0, 0):
+        model.tck(tms, 0)
+    for bit in range(im.rm.TAP_IR_BITS):
+        model.tck(int(bit == im.rm.TAP_IR_BITS - 1), (code >> bit) & 1)
+    model.tck(1, 0)
+    model.tck(0, 0)
+
+
+def tap_data(model, length, value=0):
+    for tms in (1, 0, 0):
+        model.tck(tms, 0)
+    out = 0
+    for bit in range(length):
+        out |= model.tap.tdo << bit
+        model.tck(int(bit == length - 1), (value >> bit) & 1)
+    model.tck(1, 0)
+    model.tck(0, 0)
+    return out
+
+
+# Reset values and the register map
+
+def test_reset_values(bench):
+    info = REGISTER["INFO"]
+    assert bench.read_register("INFO") == (im.OKAY, im.pack(
+        info.fields, sources=SOURCES, cores_minus_one=CORES - 1, lanes=LANES))
+    assert bench.read_register("STATUS") == (im.OKAY, 0)
+    assert bench.read_register("ERRORS") == (im.OKAY, 0)
+    for source in (0, 23, 24, 777, SOURCES - 1):
+        assert bench.axi_read(table(source)) == (im.OKAY, ENTRY_RESET_WORD)
+    for core in (0, 17, 31):
+        assert bench.call(core, CPPR) == im.rm.LINK_RESET["CPPR"]
+        assert bench.call(core, MFRR) == im.rm.LINK_RESET["MFRR"]
+        assert bench.call(core, POLL) == 0
+    assert bench.irq == 0
+
+
+def register_holes():
+    spans = sorted((r.offset, r.end) for r in im.rm.REGISTERS)
+    holes = []
+    for (_, end), (start, _) in zip(spans, spans[1:]):
+        if end < start:
+            holes += [end, start - 4]
+    return holes + [spans[-1][1], 0xFFFC]
+
+
+def test_unmapped_addresses_get_decerr(bench):
+    inject = REGISTER["ECC_INJECT"].address()
+    for address in register_holes():
+        assert bench.axi_read(address) == (im.DECERR, 0)
+        assert bench.axi_write(address, 0xFFFFFFFF) == im.DECERR
+    assert bench.read_register("ECC_INJECT") == (im.OKAY, 0)
+    assert bench.axi_read(inject + 3) == (im.OKAY, 0)
+
+
+def test_partial_strobe_gets_slverr(bench):
+    assert bench.write_register("ECC_INJECT", 0x5) == im.OKAY
+    for strobe in (0x0, 0x1, 0x7, 0xE):
+        assert bench.axi_write(REGISTER["ECC_INJECT"].address(), 0x3, strobe) == im.SLVERR
+    assert bench.read_register("ECC_INJECT") == (im.OKAY, 0x5)
+    assert bench.axi_write(table(40), entry(priority=1, mask=1), 0x3) == im.SLVERR
+    assert bench.axi_read(table(40)) == (im.OKAY, ENTRY_RESET_WORD)
+
+
+def test_access_types(bench):
+    model = bench.model
+    assert bench.write_register("INFO", 0) == im.OKAY
+    assert bench.read_register("INFO")[1] != 0
+    assert bench.write_register("ACTIVE", 0xFFFFFF, 3) == im.OKAY
+    assert bench.read_register("ACTIVE", 3) == (im.OKAY, 0)
+
+    assert bench.write_register("PENDING", 0xFF00FF0F, 5) == im.OKAY
+    assert bench.read_register("PENDING", 5) == (im.OKAY, 0x00FF0F)
+    assert bench.write_register("PENDING", 0x000010, 5) == im.OKAY
+    assert bench.write_register("PENDING_CLEAR", 0x00000F, 5) == im.OKAY
+    assert bench.read_register("PENDING_CLEAR", 5) == (im.OKAY, 0x00FF10)
+    assert model.state.pending[5] == 0x00FF10
+
+    assert bench.write_register("ECC_INJECT", 0xFFFFFFFF) == im.OKAY
+    assert bench.read_register("ECC_INJECT") == (im.OKAY, (1 << im.rm.ENTRY_BITS) - 1)
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+
+    bench.event(SOURCES + 5)
+    bench.event(2047, port=1)
+    bench.run(4)
+    event_range = im.field_of("ERRORS", "event_range").mask
+    assert bench.read_register("ERRORS") == (im.OKAY, event_range)
+    assert bench.write_register("ERRORS", 0) == im.OKAY
+    assert bench.read_register("ERRORS") == (im.OKAY, event_range)
+    assert bench.write_register("ERRORS", event_range) == im.OKAY
+    assert bench.read_register("ERRORS") == (im.OKAY, 0)
+
+
+# Table window
+
+def test_masked_write_takes_one_phase(bench):
+    data = entry(priority=7, target=9, mask=1, software=0x2A)
+    start = bench.cycle
+    assert bench.axi_write(table(100), data) == im.OKAY
+    assert bench.cycle - start < 30
+    word = im.ecc.encode(data)
+    assert bench.axi_read(table(100)) == (im.OKAY, word)
+
+
+def test_unmasked_write_takes_two_phases(bench):
+    model = bench.model
+    data = entry(priority=7, target=9, mask=0, trigger=1)
+    access = bench.axi(True, table(100), data)
+    bench.run_until(lambda: model.engine.op is not None and model.engine.op.stage == 1)
+    stored, _ = im.decode(model.table.words[100])
+    assert stored == im.put_field(data, ENTRY["mask"], 1)
+    assert active(model, 100) == 0 and model.state.bit(model.state.trigger, 100) == 1
+    bench.wait(access)
+    assert access["response"] == im.OKAY
+    assert 2 * ROWS <= access["end"] - access["start"] <= 2 * ROWS + 40
+    assert im.decode(model.table.words[100]) == (data, "ok")
+
+
+def test_read_only_entry_fields_are_ignored(bench):
+    data = entry(priority=3, mask=1)
+    written = data | ENTRY["queued"].mask | ENTRY["check"].mask
+    assert bench.axi_write(table(5), written) == im.OKAY
+    assert bench.axi_read(table(5)) == (im.OKAY, im.ecc.encode(data))
+
+
+def test_queued_bit_reads_p_and_a(bench):
+    model = bench.model
+    model.preload(50, entry(priority=4, target=2, mask=0))
+    open_cores(bench, [2])
+    bench.event(50)
+    bench.run_until(lambda: bench.irq >> 2 & 1, 300)
+    bench.call(2, XIRR)
+    bench.event(50)
+    bench.run(6)
+    _, value = bench.axi_read(table(50))
+    assert get_field(value, ENTRY["queued"]) == 1
+    assert get_field(value, ENTRY["check"]) == im.ecc.check_bits(entry(priority=4, target=2, mask=0))
+
+
+# ECC in the table
+
+def test_single_bit_error_is_corrected_and_scrubbed(bench):
+    model = bench.model
+    data = entry(priority=6, target=4, mask=0)
+    assert bench.write_register("ECC_INJECT", 1 << 9) == im.OKAY
+    assert bench.axi_write(table(300), data) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+    open_cores(bench, [4])
+    bench.event(300)
+    bench.run_until(lambda: bench.irq >> 4 & 1, 300)
+    assert xisr(bench.call(4, XIRR)) == 16 + 300
+    assert model.table.words[300] == im.ecc.encode(data)
+    _, errors = bench.read_register("ERRORS")
+    assert errors == im.field_of("ERRORS", "ecc_corrected").mask
+    assert bench.read_register("ECC_SOURCE") == (im.OKAY, 300)
+    assert bench.axi_read(table(300)) == (im.OKAY, im.ecc.encode(data))
+
+
+def test_double_bit_error_is_never_presented(bench):
+    model = bench.model
+    data = entry(priority=6, target=4, mask=0)
+    flip = (1 << 2) | (1 << 17)
+    assert bench.write_register("ECC_INJECT", flip) == im.OKAY
+    assert bench.axi_write(table(301), data) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+    open_cores(bench, [4])
+    bench.event(301)
+    bench.run(3 * ROWS)
+    assert bench.irq_rises[4] == [] and candidate_source(model, 4) is None
+    stored = model.table.words[301]
+    assert stored == im.ecc.encode(data) ^ flip
+    assert bench.axi_read(table(301)) == (im.SLVERR, stored)
+    uncorrectable = im.field_of("ERRORS", "ecc_uncorrectable").mask
+    assert bench.read_register("ERRORS") == (im.OKAY, uncorrectable)
+    source_field = im.field_of("ECC_SOURCE", "uncorrectable")
+    assert bench.read_register("ECC_SOURCE") == (im.OKAY, source_field.mask | 301)
+
+
+# Presenter link
+
+def test_link_answers_in_the_second_cycle(bench):
+    request = bench.request(3, MFRR)
+    bench.wait(request)
+    assert request["done"] - request["taken"] == 2
+    assert request["response"] == 0xFF
+    for reg in (5, 6, 7):
+        assert bench.call(1, reg, 1, 0xFFFFFFFF) == 0
+        assert bench.call(1, reg) == 0
+    assert bench.call(1, REJECT) == 0
+
+
+def test_link_responses_in_order_under_back_pressure(bench):
+    bench.pins.link_rsp_ready = 0
+    requests = [bench.request(core, MFRR if core % 2 else CPPR) for core in range(10)]
+    readiness = []
+    for _ in range(20):
+        readiness.append(bench.model.outputs().link_req_ready)
+        bench.step()
+    taken = [r for r in requests if r["taken"] is not None]
+    assert len(taken) == bench.model.timing.response_depth
+    assert readiness[-1] == 0
+    bench.pins.link_rsp_ready = 1
+    settle(bench)
+    assert [r["core"] for r in bench.responses] == list(range(10))
+    assert [r["response"] for r in bench.responses] == [0xFF if c % 2 else 0 for c in range(10)]
+
+
+def test_irq_follows_presentation_by_one_cycle(bench):
+    model = bench.model
+    model.preload(10, entry(priority=0x20, target=6, mask=0))
+    bench.event(10)
+    bench.run_until(lambda: candidate_source(model, 6) == 10, 300)
+    bench.run(4)
+    assert bench.irq_rises[6] == []
+    request = bench.write_cppr(6, 0xFF)
+    bench.run_until(lambda: bench.irq_rises[6], 20)
+    assert bench.irq_rises[6][0] == request["taken"] + 3
+
+
+def test_poll_has_no_side_effect(bench):
+    model = bench.model
+    model.preload(11, entry(priority=0x30, target=7, mask=0))
+    open_cores(bench, [7])
+    bench.event(11)
+    bench.run_until(lambda: bench.irq >> 7 & 1, 300)
+    first = bench.call(7, POLL)
+    assert (cppr(first), xisr(first)) == (0xFF, 16 + 11)
+    assert bench.call(7, POLL) == first
+    assert candidate_source(model, 7) == 11 and active(model, 11) == 0
+
+
+def test_back_to_back_accepts(bench):
+    """Review finding 5: the second accept sees the raised CPPR and no candidate."""
+    model = bench.model
+    model.preload(12, entry(priority=0x30, target=8, mask=0))
+    open_cores(bench, [8])
+    bench.event(12)
+    bench.run_until(lambda: bench.irq >> 8 & 1, 300)
+    first = bench.accept(8)
+    second = bench.accept(8)
+    bench.wait(second)
+    assert second["taken"] == first["taken"] + 1
+    assert (cppr(first["response"]), xisr(first["response"])) == (0xFF, 16 + 12)
+    assert (cppr(second["response"]), xisr(second["response"])) == (0x30, 0)
+
+
+def test_ipi_wins_a_tie_with_the_candidate(bench):
+    """Review finding 14: a source must be more favored than MFRR as well."""
+    model = bench.model
+    model.preload(13, entry(priority=0x40, target=9, mask=0))
+    open_cores(bench, [9])
+    bench.event(13)
+    bench.run_until(lambda: candidate_source(model, 9) == 13, 300)
+    bench.write_mfrr(9, 0x40)
+    settle(bench)
+    value = bench.call(9, POLL)
+    assert xisr(value) == im.rm.XISR_IPI
+    value = bench.call(9, XIRR)
+    assert (cppr(value), xisr(value)) == (0xFF, im.rm.XISR_IPI)
+    assert bench.call(9, CPPR) == 0x40
+    assert candidate_source(model, 9) == 13
+    bench.write_mfrr(9, 0x41)
+    bench.eoi(9, 0xFF, im.rm.XISR_IPI)
+    settle(bench)
+    assert xisr(bench.call(9, XIRR)) == 16 + 13
+
+
+def test_cppr_resets_closed(bench):
+    model = bench.model
+    model.preload(14, entry(priority=0x00, target=10, mask=0))
+    bench.event(14)
+    bench.run(3 * ROWS)
+    assert candidate_source(model, 10) == 14
+    assert bench.irq_rises[10] == [] and xisr(bench.call(10, XIRR)) == 0
+
+
+def test_reject_leaves_the_source_pending(bench):
+    model = bench.model
+    model.preload(15, entry(priority=0x10, target=11, mask=0))
+    open_cores(bench, [11])
+    bench.event(15)
+    bench.run_until(lambda: bench.irq >> 11 & 1, 300)
+    assert bench.call(11, REJECT, 1, 0) == 0
+    assert candidate_source(model, 11) is None and pending(model, 15) == 1
+    bench.run(4)
+    assert bench.irq >> 11 & 1 == 0
+    bench.run_until(lambda: candidate_source(model, 11) == 15, 2 * ROWS)
+    assert xisr(bench.call(11, XIRR)) == 16 + 15
+
+
+def test_withdrawn_source_is_presented_once(bench):
+    model = bench.model
+    source = 5 * LANES + 2
+    model.preload(source, entry(priority=0x10, target=12, mask=0))
+    open_cores(bench, [12])
+    bench.pins.link_rsp_ready = 1
+    bench.event(source)
+    bench.run_until(lambda: pending(model, source) and model.sweep.row == 5, 300)
+    bench.step()
+    model.state.schedule(model.cycle, "register", 5, 0, 1 << 2)
+    bench.run_until(lambda: bench.irq >> 12 & 1, 2 * ROWS)
+    value = bench.call(12, XIRR)
+    assert xisr(value) == 16 + source and pending(model, source) == 0
+    bench.eoi(12, 0xFF, 16 + source)
+    bench.run(3 * ROWS)
+    assert len(bench.irq_rises[12]) == 1 and active(model, source) == 0
+
+
+# Source state ordering
+
+@pytest.mark.parametrize("case", json.loads((CASES / "source_meetings.json").read_text())["cases"],
+                         ids=lambda case: case["name"])
+def test_requests_meeting_on_one_source(case):
+    state = im.SourceState()
+    source = 2 * LANES + 7
+    state.put(state.trigger, source, case["trigger"])
+    state.put(state.pending, source, case["before"][0])
+    state.put(state.active, source, case["before"][1])
+    row, lane = divmod(source, LANES)
+    for request in case["requests"]:
+        kind = request[0]
+        if kind.startswith("event"):
+            state.schedule(9, kind, source, request[1])
+        elif kind == "register_set":
+            state.schedule(9, "register", row, 1 << lane, 0)
+        elif kind == "register_clear":
+            state.schedule(9, "register", row, 0, 1 << lane)
+        else:
+            state.schedule(9, kind, source)
+    state.commit(9)
+    assert [state.bit(state.pending, source), state.bit(state.active, source)] == case["after"]
+
+
+def test_event_meeting_an_accept_at_the_pins(bench):
+    """An event taken in the cycle an accept is served lands after it: the source is queued."""
+    model = bench.model
+    model.preload(16, entry(priority=0x10, target=13, mask=0))
+    open_cores(bench, [13])
+    bench.event(16)
+    bench.run_until(lambda: bench.irq >> 13 & 1, 300)
+    request = bench.accept(13)
+    bench.run_until(lambda: request["taken"] is not None, 10)
+    bench.event(16)
+    bench.step()
+    assert bench.taken[-1][0] == request["taken"] + 1
+    bench.run(4)
+    assert (pending(model, 16), active(model, 16)) == (1, 1)
+    bench.eoi(13, 0xFF, 16 + 16)
+    bench.run_until(lambda: bench.irq >> 13 & 1, 4 * ROWS)
+    assert xisr(bench.call(13, XIRR)) == 16 + 16
+
+
+# Second review, case 4: deassert and the trigger copy
+
+def test_deassert_depends_on_the_trigger_copy(bench):
+    model = bench.model
+    assert bench.axi_write(table(20), entry(priority=0x10, mask=1, trigger=0)) == im.OKAY
+    assert bench.axi_write(table(21), entry(priority=0x10, mask=1, trigger=1)) == im.OKAY
+    for source in (20, 21):
+        bench.event(source)
+    bench.run(4)
+    assert (pending(model, 20), pending(model, 21)) == (1, 1)
+    bench.event(20, 0)
+    bench.event(21, 0, port=1)
+    bench.run(4)
+    assert (pending(model, 20), pending(model, 21)) == (1, 0)
+
+    assert bench.axi_write(table(20), entry(priority=0x10, mask=1, trigger=1)) == im.OKAY
+    bench.event(20, 0)
+    bench.run(4)
+    assert pending(model, 20) == 0
+
+
+# Review finding 2: level sources
+
+def test_level_source_is_presented_again_after_eoi(bench):
+    model = bench.model
+    model.preload(30, entry(priority=0x20, target=14, mask=0, trigger=1))
+    open_cores(bench, [14])
+    bench.event(30)
+    bench.run_until(lambda: bench.irq >> 14 & 1, 300)
+    assert xisr(bench.call(14, XIRR)) == 16 + 30
+    bench.eoi(14, 0xFF, 16 + 30)
+    bench.run_until(lambda: len(bench.irq_rises[14]) == 2, 4 * ROWS)
+    assert xisr(bench.call(14, XIRR)) == 16 + 30
+
+    bench.event(30, 0)
+    bench.run(4)
+    bench.eoi(14, 0xFF, 16 + 30)
+    bench.run(4 * ROWS)
+    assert bench.irq >> 14 & 1 == 0 and xisr(bench.call(14, XIRR)) == 0
+    assert len(bench.irq_rises[14]) == 2
+
+
+# Review finding 3 and second review case 1: accept and early EOI at every phase
+
+class OneIntervalPresenter(Presenter):
+    """Remembers only the source accepted since the last load."""
+
+    def load(self, result):
+        if result is not None and result[1] == self.accepted_now:
+            result = None
+        self.set_candidate(result)
+        self.accepted_now = None
+
+
+def eoi_phase_runs(presenter_class=None):
+    base = Bench().start()
+    source = 5
+    base.model.preload(source, entry(priority=3, target=0, mask=0))
+    open_cores(base, [0])
+    base.event(source)
+    base.run_until(lambda: candidate_source(base.model, 0) == source, 300)
+    first_load = base.model.loads[-1]
+    counts = {}
+    for offset in range(1, ROWS + 3):
+        bench = copy.deepcopy(base)
+        if presenter_class:
+            for presenter in bench.model.presenters:
+                presenter.__class__ = presenter_class
+        bench.handle(0)
+        bench.accept(0, at=first_load + offset - 1)
+        bench.run(first_load + offset + 4 * ROWS - bench.cycle)
+        counts[offset] = len(delivered(bench, source))
+        if presenter_class is None:
+            check_each_event_once(bench, [source])
+    return counts
+
+
+def test_edge_event_delivered_once_at_every_accept_phase():
+    counts = eoi_phase_runs()
+    assert set(counts.values()) == {1}
+
+
+def test_one_interval_memory_delivers_twice():
+    """The same runs with a presenter that forgets the previous interval must fail."""
+    counts = eoi_phase_runs(OneIntervalPresenter)
+    twice = [offset for offset, count in counts.items() if count > 1]
+    assert twice and max(twice) <= ROWS + 2
+
+
+# Review finding 4: retarget during service
+
+def test_retarget_during_service_waits_for_eoi(bench):
+    model = bench.model
+    source = 40
+    model.preload(source, entry(priority=0x20, target=1, mask=0))
+    open_cores(bench, [1, 2])
+    bench.event(source)
+    bench.run_until(lambda: bench.irq >> 1 & 1, 300)
+    assert xisr(bench.call(1, XIRR)) == 16 + source
+    bench.event(source)
+    assert bench.axi_write(table(source), entry(priority=0x20, target=2, mask=0)) == im.OKAY
+    bench.run(3 * ROWS)
+    assert bench.irq_rises[2] == [] and candidate_source(model, 2) is None
+    assert (pending(model, source), active(model, source)) == (1, 1)
+    bench.eoi(1, 0xFF, 16 + source)
+    bench.run_until(lambda: bench.irq >> 2 & 1, 4 * ROWS)
+    assert xisr(bench.call(2, XIRR)) == 16 + source
+    assert bench.irq_rises[1] == [bench.irq_rises[1][0]]
+
+
+# Second review case 2: retarget of a source held as candidate
+
+class OnePhaseEngine(UpdateEngine):
+    def _write(self, op, cycle):
+        op.two_phase = False
+        super()._write(op, cycle)
+
+
+def retarget_runs(engine_class=None):
+    base = Bench().start()
+    source = 4 * LANES + 4
+    base.model.preload(source, entry(priority=5, target=1, mask=0))
+    open_cores(base, [1, 2])
+    base.event(source)
+    base.run_until(lambda: candidate_source(base.model, 1) == source, 300)
+    counts = {}
+    for delay in range(0, 3 * ROWS, 6):
+        bench = copy.deepcopy(base)
+        if engine_class:
+            bench.model.engine.__class__ = engine_class
+        bench.handle(1)
+        bench.handle(2)
+        write = bench.axi(True, table(source), entry(priority=5, target=2, mask=0))
+        bench.accept(1, at=bench.cycle + delay)
+        bench.wait(write)
+        bench.run(4 * ROWS)
+        counts[delay] = len(delivered(bench, source))
+    return counts
+
+
+def test_retarget_of_a_held_candidate_delivers_once():
+    counts = retarget_runs()
+    assert set(counts.values()) == {1}
+
+
+def test_one_phase_retarget_delivers_twice():
+    counts = retarget_runs(OnePhaseEngine)
+    assert any(count > 1 for count in counts.values())
+
+
+# Second review case 5: scrub against a newer table write
+
+class SweptCopyEngine(UpdateEngine):
+    """Writes back the data the sweep saw instead of reading the entry again."""
+
+    def _scrub(self, op, cycle):
+        self._write_entry(op.source, self.model.swept[op.source], 0)
+        op.done = True
+
+
+def record_swept_data(model):
+    model.swept = {}
+    step = model.sweep.step
+
+    def recording(cycle, state, table_):
+        row, findings = step(cycle, state, table_)
+        for lane, _ in findings:
+            source = row * LANES + lane
+            model.swept[source] = im.decode(table_.words[source])[0]
+        return row, findings
+
+    model.sweep.step = recording
+
+
+def scrub_runs(engine_class=None):
+    base = Bench().start()
+    source = 10 * LANES + 3
+    old = entry(priority=9, target=2, mask=1, software=0x11)
+    new = entry(priority=9, target=2, mask=1, software=0x22)
+    base.model.preload(source, old, inject=1 << 4)
+    outcomes = {}
+    for delay in range(0, ROWS + 8):
+        bench = copy.deepcopy(base)
+        if engine_class:
+            bench.model.engine.__class__ = engine_class
+            record_swept_data(bench.model)
+        bench.run(delay)
+        assert bench.axi_write(table(source), new) == im.OKAY
+        bench.run(2 * ROWS)
+        outcomes[delay] = im.decode(bench.model.table.words[source])
+    return outcomes, new
+
+
+def test_scrub_never_undoes_a_newer_write():
+    outcomes, new = scrub_runs()
+    assert all(outcome == (new, "ok") for outcome in outcomes.values())
+
+
+def test_scrub_from_the_swept_copy_undoes_a_write():
+    outcomes, new = scrub_runs(SweptCopyEngine)
+    assert any(data != new for data, _ in outcomes.values())
+
+
+# Review finding 8 and second review case 3: one domain reset alone
+
+def core_snapshot(model):
+    return {
+        "pending": list(model.state.pending),
+        "active": list(model.state.active),
+        "trigger": list(model.state.trigger),
+        "words": list(model.table.words),
+        "presenters": [(p.cppr, p.mfrr, p.candidate) for p in model.presenters],
+        "sweep": (model.sweep.running, model.sweep.row),
+        "errors": model.errors,
+    }
+
+
+def busy_bench():
+    bench = Bench().start()
+    rng = random.Random(8)
+    sources = rng.sample(range(SOURCES), 48)
+    for number, source in enumerate(sources):
+        bench.model.preload(source, entry(priority=rng.randrange(1, 0xFF), target=number % 8,
+                                          mask=0, trigger=number % 3 == 0))
+    open_cores(bench, range(8))
+    for core in range(8):
+        bench.handle(core)
+    for number in range(120):
+        bench.event(rng.choice(sources), port=number % 2)
+    bench.run(100)
+    return bench, sources
+
+
+def test_cfg_reset_alone_leaves_the_core_side(bench):
+    bench, _ = busy_bench()
+    bench.write_register("PENDING", 0xFFFFFF, 7)
+    twin = copy.deepcopy(bench)
+    for run in (bench, twin):
+        run.axi(True, table(77), entry(priority=0x33, target=5, mask=0))
+        run.run_until(lambda: run.model.bridge.op is not None)
+    lost = bench.axi_current
+    bench.reset_domain("cfg_rst_n", 6)
+    twin.run(6)
+    assert lost["response"] == "lost"
+    twin.run_until(lambda: twin.axi_current is None)
+    bench.run(twin.cycle - bench.cycle)
+    assert core_snapshot(bench.model) == core_snapshot(twin.model)
+    assert bench.deliveries == twin.deliveries
+
+    bench.model.preload(77, entry(priority=0x55, mask=1))
+    first = bench.axi(False, table(77))
+    bench.wait(first)
+    assert (first["response"], first["rdata"]) == (im.OKAY, im.ecc.encode(entry(priority=0x55, mask=1)))
+
+
+def test_cfg_reset_during_a_table_write_finishes_it(bench):
+    model = bench.model
+    data = entry(priority=0x21, target=3, mask=0)
+    bench.axi(True, table(88), data)
+    bench.run_until(lambda: model.bridge.op is not None)
+    bench.reset_domain("cfg_rst_n", 6)
+    assert model.bridge.op is not None and model.bridge.op.kind == "write"
+    read = bench.axi(False, table(88))
+    idle = None
+    while read["phase"] == "address":
+        if idle is None and not model.bridge.busy:
+            idle = bench.cycle
+        bench.step()
+    assert idle is not None and bench.cycle > idle
+    assert im.decode(model.table.words[88]) == (data, "ok")
+    bench.wait(read)
+    assert (read["response"], read["rdata"]) == (im.OKAY, im.ecc.encode(data))
+
+
+def test_core_reset_alone_answers_the_outstanding_write(bench):
+    model = bench.model
+    write = bench.axi(True, table(99), entry(priority=0x21, target=3, mask=0))
+    bench.run_until(lambda: model.engine.op is not None and model.engine.op.stage == 1)
+    axi_before = (model.axi.wait_core_idle, model.cfg_sync)
+    bench.pins.rst_n = 0
+    ready = []
+    for _ in range(8):
+        out = model.outputs()
+        ready.append((out.ev_ready, out.link_req_ready, out.axi_awready, out.axi_arready))
+        bench.step()
+    assert write["response"] == im.SLVERR
+    assert ready[-1] == ((0, 0), 0, 0, 0)
+    assert (model.axi.wait_core_idle, model.cfg_sync) == axi_before
+
+    read = bench.axi(False, REGISTER["STATUS"].address())
+    bench.pins.rst_n = 1
+    release = None
+    event_ready = None
+    while read["end"] is None:
+        out = model.outputs()
+        if release is None and not model.core_reset:
+            release = bench.cycle
+        if release is not None and event_ready is None and out.ev_ready == (1, 1):
+            event_ready = bench.cycle
+        bench.step()
+    assert event_ready == release + 1
+    assert read["response"] == im.OKAY and read["rdata"] == 0
+    assert read["end"] - release <= ROWS + 12
+    assert model.table.words[99] == ENTRY_RESET_WORD
+
+
+def test_core_reset_clears_core_state_and_keeps_the_table_for_init(bench):
+    bench, _ = busy_bench()
+    model = bench.model
+    bench.reset_domain("rst_n", 4)
+    assert not any(model.state.pending) and not any(model.state.active)
+    assert not any(model.state.trigger) and bench.irq == 0
+    assert all(p.candidate is None and p.cppr == 0 and p.mfrr == 0xFF for p in model.presenters)
+    bench.run_until(lambda: model.sweep.running)
+    assert all(word == ENTRY_RESET_WORD for word in model.table.words)
+
+
+def test_test_mode_bypasses_the_reset_synchronizers(bench):
+    model = bench.model
+    bench.pins.test_mode = 1
+    bench.pins.rst_n = 0
+    bench.step()
+    assert model.engine.initializing and not model.sweep.running
+    bench.pins.rst_n = 1
+    bench.pins.test_mode = 0
+
+
+# Review findings 6 and 7: BIST and the TAP
+
+def test_tap_reset_is_asynchronous_and_first_edges_count():
+    model = im.Intc()
+    tap_idle(model)
+    tap_instruction(model, 0x9)
+    for tms in (1, 0, 0):
+        model.tck(tms, 0)
+    assert model.tap.state == "shift_dr"
+    model.trst()
+    assert model.tap.state == "reset" and model.tap.instruction() == "IDCODE"
+    for tms in (0, 1, 1, 0, 0):
+        model.tck(tms, 0)
+    assert model.tap.state == "shift_ir"
+    tap_idle(model)
+    assert tap_data(model, 32) == im.rm.TAP_IDCODE
+    tap_instruction(model, 0x3)
+    assert model.tap.instruction() == "BYPASS"
+    assert tap_data(model, 2, 0b01) == 0b10
+
+
+def start_bist(bench):
+    tap_idle(bench.model)
+    tap_instruction(bench.model, im.rm.TAP_INSTRUCTIONS["MBIST_START"])
+    tap_data(bench.model, 1, 1)
+
+
+def test_bist_start_is_ignored_in_reset(bench):
+    model = bench.model
+    bench.pins.rst_n = 0
+    bench.run(3)
+    start_bist(bench)
+    bench.run(3)
+    bench.pins.rst_n = 1
+    bench.run_until(lambda: model.sweep.running)
+    bench.run(10)
+    assert not model.bist.running and not model.bist.done
+
+
+def test_bist_during_traffic_leaves_a_masked_table():
+    bench, sources = busy_bench()
+    model = bench.model
+    for number in range(200):
+        bench.event(sources[number % len(sources)], port=number % 2)
+    bench.run(20)
+    start_bist(bench)
+    bench.run_until(lambda: model.bist.running, 10)
+    bench.run(3)
+    assert model.outputs().ev_ready == (0, 0)
+    state = (list(model.state.pending), list(model.state.active))
+    bench.run_until(lambda: model.bist.done, 1000)
+    assert 640 <= model.bist.end_cycle - model.bist.start_cycle <= 760
+    assert (list(model.state.pending), list(model.state.active)) == state
+    assert not any(model.state.trigger)
+    assert all(word == ENTRY_RESET_WORD for word in model.table.words)
+
+    tap_idle(model)
+    tap_instruction(model, im.rm.TAP_INSTRUCTIONS["MBIST_STATUS"])
+    status = tap_data(model, im.rm.MBIST_STATUS_BITS)
+    assert status == 1 << LANES
+
+    rises = [len(r) for r in bench.irq_rises]
+    bench.run(3 * ROWS)
+    assert [len(r) for r in bench.irq_rises] == rises
+    assert all(p.candidate is None for p in model.presenters)
+    assert bench.axi_read(table(sources[0])) == (im.OKAY, ENTRY_RESET_WORD | (
+        (pending(model, sources[0]) & active(model, sources[0])) << ENTRY["queued"].lsb))
+
+    waiting = next(s for s in sources if pending(model, s) and not active(model, s))
+    assert bench.axi_write(table(waiting), entry(priority=1, target=20, mask=0)) == im.OKAY
+    open_cores(bench, [20])
+    bench.run_until(lambda: bench.irq >> 20 & 1, 3 * ROWS)
+    assert xisr(bench.call(20, XIRR)) == 16 + waiting
+
+
+def test_bist_reports_a_faulty_bank(bench):
+    model = bench.model
+    model.table.faults[7 * LANES + 5] = (0, 1 << 3)
+    start_bist(bench)
+    bench.run_until(lambda: model.bist.done, 1000)
+    tap_idle(model)
+    tap_instruction(model, im.rm.TAP_INSTRUCTIONS["MBIST_STATUS"])
+    assert tap_data(model, im.rm.MBIST_STATUS_BITS) == (1 << LANES) | (1 << 5)
+
+
+# Review finding 9: source numbers from row and lane
+
+def test_source_numbers_from_row_and_lane(bench):
+    model = bench.model
+    row = 37
+    sources = [row * LANES + lane for lane in range(LANES)]
+    sources += [r * LANES + 11 for r in (0, 1, 2, 62, 63, 20, 40, 50)]
+    for core, source in enumerate(sources):
+        model.preload(source, entry(priority=0x80, target=core, mask=0))
+        bench.event(source, port=core % 2)
+    open_cores(bench, range(CORES))
+    bench.run(3 * ROWS)
+    assert [candidate_source(model, core) for core in range(CORES)] == sources
+
+
+# Review finding 1: sustained events on both ports
+
+def test_sustained_workload_two_events_a_cycle():
+    bench = Bench().start()
+    model = bench.model
+    rng = random.Random(1536)
+    sources = rng.sample(range(SOURCES), 96)
+    for number, source in enumerate(sources):
+        model.preload(source, entry(priority=rng.randrange(1, 0xFF), target=number % CORES, mask=0))
+    open_cores(bench, range(CORES))
+    for core in range(CORES):
+        bench.handle(core)
+
+    cycles = 4000
+    to_pending = 0
+    start = bench.cycle
+    for _ in range(cycles):
+        for port in (0, 1):
+            if not bench.events[port]:
+                busy = [s for s in sources if pending(model, s)]
+                choice = rng.choice(busy) if busy and rng.random() < 0.5 else rng.choice(sources)
+                to_pending += choice in busy
+                bench.event(choice, port=port)
+        bench.step()
+    taken = [t for t in bench.taken if t[0] >= start]
+    events_per_kcycle = 1000 * len(taken) // cycles
+    assert events_per_kcycle == 2000
+    assert to_pending >= 0.45 * len(taken)
+    assert len(bench.deliveries) > 1000
+
+    bench.events = [type(bench.events[0])(), type(bench.events[0])()]
+    bench.run(6 * ROWS)
+    assert not any(model.state.pending) and not any(model.state.active)
+    check_each_event_once(bench, sources)
+
+
+# Review finding 10: event-to-interrupt latency over every row phase
+
+def latency_profile(result_delay):
+    worst = 0
+    for rows in (range(0, ROWS, 2), range(1, ROWS, 2)):
+        base = Bench(result_delay=result_delay).start()
+        sources = [row * LANES + core % LANES for core, row in enumerate(rows)]
+        for core, source in enumerate(sources):
+            base.model.preload(source, entry(priority=0x40, target=core, mask=0))
+        open_cores(base, range(CORES))
+        for offset in range(ROWS):
+            bench = copy.deepcopy(base)
+            bench.run(offset)
+            for number, source in enumerate(sources):
+                bench.event(source, port=number % 2)
+            bench.run_until(lambda: all(bench.irq_rises), 2 * LATENCY_LIMIT)
+            taken = {source: cycle for cycle, _, source, _ in bench.taken}
+            for core, source in enumerate(sources):
+                worst = max(worst, bench.irq_rises[core][0] - taken[source])
+    return worst
+
+
+def test_latency_bound_over_every_row_phase():
+    worst = latency_profile(im.Timing.result_delay)
+    assert worst == 2 * ROWS + 1 + im.Timing.result_delay
+    assert worst <= LATENCY_LIMIT
+
+
+def test_latency_bound_breaks_at_result_delay_12():
+    assert latency_profile(11) == LATENCY_LIMIT
+    assert latency_profile(12) > LATENCY_LIMIT
+
+
+def test_reraise_right_after_accept_waits_at_most_one_extra_sweep():
+    """A result equal to a recently accepted source is dropped, so a new event can wait a sweep more."""
+    base = Bench().start()
+    source = 5
+    base.model.preload(source, entry(priority=3, target=0, mask=0))
+    open_cores(base, [0])
+    base.event(source)
+    base.run_until(lambda: candidate_source(base.model, 0) == source, 300)
+    first_load = base.model.loads[-1]
+    worst = 0
+    for offset in range(1, ROWS + 3):
+        bench = copy.deepcopy(base)
+        bench.wait(bench.accept(0, at=first_load + offset - 1))
+        bench.eoi(0, 0xFF, 16 + source)
+        bench.event(source)
+        bench.run_until(lambda: len(bench.taken) == 2, 10)
+        bench.run_until(lambda: len(bench.irq_rises[0]) == 2, 4 * ROWS)
+        worst = max(worst, bench.irq_rises[0][1] - bench.taken[1][0])
+    assert LATENCY_LIMIT < worst <= LATENCY_LIMIT + ROWS
