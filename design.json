@@ -1,0 +1,97 @@
+{
+  "top": "adapazari_intc",
+  "files": [
+    "rtl/intc_pkg.sv",
+    "rtl/intc_clock_gate.sv",
+    "rtl/intc_sync.sv",
+    "rtl/intc_reset_sync.sv",
+    "rtl/intc_sram_64x28.sv",
+    "rtl/intc_event_port.sv",
+    "rtl/intc_source_state.sv",
+    "rtl/intc_source_bank.sv",
+    "rtl/intc_scanner.sv",
+    "rtl/intc_broadcast.sv",
+    "rtl/intc_core_tree.sv",
+    "rtl/intc_presenter.sv",
+    "rtl/intc_link.sv",
+    "rtl/intc_update_engine.sv",
+    "rtl/intc_axi_slave.sv",
+    "rtl/intc_cfg_bridge.sv",
+    "rtl/intc_regs.sv",
+    "rtl/intc_mbist.sv",
+    "rtl/intc_tap.sv",
+    "rtl/adapazari_intc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.702,
+      "target_ns": 1.702
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "adapazari_intc_tb",
+    "files": [
+      "sim/fakeram_fault_pkg.sv",
+      "sim/fakeram7_64x28.sv",
+      "tb/adapazari_intc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/intc_model.py",
+  "macros": [
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
