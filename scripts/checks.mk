@@ -1,0 +1,195 @@
+# The project's own checks beside sign-off, and their runs on damaged inputs
+
+include tools/sim.mk
+
+CHECKS_DIR := build/checks
+CHECK_SECONDS ?= 900
+RUN_CHECK := scripts/run_check.sh
+
+# Netlists, layouts and chains under check
+FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
+FINAL_DEF ?= $(BUILD)/final/$(TOP).def
+PLACED_DEF ?= $(BUILD)/place/place.def
+PLACED_NETLIST := $(CHECKS_DIR)/place/$(TOP).v
+CHAINS_FILE ?= $(BUILD)/place/chains.txt
+NETLIST ?= $(SYNTH_NETLIST)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+VT_SOURCE ?= $(SYNTH_NETLIST)
+UTILIZATION_DEF ?= $(PLACED_DEF)
+
+# Kit views, read where they are installed
+CHECK_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELL_MODEL_DIR ?= $(CHECK_PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_ALIASES := $(CHECKS_DIR)/cells/vt_aliases.v
+SRAM_MODELS := sim/fakeram_fault_pkg.sv sim/fakeram7_64x28.sv
+CHECK_TECH_LEF ?= $(CHECK_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CHECK_LEFS ?= $(addprefix $(CHECK_PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef)
+
+# Folder of a netlist's runs, named after the stage folder that holds it (synth, final, place)
+stage_of = $(notdir $(patsubst %/,%,$(dir $(1))))
+
+# LVT and SLVT cells of the netlists map onto the kit's RVT models
+$(CELL_ALIASES): scripts/cell_aliases.py
+	@test -n "$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@python3 scripts/cell_aliases.py --out $@ $(CELL_MODELS)
+
+# A simulation check: the file list, then the harness under the time limit
+# $(call sim_check_run,NAME,FOLDER,HARNESS,FILES,DEFINES,PLUSARGS,RUN_CHECK_OPTIONS)
+define sim_check_run
+	@mkdir -p $(2)
+	@rm -f $(2)/files.f
+	@for path in $(4); do \
+	    test -f $$path || { echo "$(1): FAIL: missing $$path"; exit 1; }; \
+	    echo $$path >> $(2)/files.f; \
+	done
+	@$(RUN_CHECK) $(7) "$(1)" $(2)/sim.log $(CHECK_SECONDS) $(call sim_check,$(3),$(2)/files.f,tests $(2),$(5),$(6))
+endef
+
+GATE_FILES = $(SRAM_MODELS) $(CELL_MODELS) $(CELL_ALIASES)
+
+# Four-state reset
+check-reset-x-rtl:
+	$(call sim_check_run,check-reset-x-rtl,$(CHECKS_DIR)/reset_x_rtl,reset_x_tb,\
+	    sim/fakeram_fault_pkg.sv $(RTL_FILES) sim/fakeram7_64x28.sv $(CELL_MODELS) tests/reset_x_tb.sv)
+
+check-reset-x: $(CELL_ALIASES)
+	$(call sim_check_run,check-reset-x $(NETLIST),$(CHECKS_DIR)/reset_x_$(call stage_of,$(NETLIST)),reset_x_tb,\
+	    $(GATE_FILES) $(NETLIST) tests/reset_x_tb.sv)
+
+check-reset-x-final:
+	@$(MAKE) --no-print-directory check-reset-x NETLIST=$(FINAL_NETLIST)
+
+# Memory BIST through the TAP
+check-bist: $(CELL_ALIASES)
+	$(call sim_check_run,check-bist $(NETLIST),$(CHECKS_DIR)/bist_$(call stage_of,$(NETLIST)),bist_netlist_tb,\
+	    $(GATE_FILES) $(NETLIST) tests/bist_netlist_tb.sv)
+
+check-bist-final:
+	@$(MAKE) --no-print-directory check-bist NETLIST=$(FINAL_NETLIST)
+
+# Scan shift through every chain of the chain file
+SCAN_DIR = $(CHECKS_DIR)/scan_$(call stage_of,$(SCAN_NETLIST))
+
+check-scan-shift: $(CELL_ALIASES)
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_chains.py --chains $(CHAINS_FILE) --out $(SCAN_DIR)/chains.svh
+	$(call sim_check_run,check-scan-shift $(SCAN_NETLIST),$(SCAN_DIR),scan_shift_tb,\
+	    $(GATE_FILES) $(SCAN_NETLIST) tests/scan_shift_tb.sv,$(SCAN_DEFINES))
+
+# The placed design is stitched already, so its netlist is written from the DEF. The DEF is
+# not a prerequisite, because that would have make rerun the flow from a check.
+placed-netlist:
+	@test -f $(PLACED_DEF) || { echo "placed-netlist: FAIL: missing $(PLACED_DEF)"; exit 1; }
+	@mkdir -p $(dir $(PLACED_NETLIST))
+	@if [ ! -s $(PLACED_NETLIST) ] || [ $(PLACED_DEF) -nt $(PLACED_NETLIST) ]; then \
+	    rm -f $(PLACED_NETLIST); \
+	    LEFS="$(CHECK_TECH_LEF) $(CHECK_LEFS)" DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) \
+	        $(PNR) scripts/def_netlist.tcl < /dev/null > $(dir $(PLACED_NETLIST))netlist.log 2>&1 || true; \
+	fi
+	@test -s $(PLACED_NETLIST) || { tail -n 20 $(dir $(PLACED_NETLIST))netlist.log; \
+	    echo "placed-netlist: FAIL: no netlist written from $(PLACED_DEF)"; exit 1; }
+
+check-scan-shift-placed: placed-netlist
+	@$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+
+check-reset-x-placed: placed-netlist
+	@$(MAKE) --no-print-directory check-reset-x NETLIST=$(PLACED_NETLIST)
+
+check-bist-placed: placed-netlist
+	@$(MAKE) --no-print-directory check-bist NETLIST=$(PLACED_NETLIST)
+
+# The harness on a small hand-made netlist
+check-scan-shift-case:
+	@$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=tests/cases/scan_case.v \
+	    CHAINS_FILE=tests/cases/scan_case_chains.txt SCAN_DEFINES=SCAN_TOP=scan_case
+
+# SLVT share
+check-vt-share:
+	@$(RUN_CHECK) "check-vt-share $(VT_SOURCE)" $(CHECKS_DIR)/vt_share_$(call stage_of,$(VT_SOURCE)).log \
+	    $(CHECK_SECONDS) python3 scripts/vt_share.py $(if $(filter %.def,$(VT_SOURCE)),--def,--netlist) $(VT_SOURCE)
+
+check-vt-share-placed:
+	@$(MAKE) --no-print-directory check-vt-share VT_SOURCE=$(PLACED_DEF)
+
+check-vt-share-final:
+	@$(MAKE) --no-print-directory check-vt-share VT_SOURCE=$(FINAL_DEF)
+
+# Utilization, and the starting utilization of the synthesized cells in the same core
+check-utilization:
+	@$(RUN_CHECK) "check-utilization $(UTILIZATION_DEF)" \
+	    $(CHECKS_DIR)/utilization_$(call stage_of,$(UTILIZATION_DEF)).log $(CHECK_SECONDS) \
+	    python3 scripts/utilization.py --def $(UTILIZATION_DEF) --netlist $(SYNTH_NETLIST) \
+	    $(addprefix --lef ,$(CHECK_LEFS))
+
+check-utilization-final:
+	@$(MAKE) --no-print-directory check-utilization UTILIZATION_DEF=$(FINAL_DEF)
+
+# Groups: up to placement, and on the final layout; each check runs even when another fails
+EARLY_CHECKS := check-reset-x-rtl check-reset-x check-reset-x-placed check-bist check-bist-placed \
+    check-scan-shift-case check-scan-shift-placed check-vt-share check-vt-share-placed check-utilization
+FINAL_CHECKS := check-reset-x-rtl check-reset-x-final check-bist-final check-scan-shift \
+    check-vt-share-final check-utilization-final
+
+define check_group
+	@failed=0; \
+	for target in $(1); do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$(2): $$failed of $(words $(1)) checks failed"; \
+	test $$failed -eq 0
+endef
+
+checks-early:
+	$(call check_group,$(EARLY_CHECKS),checks-early)
+
+checks:
+	$(call check_group,$(FINAL_CHECKS),checks)
+
+# Each check on a deliberately damaged input, where it must fail
+BAD_DIR := $(CHECKS_DIR)/bad
+
+bad-reset-x:
+	@mkdir -p $(BAD_DIR)/rtl
+	@cp $(RTL_FILES) $(BAD_DIR)/rtl/
+	@python3 scripts/damaged_copy.py tap-sync-reset rtl/intc_tap.sv $(BAD_DIR)/rtl/intc_tap.sv
+	$(call sim_check_run,bad-reset-x,$(BAD_DIR)/reset_x,reset_x_tb,\
+	    sim/fakeram_fault_pkg.sv $(addprefix $(BAD_DIR)/,$(RTL_FILES)) sim/fakeram7_64x28.sv $(CELL_MODELS) \
+	    tests/reset_x_tb.sv,,,--expect-fail)
+
+bad-reset-x-netlist: $(CELL_ALIASES)
+	@python3 scripts/damaged_copy.py tdo-reset-open $(SYNTH_NETLIST) $(BAD_DIR)/reset_x_netlist/$(TOP).v
+	$(call sim_check_run,bad-reset-x-netlist,$(BAD_DIR)/reset_x_netlist,reset_x_tb,\
+	    $(GATE_FILES) $(BAD_DIR)/reset_x_netlist/$(TOP).v tests/reset_x_tb.sv,,,--expect-fail)
+
+bad-bist: $(CELL_ALIASES)
+	@python3 scripts/damaged_copy.py sram-write-stuck $(SYNTH_NETLIST) $(BAD_DIR)/bist/$(TOP).v
+	$(call sim_check_run,bad-bist,$(BAD_DIR)/bist,bist_netlist_tb,\
+	    $(GATE_FILES) $(BAD_DIR)/bist/$(TOP).v tests/bist_netlist_tb.sv,,,--expect-fail)
+
+bad-scan-shift: $(CELL_ALIASES)
+	@python3 scripts/damaged_copy.py skip-scan-flop tests/cases/scan_case.v $(BAD_DIR)/scan/scan_case.v
+	@python3 scripts/scan_chains.py --chains tests/cases/scan_case_chains.txt --out $(BAD_DIR)/scan/chains.svh
+	$(call sim_check_run,bad-scan-shift,$(BAD_DIR)/scan,scan_shift_tb,\
+	    $(GATE_FILES) $(BAD_DIR)/scan/scan_case.v tests/scan_shift_tb.sv,SCAN_TOP=scan_case,,--expect-fail)
+
+bad-vt-share:
+	@python3 scripts/damaged_copy.py slvt-rename $(SYNTH_NETLIST) $(BAD_DIR)/vt/$(TOP).v
+	@$(RUN_CHECK) --expect-fail bad-vt-share $(BAD_DIR)/vt/vt_share.log $(CHECK_SECONDS) \
+	    python3 scripts/vt_share.py --netlist $(BAD_DIR)/vt/$(TOP).v
+
+bad-utilization:
+	@python3 scripts/damaged_copy.py shrink-rows $(PLACED_DEF) $(BAD_DIR)/utilization/place.def
+	@$(RUN_CHECK) --expect-fail bad-utilization $(BAD_DIR)/utilization/utilization.log $(CHECK_SECONDS) \
+	    python3 scripts/utilization.py --def $(BAD_DIR)/utilization/place.def --netlist $(SYNTH_NETLIST) \
+	    $(addprefix --lef ,$(CHECK_LEFS))
+
+checks-bad:
+	$(call check_group,bad-reset-x bad-reset-x-netlist bad-bist bad-scan-shift bad-vt-share bad-utilization,checks-bad)
+
+.PHONY: check-reset-x-rtl check-reset-x check-reset-x-placed check-reset-x-final check-bist check-bist-placed \
+    check-bist-final placed-netlist check-scan-shift check-scan-shift-placed check-scan-shift-case \
+    check-vt-share check-vt-share-placed check-vt-share-final check-utilization check-utilization-final \
+    checks-early checks bad-reset-x bad-reset-x-netlist bad-bist bad-scan-shift bad-vt-share bad-utilization \
+    checks-bad
