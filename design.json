@@ -70,7 +70,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=regs"
+      "+test=regs",
+      "+test=present",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=ecc",
+      "+test=bist",
+      "+test=tap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who saw
+only the requirements and the plan. Each finding below came with a failing case worked
+through the plan. The plan was fixed before the RTL was written, and every fix is covered
+by a testbench case, a model test or a layout run. Testbench cases are named as
+``run / case``, where the run is the bench's ``+test=`` plusarg and the case is the label
+in ``tb/intc_tb_tests.svh``. A second review of the plan added the cases in the second
+table. Results are those of the runs recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At 24 lanes, events to pending sources 0 and 24 (both bank 0) each need a
+       read-modify-write of bank 0, so the ports fall to half an event a cycle and the sweep
+       stops.
+     - high
+     - P and A in flops, changed in one cycle by events, accepts and EOIs; the queued
+       state is P and A both set. No bank access.
+     - ``workload``: both ports every cycle, half the events to pending sources,
+       ``events_per_kcycle`` 2000 with interrupts delivered throughout
+   * - 2
+     - A level source accepted once, its line still high after EOI, is never presented
+       again.
+     - high
+     - Accept clears P only for edge sources; a level source keeps P until deasserted.
+     - ``present / F2``
+   * - 3
+     - EOI at cycle e while the sweep samples the old P at e+2 presents the source a second
+       time.
+     - high
+     - P and A change in the request cycle; a result equal to a source the presenter
+       accepted since the load before last is dropped.
+     - ``present / F3 and review2-1``; ``random`` scoreboard (each event delivered once)
+   * - 4
+     - A source retargeted during its handler is presented to the new core before EOI.
+     - medium
+     - A takes the source out of every sweep from accept to EOI.
+     - ``present / F4``
+   * - 5
+     - A registered XISR reloaded from the old candidate returns the same source to two
+       back-to-back accepts.
+     - medium
+     - Accept answers from the present candidate, CPPR and MFRR; the registered compare
+       drives only ``irq``.
+     - ``present / F5``
+   * - 6
+     - March C- leaves every word zero, a valid codeword for priority 0, target 0,
+       unmasked: after a BIST every pending source goes to core 0.
+     - high
+     - BIST holds the ports, stops the sweep, drops the candidates, and the table is
+       written back to reset values before the ports open.
+     - ``bist / F6``, ``bist / bist-trigger``
+   * - 7
+     - A synchronous TAP reset never acts with ``tck`` idle at power-up.
+     - medium
+     - TAP flops with asynchronous clear from ``trst_n``, outside scan; a BIST start is
+       ignored while the core is in reset.
+     - ``tap / F7``, ``bist / bist-start-in-reset``; four-state reset check with
+       ``tck`` held low on RTL and netlists (``make check-reset-x``)
+   * - 8
+     - ``rst_n`` alone after a write's handshakes loses BVALID; ``cfg_rst_n`` alone
+       during a read returns the old read's data to the next read.
+     - medium
+     - SLVERR for every access owed a response at ``rst_n``; the AXI port stays not ready
+       after ``cfg_rst_n`` until the core side is idle.
+     - ``reset_core / F8-core``, ``reset_cfg / F8-cfg``, ``reset_core /
+       reset-at-handshake``
+   * - 9
+     - 600 candidate wires through a 5 um face need twice the vertical tracks there.
+     - high
+     - 13 bits a lane plus the row (318 wires), four copies of the bus, one per row of
+       eight trees.
+     - Placement and global route at full size: congestion map and overflow in
+       ``runs/``
+   * - 10
+     - Counted edge by edge the latency is 136 to 138 of 140 cycles; a stall inside the
+       window passes 140.
+     - medium
+     - Cycle budget in the specification; at most one stall in eight; the limit is
+       measured with the table idle.
+     - ``latency``: ``latency_max_cycles`` 136 over every row phase
+   * - 11
+     - 51 mW over 0.0185 mm2 with same-rail bumps 70.7 um apart gives about 5.6% drop.
+     - medium
+     - Power estimate; M8 and M9 straps sized from it, full width under every pad, via
+       arrays at every crossing; clock gating.
+     - Sign-off ``ir`` with the bumps as feed points
+   * - 12
+     - 36 bank inputs at 50 ps of hold need about 4,300 buffers, and hard halos push them
+       away from the pins.
+     - medium
+     - Counted in the size estimate; no hard keep-out at the pin edge.
+     - Hold slack at FF in every mode and the placed cell count in ``runs/``
+   * - 13
+     - A ``cfg_clk`` tree of about 300 sinks arrives about 200 ps before the ``clk``
+       tree, and every crossing needs hold padding.
+     - medium
+     - The ``cfg_clk`` tree is balanced to the ``clk`` tree's insertion delay.
+     - Clock report (skew and insertion per clock) and crossing hold slack in
+       ``runs/``
+   * - 14
+     - A source whose priority equals MFRR was presented, against the rule that a source
+       must be more favored than both CPPR and MFRR.
+     - low
+     - The source must be below MFRR; on a tie the IPI is presented.
+     - ``present / F14``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A core accepts a source in the few cycles where one sweep is still in the tree
+       pipeline and the next has read the row; either reading of "during that sweep"
+       lets one result through, and an early EOI brings a second interrupt.
+     - high
+     - The presenter remembers the sources it accepted in the current and the previous
+       load interval and drops a result equal to either (exact while the sample-to-load
+       delay plus the A update delay stays under one sweep).
+     - ``present / F3 and review2-1`` (accept at every sweep phase, early EOI); model
+       test of the case with a one-slot variant failing; sweep model checking
+   * - 2
+     - Retargeting a pending source that core 0 holds lets the next sweep hand it to core
+       1, and both cores accept one event.
+     - high
+     - An unmasked table write is stored masked first and as written only after a sweep
+       that started later has loaded its results.
+     - ``present / review2-2``; model test with a one-step variant failing
+   * - 3
+     - An asynchronously asserted reset reaches a domain's synchronous-reset flops at
+       different times, so a request flop can survive while its address and data clear.
+     - medium
+     - Both edges of ``rst_n`` and ``cfg_rst_n`` pass two plain flops; every
+       synchronous reset comes from the last flop as a timed path.
+     - ``reset_core / review2-3-core``, ``reset_cfg / review2-3-cfg``
+   * - 4
+     - The event path cannot see the trigger bit, so a deassert either clears P of an
+       edge source or never clears a level source.
+     - high
+     - A flop copy T of every trigger bit beside P and A, written with the table (1,536
+       flops).
+     - ``present / review2-4``, ``bist / bist-trigger``
+   * - 5
+     - A scrub of a corrected old word, queued before a table write, lands after it and
+       unmasks a source that software masked.
+     - high
+     - A scrub carries only the row and bank; the engine re-reads, corrects and writes
+       back with nothing between.
+     - ``ecc / review2-5``; model test with a write-back-the-copy variant failing

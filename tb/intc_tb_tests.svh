@@ -1,0 +1,1390 @@
+// Test sequences, one task a run
+
+  task automatic wait_ready();
+    bit [31:0] data;
+    read_register(ADDR_STATUS, data);
+    if (data[0]) fail("STATUS.init_busy set once the port takes accesses");
+  endtask
+
+  task automatic expect_equal(string what, bit [31:0] got, bit [31:0] expected);
+    if (got !== expected) fail($sformatf("%s: got %08x, expected %08x", what, got, expected));
+  endtask
+
+  task automatic expect_no_irq(int core, int window);
+    int waited;
+    wait_irq(core, 1, window, waited);
+    if (waited >= 0) fail($sformatf("irq %0d rose %0d cycles into a window where nothing is due", core, waited));
+  endtask
+
+  task automatic expect_irq(int core, int window);
+    int waited;
+    wait_irq(core, 1, window, waited);
+    if (waited < 0) fail($sformatf("irq %0d did not rise within %0d cycles", core, window));
+  endtask
+
+  task automatic expect_accept(int core, bit [31:0] expected);
+    bit [31:0] answer;
+    accept(core, answer);
+    expect_equal($sformatf("accept by core %0d", core), answer, expected);
+  endtask
+
+  task automatic expect_poll(int core, bit [31:0] expected);
+    bit [31:0] answer;
+    poll(core, answer);
+    expect_equal($sformatf("poll by core %0d", core), answer, expected);
+  endtask
+
+  function automatic bit [31:0] xirr(bit [7:0] prio, int source);
+    return {prio, 24'(16 + source)};
+  endfunction
+
+  function automatic int source_at(int row, int bank);
+    return row * BANKS + bank;
+  endfunction
+
+  task automatic open_cores(int first, int last, bit [7:0] value = 8'hff);
+    for (int c = first; c <= last; c++) set_cppr(c, value);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Registers and table window
+  task automatic test_regs();
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_access write_access;
+    axi_access read_access;
+    bit [15:0] unmapped [] = '{16'h0014, 16'h0018, 16'h00fc, 16'h0400, 16'h04fc, 16'h1000, 16'h1ffc, 16'h3800,
+                               16'h3ffc, 16'h6000, 16'h8000, 16'ha000, 16'ha100, 16'hfffc};
+    int n;
+    watchdog_cycles = 60000;
+
+    // Case regs-reset: reset values of every register and of the table
+    read_register(ADDR_INFO, data);
+    read_register(ADDR_STATUS, data);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after reset", data, 0);
+    read_register(ADDR_ECC_SOURCE, data);
+    expect_equal("ECC_SOURCE after reset", data, 0);
+    read_register(ADDR_ECC_INJECT, data);
+    for (int row = 0; row < ROWS; row += 9) begin
+      read_register(ADDR_PENDING + 16'(4 * row), data);
+      read_register(ADDR_ACTIVE + 16'(4 * row), data);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      table_read(source_at((bank * 7) % ROWS, bank), data);
+      expect_equal("reset entry", data, {4'h0, ecc_encode(RESET_DATA)});
+    end
+    table_read(SOURCES - 1, data);
+
+    // Case regs-readonly: writes to read-only registers are ignored with OKAY
+    axi_write(ADDR_INFO, 32'hffff_ffff);
+    axi_write(ADDR_STATUS, 32'hffff_ffff);
+    axi_write(ADDR_ECC_SOURCE, 32'hffff_ffff);
+    axi_write(ADDR_ACTIVE + 16'h10, 32'hffff_ffff);
+    read_register(ADDR_INFO, data);
+    read_register(ADDR_STATUS, data);
+    read_register(ADDR_ECC_SOURCE, data);
+    expect_equal("ECC_SOURCE after a write", data, 0);
+    read_register(ADDR_ACTIVE + 16'h10, data);
+
+    // Case regs-inject: ECC_INJECT holds 28 bits
+    axi_write(ADDR_ECC_INJECT, 32'hffff_ffff);
+    read_register(ADDR_ECC_INJECT, data);
+    expect_equal("ECC_INJECT", data, 32'h0fff_ffff);
+    axi_write(ADDR_ECC_INJECT, 32'h0a5a_5a5a);
+    read_register(ADDR_ECC_INJECT, data);
+    axi_write(ADDR_ECC_INJECT, 0);
+    read_register(ADDR_ECC_INJECT, data);
+
+    // Case regs-errors: event_range is sticky and write-one-to-clear
+    send_event(0, 1536);
+    cycles(8);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after a source out of range", data, 4);
+    axi_write(ADDR_ERRORS, 32'h0000_0003);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after writing zero to event_range", data, 4);
+    axi_write(ADDR_ERRORS, 32'h0000_0004);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after clearing", data, 0);
+    send_event(1, 2047);
+    cycles(8);
+    read_register(ADDR_ERRORS, data);
+    axi_write(ADDR_ERRORS, 32'hffff_ffff);
+    read_register(ADDR_ERRORS, data);
+
+    // Case regs-pending: PENDING sets, PENDING_CLEAR clears, both read P, ACTIVE stays
+    axi_write(ADDR_PENDING + 16'h0, 32'hffa5_a5a5);
+    read_register(ADDR_PENDING + 16'h0, data);
+    expect_equal("PENDING[0]", data, 32'h00a5_a5a5);
+    read_register(ADDR_PENDING_CLEAR + 16'h0, data);
+    axi_write(ADDR_PENDING + 16'h0, 32'h0000_0000);
+    axi_write(ADDR_PENDING + 16'h0, 32'h0000_0f00);
+    read_register(ADDR_PENDING + 16'h0, data);
+    expect_equal("PENDING[0] after a second set", data, 32'h00a5_afa5);
+    axi_write(ADDR_PENDING_CLEAR + 16'h0, 32'h0000_00ff);
+    read_register(ADDR_PENDING + 16'h0, data);
+    axi_write(ADDR_PENDING_CLEAR + 16'h0, 32'hffff_ffff);
+    read_register(ADDR_PENDING_CLEAR + 16'h0, data);
+    expect_equal("PENDING[0] after clearing", data, 0);
+    for (int row = 0; row < ROWS; row += 21) begin
+      axi_write(ADDR_PENDING + 16'(4 * row), 32'(1 << (row % 24)) | 32'h0080_0001);
+      read_register(ADDR_PENDING + 16'(4 * row), data);
+      read_register(ADDR_PENDING + 16'(4 * ((row + 1) % ROWS)), data);
+      read_register(ADDR_ACTIVE + 16'(4 * row), data);
+      axi_write(ADDR_PENDING_CLEAR + 16'(4 * row), 32'h00ff_ffff);
+      read_register(ADDR_PENDING + 16'(4 * row), data);
+    end
+
+    // Case regs-table: every field of entries in every bank and many rows, read-only fields ignored
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = 0; k < 2; k++) begin
+        n = source_at((bank * 11 + k * 32) % ROWS, bank);
+        table_write(n, entry((bank * 37 + k) % 255, (bank + k * 7) % 32, 1, bank % 2, (bank * 5 + k) % 64));
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = 0; k < 2; k++) begin
+        table_read(source_at((bank * 11 + k * 32) % ROWS, bank), data);
+      end
+    end
+    axi_write(ADDR_TABLE + 16'(4 * 77), 32'hffff_ffff);
+    table_read(77, data);
+    expect_equal("entry written with all ones", data, {4'h0, ecc_encode(22'h3f7fff)});
+    axi_write(ADDR_TABLE + 16'(4 * 78), 32'h0000_0000);
+    table_read(78, data);
+    expect_equal("entry written with zeros", data, 0);
+    table_write(78, RESET_DATA);
+
+    // Case regs-unmasked-write: an unmasked write is answered after the second step
+    table_write(1000, entry(8'h42, 3, 0, 0, 5));
+    table_read(1000, data);
+    table_write(1000, entry(8'h42, 3, 1, 0, 5));
+
+    // Case regs-decerr: unmapped addresses answer DECERR and writes there change nothing
+    foreach (unmapped[i]) begin
+      write_access = axi_post_write(unmapped[i], 32'h0000_3fff);
+      while (!(write_access.done)) @(negedge clk);
+      axi_read(unmapped[i], data, response);
+      if (response != DECERR) fail($sformatf("read of %04x answered %0d", unmapped[i], response));
+    end
+    table_read(0, data);
+    table_read(64, data);
+    table_read(SOURCES - 1, data);
+    read_register(ADDR_ECC_INJECT, data);
+    read_register(ADDR_PENDING, data);
+    read_register(ADDR_PENDING + 16'h40, data);
+
+    // Case regs-strobe: partial strobes answer SLVERR and change nothing
+    axi_write(ADDR_TABLE + 16'(4 * 5), 32'h0000_1f11, 4'b0001);
+    axi_write(ADDR_TABLE + 16'(4 * 5), 32'h0000_1f11, 4'b0111);
+    axi_write(ADDR_TABLE + 16'(4 * 5), 32'h0000_1f11, 4'b1110);
+    axi_write(ADDR_TABLE + 16'(4 * 5), 32'h0000_1f11, 4'b0000);
+    axi_write(ADDR_ECC_INJECT, 32'h0000_0001, 4'b0001);
+    axi_write(ADDR_PENDING + 16'h8, 32'h00ff_ffff, 4'b1000);
+    axi_write(ADDR_PENDING + 16'h8, 32'h00ff_ffff, 4'b0011);
+    table_read(5, data);
+    read_register(ADDR_ECC_INJECT, data);
+    read_register(ADDR_PENDING + 16'h8, data);
+
+    // Case regs-low-bits: the two low address bits are ignored
+    axi_read(ADDR_INFO + 16'h3, data, response);
+    axi_read(ADDR_TABLE + 16'(4 * 77) + 16'h1, data, response);
+    axi_write(ADDR_ECC_INJECT + 16'h2, 32'h0000_0100);
+    read_register(ADDR_ECC_INJECT + 16'h1, data);
+    axi_write(ADDR_ECC_INJECT + 16'h3, 0);
+
+    // Case regs-write-first: a complete write and a read waiting together, the write is served first
+    for (int k = 0; k < 4; k++) begin
+      write_access = axi_post_write(ADDR_TABLE + 16'(4 * (200 + k)), {10'h0, entry(8'h10 + k, k, 1, 0, 9)});
+      read_access = axi_post_read(ADDR_TABLE + 16'(4 * (200 + k)));
+      write_access.data_lag = k % 2;
+      read_access.address_lag = k / 2;
+      while (!(write_access.done && read_access.done)) @(negedge clk);
+      if (k / 2 >= k % 2)
+        expect_equal("read waiting beside a complete write", read_access.rdata[21:0], entry(8'h10 + k, k, 1, 0, 9));
+    end
+
+    // Case regs-back-to-back: accesses on every cfg_clk phase of the crossing, with ready stalls
+    bready_stall_percent = 40;
+    rready_stall_percent = 40;
+    for (int k = 0; k < 40; k++) begin
+      write_access = axi_post_write(ADDR_TABLE + 16'(4 * (300 + k)), {10'h0, entry(k, k % 32, 1, 0, k)});
+      write_access.address_lag = k % 3;
+      write_access.data_lag = (k / 3) % 3;
+      read_access = axi_post_read(ADDR_TABLE + 16'(4 * (300 + (k + 39) % 40)));
+      read_access.address_lag = k % 2;
+    end
+    while (write_queue.size() != 0 || write_open_queue.size() != 0 || read_queue.size() != 0
+           || read_open_queue.size() != 0) @(negedge clk);
+    bready_stall_percent = 0;
+    rready_stall_percent = 0;
+    for (int k = 0; k < 40; k++) table_read(300 + k, data);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Presentation, accept, EOI, reject and IPI
+  task automatic test_present();
+    bit [31:0] answer;
+    int tag_first;
+    int tag_second;
+    int lane_rows [24] = '{0, 1, 2, 4, 8, 16, 32, 63, 5, 10, 21, 42, 3, 6, 12, 24, 48, 7, 14, 28, 56, 33, 31, 62};
+    int n1;
+    int n2;
+    int n3;
+    int n4;
+    int level_source;
+    int edge_source;
+    int level_two;
+    int held_source;
+    int moved_source;
+    bit [31:0] data;
+    int got;
+    watchdog_cycles = 200000;
+
+    // Case link-registers: poll, CPPR, MFRR, REJECT and the unused codes
+    expect_poll(0, 32'h0000_0000);
+    link(0, REG_POLL, 1, 32'hffff_ffff, answer);
+    link(0, REG_CPPR, 0, 0, answer);
+    link(0, REG_MFRR, 0, 0, answer);
+    link(0, REG_REJECT, 0, 0, answer);
+    for (int index = 5; index < 8; index++) begin
+      link(0, 3'(index), 1, 32'hffff_ffff, answer);
+      link(0, 3'(index), 0, 0, answer);
+    end
+    set_cppr(0, 8'h7e);
+    set_mfrr(0, 8'h9c);
+    link(0, REG_CPPR, 0, 0, answer);
+    expect_equal("CPPR read", answer, 32'h7e);
+    link(0, REG_MFRR, 0, 0, answer);
+    expect_equal("MFRR read", answer, 32'h9c);
+    set_mfrr(0, 8'hff);
+
+    // Case eoi-values: EOI of values that name no source changes CPPR alone
+    eoi(0, 32'h1000_0000);
+    eoi(0, 32'h2000_0002);
+    eoi(0, 32'h3000_000f);
+    eoi(0, 32'h4000_0610);
+    eoi(0, 32'h50ff_ffff);
+    link(0, REG_CPPR, 0, 0, answer);
+    expect_equal("CPPR after EOIs", answer, 32'h50);
+    set_cppr(0, 8'h00);
+
+    // Configuration of the directed cases
+    n1 = source_at(5, 3);
+    n2 = source_at(40, 17);
+    n3 = source_at(12, 9);
+    n4 = source_at(63, 23);
+    level_source = source_at(20, 4);
+    edge_source = source_at(21, 5);
+    level_two = source_at(22, 6);
+    held_source = source_at(30, 10);
+    moved_source = source_at(31, 11);
+    table_write(n1, entry(8'h20, 4, 0));
+    table_write(n2, entry(8'h30, 4, 0));
+    table_write(n3, entry(8'h50, 6, 0));
+    table_write(n4, entry(8'h40, 8, 0));
+    table_write(level_source, entry(8'h30, 9, 0, 1));
+    table_write(edge_source, entry(8'h35, 10, 0, 0));
+    table_write(level_two, entry(8'h36, 10, 0, 1));
+    table_write(held_source, entry(8'h20, 11, 0));
+    open_cores(4, 12);
+
+    // Case F5: two accepts in consecutive cycles, the second sees the raised CPPR and no candidate
+    send_event(0, n1);
+    send_event(1, n2);
+    expect_irq(4, 300);
+    tag_first = link_post(4, REG_XIRR, 0, 0);
+    tag_second = link_post(4, REG_XIRR, 0, 0);
+    link_wait(tag_first, answer);
+    expect_equal("first of two accepts", answer, xirr(8'hff, n1));
+    link_wait(tag_second, answer);
+    expect_equal("second of two accepts", answer, 32'h2000_0000);
+    expect_no_irq(4, 200);
+    eoi(4, xirr(8'hff, n1));
+    expect_irq(4, 300);
+    expect_accept(4, xirr(8'hff, n2));
+    eoi(4, xirr(8'hff, n2));
+    expect_no_irq(4, 300);
+    expect_poll(4, 32'hff00_0000);
+
+    // Case F14: candidate priority equal to MFRR, the IPI is presented
+    set_mfrr(6, 8'h50);
+    send_event(0, n3);
+    cycles(200);
+    expect_accept(6, 32'hff00_0002);
+    expect_no_irq(6, 150);
+    expect_poll(6, 32'h5000_0000);
+    eoi(6, 32'hff00_0002);
+    expect_accept(6, 32'hff00_0002);
+    set_mfrr(6, 8'hff);
+    eoi(6, 32'hff00_0002);
+    expect_irq(6, 200);
+    expect_accept(6, xirr(8'hff, n3));
+    eoi(6, xirr(8'hff, n3));
+
+    // Case ipi-below: MFRR one step less favored than the candidate, the source is presented first
+    set_mfrr(6, 8'h51);
+    send_event(1, n3);
+    cycles(200);
+    expect_accept(6, xirr(8'hff, n3));
+    expect_accept(6, 32'h5000_0000);
+    eoi(6, xirr(8'hff, n3));
+    expect_accept(6, 32'hff00_0002);
+    set_mfrr(6, 8'hff);
+    eoi(6, 32'hff00_0002);
+    expect_no_irq(6, 200);
+
+    // Case reject: the source stays pending and comes back with the next sweep
+    send_event(0, n4);
+    expect_irq(8, 300);
+    reject(8);
+    cycles(SETTLE);
+    expect_irq(8, 200);
+    expect_accept(8, xirr(8'hff, n4));
+    eoi(8, xirr(8'hff, n4));
+    expect_no_irq(8, 300);
+
+    // Case F2: a level source still asserted at EOI is presented again, and not after its deassert
+    send_event(0, level_source);
+    expect_irq(9, 300);
+    expect_accept(9, xirr(8'hff, level_source));
+    eoi(9, xirr(8'hff, level_source));
+    expect_irq(9, 300);
+    expect_accept(9, xirr(8'hff, level_source));
+    send_event(1, level_source, 0);
+    cycles(10);
+    eoi(9, xirr(8'hff, level_source));
+    expect_no_irq(9, 300);
+    expect_poll(9, 32'hff00_0000);
+
+    // Case review2-4: a deassert leaves P of an edge source and clears P of a level source
+    set_cppr(10, 8'h00);
+    send_event(0, edge_source);
+    send_event(0, edge_source, 0);
+    send_event(0, level_two);
+    send_event(1, level_two, 0);
+    cycles(10);
+    read_register(ADDR_PENDING + 16'(4 * 21), data);
+    expect_equal("P of the edge source after a deassert", 32'(data[5]), 1);
+    read_register(ADDR_PENDING + 16'(4 * 22), data);
+    expect_equal("P of the level source after a deassert", 32'(data[6]), 0);
+
+    // Case events-one-cycle: two events on one source in one cycle act in port order
+    post_event(0, level_two, 1);
+    post_event(1, level_two, 0);
+    cycles(12);
+    read_register(ADDR_PENDING + 16'(4 * 22), data);
+    expect_equal("P after assert on port 0 and deassert on port 1", 32'(data[6]), 0);
+    post_event(0, level_two, 0);
+    post_event(1, level_two, 1);
+    cycles(12);
+    read_register(ADDR_PENDING + 16'(4 * 22), data);
+    expect_equal("P after deassert on port 0 and assert on port 1", 32'(data[6]), 1);
+    post_event(0, edge_source, 1);
+    post_event(1, edge_source, 0);
+    cycles(12);
+    read_register(ADDR_PENDING + 16'(4 * 21), data);
+    expect_equal("P of an edge source after assert and deassert", 32'(data[5]), 1);
+    set_cppr(10, 8'hff);
+    expect_irq(10, 300);
+    expect_accept(10, xirr(8'hff, edge_source));
+    send_event(1, level_two, 0);
+    eoi(10, xirr(8'hff, edge_source));
+    expect_no_irq(10, 300);
+
+    // Case queued: an event while the source is active leaves it queued, presented again after EOI
+    send_event(0, held_source);
+    expect_irq(11, 300);
+    expect_accept(11, xirr(8'hff, held_source));
+    send_event(1, held_source);
+    cycles(10);
+    table_read(held_source, data);
+    expect_equal("queued bit", 32'(data[15]), 1);
+    eoi(11, xirr(8'hff, held_source));
+    expect_irq(11, 300);
+    expect_accept(11, xirr(8'hff, held_source));
+
+    // Case F4: retarget during service, no presentation to the new core before EOI
+    send_event(0, held_source);
+    table_write(held_source, entry(8'h20, 12, 0));
+    expect_no_irq(12, 300);
+    expect_poll(12, 32'hff00_0000);
+    eoi(11, xirr(8'hff, held_source));
+    expect_irq(12, 300);
+    expect_accept(12, xirr(8'hff, held_source));
+    eoi(12, xirr(8'hff, held_source));
+    expect_no_irq(11, 200);
+    expect_poll(11, 32'hff00_0000);
+    expect_poll(12, 32'hff00_0000);
+
+    // Case F9: every lane and a spread of rows delivers its own source number
+    present_every_lane(lane_rows);
+
+    // Case row-compare: sources of one core in one row, each third of the lanes winning in turn
+    compare_in_row();
+
+    // Case review2-2: retarget of a pending source that a core holds as its candidate
+    retarget_held_candidate(moved_source);
+
+    // Case F3 and review2-1: accept at every sweep phase and an early EOI, each event delivered once
+    fork
+      early_eoi_phases(16, source_at(0, 2), 0);
+      early_eoi_phases(17, source_at(21, 13), 1);
+      early_eoi_phases(18, source_at(42, 19), 2);
+      early_eoi_phases(19, source_at(63, 0), 3);
+    join
+
+    // Case withdraw: a pending clear while the source is presented, at most one delivery
+    withdraw_presented(source_at(50, 20), 20);
+  endtask
+
+  task automatic present_every_lane(int lane_rows [24]);
+    int n;
+    bit [31:0] answer;
+    for (int lane = 0; lane < BANKS; lane++) begin
+      n = source_at(lane_rows[lane], lane);
+      table_write(n, entry(8'h10 + lane, 24 + lane % 8, 0));
+    end
+    open_cores(24, 31);
+    for (int lane = 0; lane < BANKS; lane++) post_event(lane % 2, source_at(lane_rows[lane], lane));
+    cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < BANKS; lane++) begin
+        n = source_at(lane_rows[lane], lane);
+        if (lane / 8 == round) begin
+          expect_accept(24 + lane % 8, xirr(8'hff, n));
+          eoi(24 + lane % 8, xirr(8'hff, n));
+        end
+      end
+      cycles(300);
+    end
+    for (int core = 24; core < 32; core++) expect_poll(core, 32'hff00_0000);
+    for (int lane = 0; lane < BANKS; lane++) table_write(source_at(lane_rows[lane], lane), entry(8'h10 + lane, 24 + lane % 8, 1));
+  endtask
+
+  task automatic compare_in_row();
+    int lanes [6] = '{3, 12, 20, 9, 17, 1};
+    bit [7:0] prios [6] = '{8'h40, 8'h30, 8'h35, 8'h30, 8'h30, 8'h50};
+    int order [6] = '{3, 1, 4, 2, 0, 5};
+    for (int i = 0; i < 6; i++) table_write(source_at(45, lanes[i]), entry(prios[i], 15, 0));
+    set_cppr(15, 8'hff);
+    for (int i = 0; i < 6; i++) post_event(i % 2, source_at(45, lanes[i]));
+    cycles(200);
+    for (int i = 0; i < 6; i++) begin
+      expect_irq(15, 300);
+      expect_accept(15, xirr(8'hff, source_at(45, lanes[order[i]])));
+      eoi(15, xirr(8'hff, source_at(45, lanes[order[i]])));
+    end
+    expect_no_irq(15, 200);
+    for (int i = 0; i < 6; i++) table_write(source_at(45, lanes[i]), RESET_DATA);
+  endtask
+
+  // The old core holds the source as candidate with CPPR closed while it moves to the other core
+  task automatic retarget_held_candidate(int n);
+    bit [31:0] answer;
+    axi_access write_access;
+    int count;
+    int owner;
+    int old_core;
+    int new_core;
+    table_write(n, entry(8'h28, 13, 0));
+    for (int round = 0; round < 8; round++) begin
+      old_core = (round % 2) ? 14 : 13;
+      new_core = (round % 2) ? 13 : 14;
+      set_cppr(old_core, 8'h00);
+      set_cppr(new_core, 8'hff);
+      send_event(round % 2, n);
+      cycles(200);
+      write_access = axi_post_write(ADDR_TABLE + 16'(4 * n), {10'h0, entry(8'h28, new_core, 0)});
+      cycles(round * 20);
+      set_cppr(old_core, 8'hff);
+      count = 0;
+      owner = -1;
+      for (int k = 0; k < 60; k++) begin
+        accept(old_core, answer);
+        if (answer[23:0] == 24'(16 + n)) begin
+          count++;
+          owner = old_core;
+        end
+        accept(new_core, answer);
+        if (answer[23:0] == 24'(16 + n)) begin
+          count++;
+          owner = new_core;
+        end
+        cycles(6);
+      end
+      while (!(write_access.done)) @(negedge clk);
+      if (count != 1) fail($sformatf("retarget round %0d: source %0d delivered %0d times", round, n, count));
+      if (owner >= 0) eoi(owner, xirr(8'hff, n));
+      eoi(13, 32'hff00_0000);
+      eoi(14, 32'hff00_0000);
+      cycles(20);
+    end
+    table_write(n, entry(8'h28, 13, 1));
+  endtask
+
+  // Accepts at offsets 0 to 63 after the irq rise, each followed at once by EOI
+  task automatic early_eoi_phases(int core, int n, int phase);
+    int first_tag;
+    int second_tag;
+    bit [31:0] answer;
+    table_write(n, entry(8'h44, core, 0));
+    set_cppr(core, 8'hff);
+    for (int round = 0; round < 16; round++) begin
+      send_event(phase % 2, n);
+      expect_irq(core, 300);
+      cycles(round * 4 + phase);
+      first_tag = link_post(core, REG_XIRR, 0, 0);
+      second_tag = link_post(core, REG_XIRR, 1, xirr(8'hff, n));
+      link_wait(first_tag, answer);
+      expect_equal($sformatf("accept at phase %0d", round * 4 + phase), answer, xirr(8'hff, n));
+      link_wait(second_tag, answer);
+      expect_no_irq(core, 220);
+      expect_poll(core, 32'hff00_0000);
+    end
+  endtask
+
+  task automatic withdraw_presented(int n, int core);
+    bit [31:0] answer;
+    int count;
+    table_write(n, entry(8'h12, core, 0));
+    set_cppr(core, 8'hff);
+    for (int round = 0; round < 6; round++) begin
+      send_event(0, n);
+      expect_irq(core, 300);
+      cycles(round * 11);
+      axi_write(ADDR_PENDING_CLEAR + 16'(4 * (n / BANKS)), 32'(1 << (n % BANKS)));
+      count = 0;
+      for (int k = 0; k < 8; k++) begin
+        accept(core, answer);
+        if (answer[23:0] != 0) begin
+          count++;
+          eoi(core, xirr(8'hff, n));
+        end
+        cycles(40);
+      end
+      if (count > 1) fail($sformatf("withdrawn source %0d delivered %0d times", n, count));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Random traffic against the model
+  int random_sources [$];
+  bit random_level [SOURCES];
+  bit traffic_on;
+
+  task automatic random_setup(int count, int level_percent);
+    int n;
+    for (int i = 0; i < count; i++) begin
+      do n = $urandom_range(SOURCES - 1); while (random_level[n] || workload_member[n]);
+      workload_member[n] = 1;
+      random_level[n] = ($urandom_range(99) < level_percent);
+      random_sources.push_back(n);
+      table_write(n, entry($urandom_range(8'hfe, 1), $urandom_range(CORES - 1), 0, random_level[n], $urandom_range(63)));
+    end
+  endtask
+
+  task automatic random_events(int port, longint stop_cycle);
+    int n;
+    int pick;
+    while (cycle < stop_cycle && traffic_on) begin
+      pick = $urandom_range(99);
+      if (pick < 80) n = random_sources[$urandom_range(random_sources.size() - 1)];
+      else if (pick < 97) n = $urandom_range(SOURCES - 1);
+      else n = $urandom_range(2047, SOURCES);
+      if (n < SOURCES && random_level[n] && $urandom_range(99) < 35) post_event(port, n, 0);
+      else post_event(port, n, ($urandom_range(99) >= 5));
+      while (!(event_queue[port].size() == 0)) @(negedge clk);
+      cycles($urandom_range(6));
+    end
+  endtask
+
+  task automatic random_link(longint stop_cycle);
+    int core;
+    int pick;
+    int tag;
+    bit [31:0] value;
+    bit [2:0] index;
+    bit write;
+    while (cycle < stop_cycle && traffic_on) begin
+      core = $urandom_range(CORES - 1);
+      pick = $urandom_range(99);
+      if (core >= 8 && core < 14) begin
+        if (pick < 85) tag = link_post(core, REG_POLL, 0, 0, 0);
+        else if (held_xirr[core].size() != 0) tag = link_post(core, REG_XIRR, 1, held_xirr[core].pop_back(), 0);
+        else if (pick < 92) tag = link_post(core, REG_XIRR, 0, 0, 0);
+        else tag = link_post(core, REG_CPPR, 1, 32'hff, 0);
+      end else if (held_xirr[core].size() != 0 && pick < 45) begin
+        tag = link_post(core, REG_XIRR, 1, held_xirr[core].pop_back(), 0);
+      end else if (pick < 70) begin
+        tag = link_post(core, REG_XIRR, 0, 0, 0);
+      end else if (pick < 78) begin
+        tag = link_post(core, REG_POLL, 0, 0, 0);
+      end else if (pick < 82) begin
+        tag = link_post(core, REG_REJECT, 1, 0, 0);
+      end else if (pick < 87) begin
+        value = ($urandom_range(3) == 0) ? $urandom_range(255) : 32'hff;
+        tag = link_post(core, REG_CPPR, 1, value, 0);
+      end else if (pick < 92) begin
+        value = ($urandom_range(1) == 0) ? $urandom_range(255) : 32'hff;
+        tag = link_post(core, REG_MFRR, 1, value, 0);
+      end else begin
+        index = 3'($urandom_range(7));
+        write = $urandom_range(1);
+        value = $urandom();
+        if (index == REG_XIRR && !write) index = REG_POLL;
+        if (index == REG_XIRR) value[23:0] = 24'h0;
+        tag = link_post(core, index, write, value, 0);
+      end
+      while (!(request_queue.size() < 2)) @(negedge clk);
+      if ($urandom_range(99) < 30) cycles($urandom_range(8));
+    end
+  endtask
+
+  task automatic random_config(longint stop_cycle);
+    int n;
+    int pick;
+    int row;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [21:0] old_data;
+    while (cycle < stop_cycle && traffic_on) begin
+      pick = $urandom_range(99);
+      n = random_sources[$urandom_range(random_sources.size() - 1)];
+      row = $urandom_range(ROWS - 1);
+      if (pick < 25) begin
+        table_read(($urandom_range(3) == 0) ? $urandom_range(SOURCES - 1) : n, data);
+      end else if (pick < 33) begin
+        void'(ecc_decode(word_now[n], old_data));
+        table_write(n, entry($urandom_range(8'hfe, 1), $urandom_range(CORES - 1), $urandom_range(3) == 0,
+                             random_level[n], $urandom_range(63)));
+      end else if (pick < 43) begin
+        axi_write(ADDR_PENDING + 16'(4 * row), $urandom() & 32'h00ff_ffff & ($urandom() | $urandom()));
+      end else if (pick < 53) begin
+        axi_write(ADDR_PENDING_CLEAR + 16'(4 * row), $urandom() & $urandom() & 32'h00ff_ffff);
+      end else if (pick < 68) begin
+        read_register(ADDR_PENDING + 16'(4 * (random_sources[$urandom_range(random_sources.size() - 1)] / BANKS)), data);
+      end else if (pick < 83) begin
+        read_register(ADDR_ACTIVE + 16'(4 * (random_sources[$urandom_range(random_sources.size() - 1)] / BANKS)), data);
+      end else if (pick < 90) begin
+        read_register(ADDR_ERRORS, data);
+        if (data[2] && $urandom_range(1)) axi_write(ADDR_ERRORS, 32'h4);
+      end else if (pick < 95) begin
+        read_register($urandom_range(1) ? ADDR_INFO : ADDR_STATUS, data);
+      end else begin
+        axi_read(16'h4000 + 16'($urandom_range(16'h3fff)), data, response);
+      end
+      cycles($urandom_range(30));
+    end
+  endtask
+
+  // Every core drains what it is offered stop_cycle nothing is left, then nothing may stay pending
+  task automatic drain_and_check(int rounds_quiet = 3);
+    bit [31:0] answer;
+    int quiet;
+    bit [7:0] p;
+    bit [21:0] data;
+    rsp_stall_percent = 0;
+    while (!(request_queue.size() == 0 && request_open.size() == 0)) @(negedge clk);
+    foreach (random_sources[i]) begin
+      if (random_level[random_sources[i]]) post_event(i % 2, random_sources[i], 0);
+    end
+    while (!(event_queue[0].size() == 0 && event_queue[1].size() == 0 && !event_busy[0] && !event_busy[1])) @(negedge clk);
+    for (int c = 0; c < CORES; c++) begin
+      while (held_xirr[c].size() != 0) eoi(c, held_xirr[c].pop_back());
+      set_mfrr(c, 8'hff);
+      set_cppr(c, 8'hff);
+    end
+    quiet = 0;
+    for (int round = 0; round < 40 && quiet < rounds_quiet; round++) begin
+      quiet++;
+      for (int c = 0; c < CORES; c++) begin
+        accept(c, answer);
+        if (answer[23:0] != 0) begin
+          quiet = 0;
+          void'(held_xirr[c].pop_back());
+          eoi(c, {8'hff, answer[23:0]});
+        end
+      end
+      cycles(150);
+    end
+    for (int n = 0; n < SOURCES; n++) begin
+      void'(ecc_decode(word_now[n], data));
+      if (pend_certain(n) && !active[n] && word_offers(word_now[n], int'(data[12:8]), p))
+        fail($sformatf("source %0d still pending after the drain, its event was never delivered", n));
+    end
+  endtask
+
+  task automatic test_random(int seed);
+    longint stop_cycle;
+    watchdog_cycles = 160000;
+    random_setup(40, 25);
+    for (int c = 0; c < CORES; c++) set_cppr(c, (c % 5 == 4) ? $urandom_range(255) : 8'hff);
+    rsp_stall_percent = 8;
+    bready_stall_percent = 20;
+    rready_stall_percent = 20;
+    traffic_on = 1;
+    stop_cycle = cycle + 40000;
+    fork
+      random_events(0, stop_cycle);
+      random_events(1, stop_cycle);
+      random_link(stop_cycle);
+      random_config(stop_cycle);
+    join
+    traffic_on = 0;
+    bready_stall_percent = 0;
+    rready_stall_percent = 0;
+    drain_and_check();
+    $display("random: %0d deliveries, %0d IPI deliveries", deliveries, ipi_deliveries);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Sustained workload: both ports every cycle, half to pending sources, back-to-back accepts
+  task automatic test_workload();
+    longint start;
+    longint events_before;
+    longint deliveries_before;
+    longint taken;
+    longint per_core_before [CORES];
+    int window;
+    bit [23:0] clear_bits;
+    int row;
+    watchdog_cycles = 120000;
+    window = 20000;
+    for (int i = 0; i < 48; i++) begin
+      random_sources.push_back(source_at((i * 37 + 5) % ROWS, (i * 7 + 3) % BANKS));
+      workload_member[random_sources[i]] = 1;
+      workload_pool.push_back(random_sources[i]);
+    end
+    open_cores(0, CORES - 1);
+    foreach (random_sources[i]) table_write(random_sources[i], entry(8'h10 + (i * 29) % 224, i % CORES, 0));
+
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    start = cycle;
+    events_before = events_taken[0] + events_taken[1];
+    deliveries_before = deliveries;
+    for (int c = 0; c < CORES; c++) per_core_before[c] = delivered[c];
+    events_to_pending = 0;
+    event_generate = 1;
+    link_generate = 1;
+    traffic_on = 1;
+    fork
+      begin
+        cycles(window);
+        event_generate = 0;
+        traffic_on = 0;
+      end
+      begin
+        row = 0;
+        while (traffic_on) begin
+          clear_bits = 0;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (!workload_member[source_at(row, bank)]) clear_bits[bank] = 1;
+          end
+          axi_write(ADDR_PENDING_CLEAR + 16'(4 * row), {8'h0, clear_bits});
+          row = (row + 1) % ROWS;
+        end
+      end
+    join
+    @(negedge clk);
+    taken = events_in_window;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    $display("workload: %0d events in %0d cycles, %0d to pending sources, %0d deliveries",
+             taken, window_cycles, events_to_pending, deliveries - deliveries_before);
+    $display("FIGURE events_per_kcycle %0d", taken * 1000 / window_cycles);
+    $display("FIGURE cycles %0d", window_cycles);
+    if (taken < 2 * window_cycles) fail("event ports fell below two events a cycle");
+    for (int c = 0; c < CORES; c++) begin
+      if (delivered[c] - per_core_before[c] < 10)
+        fail($sformatf("core %0d got %0d interrupts during the workload", c, delivered[c] - per_core_before[c]));
+    end
+    cycles(400);
+    link_generate = 0;
+    while (!(!request_busy)) @(negedge clk);
+    drain_and_check();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Event to irq latency over every row phase
+  int latency_max;
+  int latency_min;
+
+  task automatic latency_probe(int core, int n, int port, longint base, int slots);
+    longint taken;
+    longint rise;
+    bit [31:0] answer;
+    for (int i = 0; i < slots; i++) begin
+      while (cycle < base + i * 193) @(posedge clk);
+      send_event(port, n);
+      taken = event_taken[port];
+      @(negedge clk);
+      while (!irq[core] && cycle < taken + 400) @(negedge clk);
+      rise = cycle;
+      if (!irq[core]) fail($sformatf("no irq %0d for the event taken in cycle %0d", core, taken));
+      if (rise - taken > latency_max) latency_max = int'(rise - taken);
+      if (rise - taken < latency_min) latency_min = int'(rise - taken);
+      if (rise - taken > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles from the event in cycle %0d to irq %0d", rise - taken, taken, core));
+      expect_accept(core, xirr(8'hff, n));
+      eoi(core, xirr(8'hff, n));
+    end
+  endtask
+
+  task automatic test_latency();
+    watchdog_cycles = 60000;
+    latency_max = 0;
+    latency_min = 1000;
+    table_write(source_at(0, 5), entry(8'h80, 3, 0));
+    table_write(source_at(63, 18), entry(8'h80, 7, 0));
+    set_cppr(3, 8'hff);
+    set_cppr(7, 8'hff);
+    cycles(300);
+    latency_probe(3, source_at(0, 5), 0, cycle + 10, 128);
+    latency_probe(7, source_at(63, 18), 1, cycle + 10, 128);
+    $display("latency: %0d to %0d cycles over 128 offsets, rows 0 and 63", latency_min, latency_max);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Resets of one domain alone
+  task automatic reset_traffic(longint stop_cycle);
+    fork
+      random_events(0, stop_cycle);
+      random_events(1, stop_cycle);
+      random_link(stop_cycle);
+    join
+  endtask
+
+  // Access on every port in the first cycle after the reset ends
+  task automatic first_cycle_accesses(int n);
+    axi_access read_access;
+    int tag;
+    bit [31:0] answer;
+    longint released;
+    released = cycle;
+    post_event(0, n);
+    tag = link_post(0, REG_CPPR, 0, 0);
+    read_access = axi_post_read(ADDR_TABLE + 16'(4 * n));
+    while (!(events_taken[0] >= events_posted[0])) @(negedge clk);
+    if (event_taken[0] - released > 6)
+      fail($sformatf("event after reset taken %0d cycles after release", event_taken[0] - released));
+    link_wait(tag, answer);
+    while (!(read_access.done)) @(negedge clk);
+    if (read_access.response != OKAY) fail("table read after reset not OKAY");
+    expect_equal("entry after reset", read_access.rdata, {4'h0, ecc_encode(RESET_DATA)});
+  endtask
+
+  task automatic test_reset_core();
+    axi_access write_access;
+    axi_access read_access;
+    bit [31:0] data;
+    longint stop_cycle;
+    watchdog_cycles = 80000;
+    random_setup(12, 25);
+    open_cores(0, CORES - 1);
+
+    // Case F8-core: rst_n alone during traffic with a table write owed its response
+    traffic_on = 1;
+    stop_cycle = cycle + 1500;
+    fork
+      reset_traffic(stop_cycle);
+      begin
+        cycles(400);
+        write_access = axi_post_write(ADDR_TABLE + 16'(4 * random_sources[0]), {10'h0, entry(8'h33, 1, 0)});
+        while (!(write_access.data_sent && write_access.address_sent)) @(negedge clk);
+        cycles(30);
+        traffic_on = 0;
+        core_reset(10);
+        @(posedge clk);
+        drop_queued();
+        first_cycle_accesses(random_sources[1]);
+        if (write_access.response != SLVERR) fail("table write owed across rst_n not answered SLVERR");
+      end
+    join
+    for (int c = 0; c < CORES; c += 7) begin
+      link(c, REG_CPPR, 0, 0, data);
+      link(c, REG_MFRR, 0, 0, data);
+    end
+    for (int row = 0; row < ROWS; row += 5) read_register(ADDR_ACTIVE + 16'(4 * row), data);
+    read_register(ADDR_PENDING + 16'(4 * (random_sources[1] / BANKS)), data);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("irq after reset", irq, 0);
+
+    // Case reset-link-held: rst_n with responses held back, none come after
+    random_setup(6, 0);
+    open_cores(0, CORES - 1);
+    rsp_hold = 1;
+    for (int k = 0; k < 12; k++) void'(link_post(k, REG_XIRR, 0, 0, 0));
+    cycles(30);
+    core_reset(8);
+    @(posedge clk);
+    drop_queued();
+    rsp_hold = 0;
+    cycles(100);
+    first_cycle_accesses(random_sources[12]);
+
+    // Case review2-3-core: rst_n asserted just before clock edges with configuration accesses open
+    for (int k = 0; k < 6; k++) begin
+      read_access = axi_post_read((k % 2) ? ADDR_ECC_INJECT : ADDR_TABLE + 16'(4 * (100 + k)));
+      while (!(read_access.address_sent)) @(negedge clk);
+      cycles(k % 3);
+      core_reset(6 + k % 2, (k < 3) ? 0.001 : 0.2, k % 2);
+      @(posedge clk);
+      drop_queued();
+      while (!(read_access.done)) @(negedge clk);
+      first_cycle_accesses(random_sources[12 + k % 4]);
+      axi_write(ADDR_ECC_INJECT, 0);
+      read_register(ADDR_ECC_INJECT, data);
+      read_register(ADDR_INFO, data);
+    end
+
+    // Case reset-at-handshake: configuration accesses taken in the cycles around the rst_n assertion
+    for (int k = 0; k < 24; k++) begin
+      for (int i = 0; i < 6; i++) void'(axi_post_read(ADDR_TABLE + 16'(4 * (500 + i))));
+      while (read_open_queue.size() == 0) @(negedge clk);
+      cycles(k);
+      core_reset(6, 0.001, k % 2);
+      @(posedge clk);
+      drop_queued();
+      while (read_queue.size() != 0 || read_open_queue.size() != 0) @(negedge clk);
+      first_cycle_accesses(random_sources[12 + k % 4]);
+    end
+
+    // Traffic after the resets
+    random_setup(8, 25);
+    open_cores(0, CORES - 1);
+    traffic_on = 1;
+    stop_cycle = cycle + 3000;
+    fork
+      reset_traffic(stop_cycle);
+      random_config(stop_cycle);
+    join
+    traffic_on = 0;
+    drain_and_check();
+  endtask
+
+  // Event, link and table read in the first cycle after a configuration reset ends
+  task automatic first_cycle_after_cfg_reset(int n);
+    axi_access read_access;
+    int tag;
+    bit [31:0] answer;
+    longint released;
+    released = cycle;
+    post_event(0, random_sources[n % random_sources.size()]);
+    tag = link_post(n % CORES, REG_MFRR, 0, 0);
+    read_access = axi_post_read(ADDR_TABLE + 16'(4 * n));
+    while (!(events_taken[0] >= events_posted[0])) @(negedge clk);
+    if (event_taken[0] - released > 3)
+      fail($sformatf("event after a configuration reset taken %0d cycles after release", event_taken[0] - released));
+    link_wait(tag, answer);
+    while (!(read_access.done)) @(negedge clk);
+    if (read_access.response != OKAY) fail("table read after a configuration reset not OKAY");
+  endtask
+
+  task automatic test_reset_cfg();
+    axi_access write_access;
+    axi_access read_access;
+    bit [31:0] data;
+    int n;
+    longint stop_cycle;
+    watchdog_cycles = 100000;
+    random_setup(12, 25);
+    open_cores(0, CORES - 1);
+    traffic_on = 1;
+    stop_cycle = cycle + 25000;
+    fork
+      reset_traffic(stop_cycle);
+      begin
+        // Case review2-3-cfg: cfg_rst_n at every cycle of a table write, entry old or new and no other changed
+        for (int k = 0; k < 16; k++) begin
+          n = source_at(10 + k, (k * 5) % BANKS);
+          write_access = axi_post_write(ADDR_TABLE + 16'(4 * n),
+                                        {10'h0, entry(8'h60 + k, k, (k % 4) != 3, 0, 21 + k)});
+          while (!(write_access.data_sent && write_access.address_sent)) @(negedge clk);
+          cycles(k);
+          cfg_reset(6, (k % 4 < 2) ? 0.001 : 0.3, k % 2);
+          first_cycle_after_cfg_reset(n);
+          table_read(n + 1, data);
+          table_read(n + BANKS, data);
+          table_read(source_at((10 + k) % ROWS, (k * 5 + 12) % BANKS), data);
+        end
+
+        // Case F8-cfg: cfg_rst_n with a read owed, the next read returns its own data
+        axi_write(ADDR_ECC_INJECT, 32'h0000_0000);
+        for (int k = 0; k < 6; k++) begin
+          read_access = axi_post_read((k % 2) ? ADDR_INFO : ADDR_TABLE + 16'(4 * (400 + k)));
+          while (!(read_access.address_sent)) @(negedge clk);
+          cycles(k);
+          cfg_reset(5, 0.001, k % 2);
+          read_register(ADDR_ECC_INJECT, data);
+          expect_equal("read after a cut-off read", data, 0);
+          read_register(ADDR_STATUS, data);
+          table_read(401, data);
+        end
+
+        // Case cfg-reset-idle: a configuration reset with nothing open changes nothing on the core side
+        cfg_reset(4);
+        read_register(ADDR_INFO, data);
+        for (int row = 0; row < ROWS; row += 8) read_register(ADDR_PENDING + 16'(4 * row), data);
+        traffic_on = 0;
+      end
+    join
+    drain_and_check();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // ECC: corrected single errors, uncorrectable double errors, writes against the scrub
+  task automatic test_ecc();
+    bit [31:0] data;
+    bit [1:0] response;
+    int n;
+    bit [21:0] value;
+    watchdog_cycles = 80000;
+    ecc_errors_known = 0;
+    open_cores(20, 24);
+
+    // Case ecc-single-data: a data bit flipped, presented corrected, reported and rewritten
+    n = source_at(10, 7);
+    axi_write(ADDR_ECC_INJECT, 32'(1 << 9));
+    table_write(n, entry(8'h30, 20, 0));
+    axi_write(ADDR_ECC_INJECT, 0);
+    cycles(150);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after a single error", data & 3, 1);
+    read_register(ADDR_ECC_SOURCE, data);
+    expect_equal("ECC_SOURCE after a single error", data, n);
+    send_event(0, n);
+    expect_irq(20, 300);
+    expect_accept(20, xirr(8'hff, n));
+    eoi(20, xirr(8'hff, n));
+    table_read(n, data);
+    expect_equal("corrected entry", data, {4'h0, ecc_encode(entry(8'h30, 20, 0))});
+    axi_write(ADDR_ERRORS, 32'h3);
+    cycles(400);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS once the entry is rewritten", data & 3, 0);
+
+    // Case ecc-single-check: a check bit flipped, the stored check bits are rewritten
+    n = source_at(17, 16);
+    axi_write(ADDR_ECC_INJECT, 32'(1 << 24));
+    table_write(n, entry(8'h31, 21, 0));
+    axi_write(ADDR_ECC_INJECT, 0);
+    cycles(400);
+    read_register(ADDR_ECC_SOURCE, data);
+    expect_equal("ECC_SOURCE after a check bit error", data, n);
+    table_read(n, data);
+    expect_equal("rewritten entry", data, {4'h0, ecc_encode(entry(8'h31, 21, 0))});
+    send_event(1, n);
+    expect_irq(21, 300);
+    expect_accept(21, xirr(8'hff, n));
+    eoi(21, xirr(8'hff, n));
+    axi_write(ADDR_ERRORS, 32'h3);
+    cycles(300);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after the check bit rewrite", data & 3, 0);
+
+    // Case ecc-double: never presented, reported, SLVERR on a table read, repaired by a write
+    n = source_at(33, 11);
+    axi_write(ADDR_ECC_INJECT, 32'((1 << 2) | (1 << 17)));
+    table_write(n, entry(8'h20, 22, 0));
+    axi_write(ADDR_ECC_INJECT, 0);
+    send_event(0, n);
+    expect_no_irq(22, 400);
+    expect_poll(22, 32'hff00_0000);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after a double error", data & 2, 2);
+    read_register(ADDR_ECC_SOURCE, data);
+    expect_equal("ECC_SOURCE after a double error", data, 32'h8000_0000 | n);
+    axi_read(ADDR_TABLE + 16'(4 * n), data, response);
+    expect_equal("read of an uncorrectable entry", response, SLVERR);
+    expect_equal("stored bits of an uncorrectable entry", data[27:0],
+                 ecc_encode(entry(8'h20, 22, 0)) ^ 28'((1 << 2) | (1 << 17)));
+    table_write(n, entry(8'h20, 22, 0));
+    expect_irq(22, 300);
+    expect_accept(22, xirr(8'hff, n));
+    eoi(22, xirr(8'hff, n));
+    axi_write(ADDR_ERRORS, 32'h3);
+
+    // Case ecc-double-masked: a double error in an entry written masked stays out too
+    n = source_at(34, 12);
+    axi_write(ADDR_ECC_INJECT, 32'((1 << 13) | (1 << 25)));
+    table_write(n, entry(8'h20, 22, 1));
+    axi_write(ADDR_ECC_INJECT, 0);
+    send_event(0, n);
+    expect_no_irq(22, 300);
+    axi_read(ADDR_TABLE + 16'(4 * n), data, response);
+    table_write(n, RESET_DATA);
+
+    // Case review2-5: a write over an entry with a correctable error is not undone by the scrub
+    for (int k = 0; k < 16; k++) begin
+      n = source_at(40 + k, (k * 5) % BANKS);
+      axi_write(ADDR_ECC_INJECT, 32'(1 << ((k % 2) ? 22 + k % 6 : k % 22)));
+      table_write(n, entry(8'h60, 23, 0, 0, k));
+      axi_write(ADDR_ECC_INJECT, 0);
+      cycles(k * 5);
+      value = entry(8'h61 + k, 24, k % 3 == 0, 0, 6'h2a);
+      table_write(n, value);
+      cycles(300);
+      table_read(n, data);
+      expect_equal("entry written over a correctable error", data, {4'h0, ecc_encode(value)});
+    end
+    axi_write(ADDR_ERRORS, 32'h3);
+    cycles(200);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after the scrub cases", data & 3, 0);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Memory BIST through the TAP
+  task automatic expect_bist(string what, bit [23:0] fails);
+    bit [25:0] status;
+    bist_run(status);
+    expect_equal({what, ": MBIST_STATUS"}, status, {2'b01, fails});
+    if (bist_began < 0) fail({what, ": the event ports were never held"});
+    else if (bist_ended - bist_began < 400 || bist_ended - bist_began > 2000)
+      fail($sformatf("%s: ports held for %0d cycles", what, bist_ended - bist_began));
+  endtask
+
+  task automatic test_bist();
+    longint reads_from;
+    bit [25:0] status;
+    bit [31:0] data;
+    int waited;
+    longint stop_cycle;
+    watchdog_cycles = 90000;
+    ecc_errors_known = 0;
+
+    // Case bist-pass: all 24 banks pass
+    bist_status(status);
+    expect_equal("MBIST_STATUS after reset", status, 0);
+    expect_bist("clean banks", 24'h0);
+    table_read(0, data);
+    table_read(SOURCES - 1, data);
+
+    // Case bist-fault: a stuck bit in one bank's model sets that bank's fail bit alone
+    fakeram_fault_pkg::fault_instance = "gen_bank[5].";
+    fakeram_fault_pkg::fault_bit = 3;
+    fakeram_fault_pkg::fault_value = 1;
+    expect_bist("bank 5 bit 3 stuck at 1", 24'h00_0020);
+    fakeram_fault_pkg::fault_instance = "gen_bank[23].";
+    fakeram_fault_pkg::fault_bit = 27;
+    fakeram_fault_pkg::fault_value = 0;
+    expect_bist("bank 23 bit 27 stuck at 0", 24'h80_0000);
+    fakeram_fault_pkg::fault_instance = "gen_bank[0].";
+    fakeram_fault_pkg::fault_bit = 14;
+    fakeram_fault_pkg::fault_value = 1;
+    expect_bist("bank 0 bit 14 stuck at 1", 24'h00_0001);
+    fakeram_fault_pkg::fault_instance = "";
+    expect_bist("clean banks again", 24'h0);
+
+    // Case F6: BIST during traffic, then reset entries and nothing presented stop_cycle software writes
+    random_setup(16, 25);
+    open_cores(0, CORES - 1);
+    traffic_on = 1;
+    stop_cycle = cycle + 4000;
+    reads_from = cycle;
+    fork
+      begin
+        random_events(0, stop_cycle);
+      end
+      begin
+        random_events(1, stop_cycle);
+      end
+      begin
+        random_link(stop_cycle);
+      end
+      begin
+        while (bist_ended < reads_from && cycle < stop_cycle) table_read(random_sources[$urandom_range(15)], data);
+      end
+      begin
+        cycles(600);
+        expect_bist("during traffic", 24'h0);
+        for (int i = 0; i < 16; i++) table_read(random_sources[i], data);
+        cycles(stop_cycle > cycle ? int'(stop_cycle - cycle) : 0);
+      end
+    join
+    traffic_on = 0;
+    for (int c = 0; c < CORES; c++) begin
+      while (held_xirr[c].size() != 0) eoi(c, held_xirr[c].pop_back());
+      set_mfrr(c, 8'hff);
+      set_cppr(c, 8'hff);
+    end
+    cycles(300);
+    for (int c = 0; c < CORES; c++) expect_poll(c, 32'hff00_0000);
+    expect_equal("irq after the BIST", irq, 0);
+    for (int row = 0; row < ROWS; row += 4) begin
+      read_register(ADDR_PENDING + 16'(4 * row), data);
+      read_register(ADDR_ACTIVE + 16'(4 * row), data);
+    end
+
+    // Case bist-trigger: the trigger copies are edge again, so a deassert leaves P
+    for (int i = 0; i < 16; i++) begin
+      if (random_level[random_sources[i]]) begin
+        send_event(0, random_sources[i], 1);
+        send_event(1, random_sources[i], 0);
+      end
+    end
+    cycles(10);
+    for (int i = 0; i < 16; i++) read_register(ADDR_PENDING + 16'(4 * (random_sources[i] / BANKS)), data);
+
+    // Software writes the table again and the pending sources come back
+    for (int i = 0; i < 16; i++) begin
+      random_level[random_sources[i]] = 0;
+      table_write(random_sources[i], entry(8'h40 + i, i, 0));
+    end
+    cycles(300);
+    drain_and_check();
+
+    // Case bist-start-in-reset: a start while rst_n is asserted is ignored
+    fork
+      core_reset(3000);
+      begin
+        cycles(20);
+        bist_start();
+      end
+    join
+    bist_window = 0;
+    cycles(1200);
+    bist_status(status);
+    expect_equal("MBIST_STATUS after a start in reset", status, 0);
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Test access port
+  task automatic test_tap();
+    bit [3:0] captured;
+    bit [63:0] data;
+    bit [25:0] status;
+    bit unused;
+    bit [3:0] codes [] = '{4'h0, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'ha, 4'hb, 4'hc, 4'hd, 4'he, 4'hf};
+    watchdog_cycles = 60000;
+
+    // Case F7: reset with tck held low, then Shift-IR in the first edges after trst_n rises
+    tck_run = 0;
+    #45;
+    trst_n = 0;
+    #40;
+    trst_n = 1;
+    #7;
+    tms = 0;
+    tdi = 0;
+    tck_run = 1;
+    @(posedge tck);
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, IR_IDCODE[i], captured[i]);
+    expect_equal("IR captured in the first Shift-IR", captured, 4'b0001);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_dr(32, 0, data);
+    expect_equal("IDCODE after the first Shift-IR", data[31:0], IDCODE_VALUE);
+
+    // Case tap-idcode: Test-Logic-Reset selects IDCODE
+    tap_ir(IR_BYPASS, captured);
+    tap_reset();
+    tap_dr(32, 64'h1234_5678, data);
+    expect_equal("IDCODE after Test-Logic-Reset", data[31:0], IDCODE_VALUE);
+    tap_dr(40, 64'hab_cdef_0123, data);
+    expect_equal("IDCODE then tdi", data[39:0], {8'h23, IDCODE_VALUE});
+
+    // Case tap-bypass: BYPASS and every code without a register, one bit that captures 0
+    foreach (codes[i]) begin
+      tap_ir(codes[i], captured);
+      expect_equal("IR capture", captured, 4'b0001);
+      tap_dr(9, 64'h1b5, data);
+      expect_equal($sformatf("bypass of code %0x", codes[i]), data[8:0], 9'h16a);
+    end
+
+    // Case tap-pause: an IDCODE read through Pause-DR and Exit2-DR
+    tap_ir(IR_IDCODE, captured);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 0; i < 10; i++) tap_clock(i == 9, 0, data[i]);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    for (int i = 10; i < 32; i++) tap_clock(i == 31, 0, data[i]);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    expect_equal("IDCODE through Pause-DR", data[31:0], IDCODE_VALUE);
+
+    // Case tap-pause-ir: an IR scan through Pause-IR and Exit2-IR, then Capture-DR straight to Exit1-DR
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, IR_BYPASS[0], captured[0]);
+    tap_clock(1, IR_BYPASS[1], captured[1]);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, IR_BYPASS[2], captured[2]);
+    tap_clock(1, IR_BYPASS[3], captured[3]);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    expect_equal("IR captured through Pause-IR", captured, 4'b0001);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_dr(9, 64'h0a5, data);
+    expect_equal("bypass after Pause-IR", data[8:0], 9'h14a);
+    tap_reset();
+
+    // Case tap-status: MBIST_STATUS after reset, and a start with 0 does nothing
+    bist_status(status);
+    expect_equal("MBIST_STATUS after reset", status, 0);
+    tap_ir(IR_MBIST_START, captured);
+    tap_dr(1, 0, data);
+    cycles(200);
+    bist_status(status);
+    expect_equal("MBIST_STATUS after a start with 0", status, 0);
+
+    // Case tap-trst-during-bist: trst_n clears the TAP, the BIST runs on
+    bist_start();
+    cycles(150);
+    trst_n = 0;
+    #30;
+    trst_n = 1;
+    tap_reset();
+    for (int i = 0; i < 20; i++) begin
+      bist_status(status);
+      if (status[24]) break;
+    end
+    expect_equal("MBIST_STATUS after trst_n during BIST", status, {2'b01, 24'h0});
+    while (!(!bist_window)) @(negedge clk);
+
+    // Case tap-start-while-running: a second start during a BIST is ignored
+    bist_start();
+    cycles(100);
+    tap_ir(IR_MBIST_START, captured);
+    tap_dr(1, 1, data);
+    for (int i = 0; i < 20; i++) begin
+      bist_status(status);
+      if (status[24]) break;
+    end
+    while (!(!bist_window)) @(negedge clk);
+    cycles(1500);
+    expect_equal("MBIST_STATUS after a start during a run", status, {2'b01, 24'h0});
+
+    // Case tap-trst-async: trst_n in Shift-DR with tck running returns to IDCODE
+    tap_ir(IR_BYPASS, captured);
+    tap_clock(1, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 0, unused);
+    tap_clock(0, 1, unused);
+    #3;
+    trst_n = 0;
+    #13;
+    trst_n = 1;
+    tap_clock(0, 0, unused);
+    tap_dr(32, 0, data);
+    expect_equal("IDCODE after trst_n in Shift-DR", data[31:0], IDCODE_VALUE);
+  endtask

@@ -1,0 +1,37 @@
+# Testbench in the RTL simulation, built and run as sign-off runs it
+
+TB_TOP := adapazari_intc_tb
+TB_DIR := build/tb
+TB_PERIOD_NS := 0.851
+TB_SOURCES := sim/fakeram_fault_pkg.sv $(RTL_FILES) sim/fakeram7_64x28.sv tb/icg_cell_model.sv tb/$(TB_TOP).sv
+TB_INCLUDES := $(wildcard tb/*.svh)
+
+# One word a run, plusargs joined by colons
+TB_RUNS := test=regs test=present test=random:seed=1 test=random:seed=2 test=workload test=latency \
+           test=reset_core test=reset_cfg test=ecc test=bist test=tap
+
+TB_BINARY := $(TB_DIR)/obj/$(TB_TOP)
+
+$(TB_BINARY): $(TB_SOURCES) $(TB_INCLUDES)
+	@mkdir -p $(TB_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(TB_TOP) -Itb --Mdir $(TB_DIR)/obj -o $(TB_TOP) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
+	    || { tail -n 40 $(TB_DIR)/build.log; exit 1; }
+
+# Every run must end with BENCH PASS ahead of the simulator's own report; the times add up to the 40 s budget
+sim: $(TB_BINARY)
+	@failed=0; total=0; \
+	for run in $(TB_RUNS); do \
+	    args="+$$(echo $$run | sed 's/:/ +/g')"; \
+	    log=$(TB_DIR)/$$(echo $$run | tr ':=' '__').log; \
+	    start=$$(date +%s.%N); \
+	    $(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-28s %-5s %6.2f s  %s\n' "$$args" $$result $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	printf 'total %.2f s, %d failed\n' $$total $$failed; \
+	test $$failed -eq 0
+
+.PHONY: sim
