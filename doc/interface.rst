@@ -186,13 +186,19 @@ edge-triggered one. A source number of 1536 or more is dropped and sets
 ``ERRORS.event_range``. Events never touch the source table, so they are taken during
 table initialization too.
 
+An event taken in cycle t and a link request taken in the same cycle t reach the source
+state together, in cycle t+2, and then act in the order given under `Where requests
+meet`_. A source's P is seen by the sweep from the rows read in cycle t+1 on.
+
 Presenter link
 --------------
 
 A request is taken when ``link_req_valid`` and ``link_req_ready`` are both high. Each request
 gets exactly one response, in the order of the requests, with ``link_rsp_core`` equal to the
 request's core. ``link_req_ready`` falls only while the response queue is full, which happens
-only when ``link_rsp_ready`` is held low. The link takes one request a cycle and answers it
+only when ``link_rsp_ready`` is held low. The queue holds three responses. A request that
+has not been answered when ``rst_n`` takes effect is dropped with its response, since the
+link is reset. The link takes one request a cycle and answers it
 in the second cycle after it is taken, unless responses are held back.
 
 .. list-table::
@@ -237,7 +243,9 @@ CPPR resets to 0x00, so a core sees no interrupt until it lowers its priority by
 CPPR. MFRR resets to 0xFF.
 
 Presentation. Each presenter holds at most one candidate source, loaded from its core's
-sweep result once a sweep. Every cycle it decides what is presented:
+sweep result once a sweep. The result is the most favored candidate among the sources that
+target the core: the lowest priority value, and on equal priorities the lower source
+number. Every cycle it decides what is presented:
 
 * the candidate, when its priority is below both CPPR and MFRR;
 * otherwise the IPI, when MFRR is below CPPR and not above the candidate's priority (0xFF
@@ -269,10 +277,11 @@ The port serves one access at a time. When a complete write (address and data) a
 address are both waiting, the write is served first. Responses are OKAY (0), SLVERR (2)
 or DECERR (3):
 
-* an address that holds no register gets DECERR, and a write there has no effect;
+* an address that holds no register gets DECERR, and a write there has no effect, whatever
+  its strobes;
 * a write with ``axi_wstrb`` other than 4'b1111 gets SLVERR and has no effect;
 * a read of a table entry whose check bits show an uncorrectable error gets SLVERR, with
-  the entry's stored bits as data;
+  the entry's stored bits as data and bit 15 showing the queued state;
 * an access taken but not yet answered when ``rst_n`` asserts gets SLVERR (a response
   already presented on the bus stays as it is);
 * a write to a read-only register or field is ignored and gets OKAY.
@@ -297,7 +306,8 @@ write-one-to-set (W1S) and write-one-to-clear (W1C).
    * - STATUS
      - 0x0004
      - R
-     - init_busy[0], bist_active[1], table_busy[2]
+     - init_busy[0], bist_active[1], table_busy[2] (a table access or scrub in progress);
+       the first two read 0 through this port, which is closed while they are set
    * - ERRORS
      - 0x0008
      - W1C
@@ -373,7 +383,8 @@ can still hold the source under its old target when the new one takes effect; th
 response comes after the second step. Each entry resets to priority 0xFF, target 0,
 mask 1, edge, software 0.
 
-Error flags and the last error source are set by the sweep and by table reads. When one
+Error flags and the last error source are set by the sweep and by table reads. The sweep
+checks every entry, masked or not. When one
 row shows several errors, the lowest bank is reported and the others are found in later
 sweeps. A flag set in the same cycle as a write that clears it stays set. ``ECC_INJECT``
 is cleared by ``rst_n``, applies only to table writes from the AXI port (never to scrubs or
