@@ -146,7 +146,15 @@ module intc_mbist
     end
   end
 
-  // Status
+  // Status; running is a register because it crosses into tck
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= bist_active;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= '0;
@@ -167,7 +175,6 @@ module intc_mbist
   // bist_active falls one cycle after the end pulse, when the engine has raised init_busy,
   // so the ports and the sweep never see a free cycle between the March and the table init
   assign bist_active = state != BIST_IDLE;
-  assign running = bist_active;
   assign bist_end = state == BIST_END;
 
 endmodule

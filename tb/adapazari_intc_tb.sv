@@ -179,7 +179,9 @@ module adapazari_intc_tb;
     end
   end
 
+  // Armed only once a test has set its limit, after the start-up assignments
   initial begin
+    #1;
     wait (watchdog_cycles > 0);
     wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));

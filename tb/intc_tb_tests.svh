@@ -136,7 +136,7 @@
       read_register(ADDR_PENDING + 16'(4 * row), data);
     end
 
-    // Case regs-table: every field of entries in every bank and many rows, read-only fields ignored
+    // Case regs-table (F12): every field of entries in every bank and many rows, read-only fields ignored
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int k = 0; k < 2; k++) begin
         n = source_at((bank * 11 + k * 32) % ROWS, bank);
@@ -205,7 +205,7 @@
         expect_equal("read waiting beside a complete write", read_access.rdata[21:0], entry(8'h10 + k, k, 1, 0, 9));
     end
 
-    // Case regs-back-to-back: accesses on every cfg_clk phase of the crossing, with ready stalls
+    // Case regs-back-to-back (F13): accesses on every cfg_clk phase of the crossing, with ready stalls
     bready_stall_percent = 40;
     rready_stall_percent = 40;
     for (int k = 0; k < 40; k++) begin
@@ -679,7 +679,7 @@
     end
   endtask
 
-  // Every core drains what it is offered stop_cycle nothing is left, then nothing may stay pending
+  // Every core drains what it is offered until nothing is left, then nothing may stay pending
   task automatic drain_and_check(int rounds_quiet = 3);
     bit [31:0] answer;
     int quiet;
@@ -716,6 +716,7 @@
     end
   endtask
 
+  // Case random: events, link requests and configuration accesses at random, then every core drains
   task automatic test_random(int seed);
     longint stop_cycle;
     watchdog_cycles = 160000;
@@ -740,7 +741,7 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
-  // Sustained workload: both ports every cycle, half to pending sources, back-to-back accepts
+  // Case F1 and F11: both ports every cycle, half to pending sources, back-to-back accepts, activity for power
   task automatic test_workload();
     longint start;
     longint events_before;
@@ -806,7 +807,7 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
-  // Event to irq latency over every row phase
+  // Case F10: event to irq latency over 128 consecutive offsets, sources in rows 0 and 63
   int latency_max;
   int latency_min;
 
@@ -1178,7 +1179,7 @@
     fakeram_fault_pkg::fault_instance = "";
     expect_bist("clean banks again", 24'h0);
 
-    // Case F6: BIST during traffic, then reset entries and nothing presented stop_cycle software writes
+    // Case F6: BIST during traffic, then reset entries and nothing presented until software writes
     random_setup(16, 25);
     open_cores(0, CORES - 1);
     traffic_on = 1;

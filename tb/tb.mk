@@ -3,7 +3,7 @@
 TB_TOP := adapazari_intc_tb
 TB_DIR := build/tb
 TB_PERIOD_NS := 0.851
-TB_SOURCES := sim/fakeram_fault_pkg.sv $(RTL_FILES) sim/fakeram7_64x28.sv tb/icg_cell_model.sv tb/$(TB_TOP).sv
+TB_SOURCES := sim/fakeram_fault_pkg.sv $(RTL_FILES) sim/fakeram7_64x28.sv tb/kit_cell_models.sv tb/$(TB_TOP).sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 
 # One word a run, plusargs joined by colons

@@ -1,0 +1,9 @@
+# Memory BIST mode, at speed
+set clk_period 851
+set cfg_clk_period 1702
+
+# Test logic held off, BIST runs through its own muxes
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
