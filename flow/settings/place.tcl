@@ -1,0 +1,10 @@
+# Placement
+
+set place_threads 8
+set place_density 0.80
+set place_seed 1
+set route_adjustment 0.25
+set setup_margin 0
+
+# Placed figures that the floorplan check holds
+set placed_utilization_max 0.80
