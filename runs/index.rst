@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run that decided something, in order. Setup slack is at SS and hold slack at FF,
+both in ``func`` mode, as the flow measures them. Overflow is in global-route tracks and
+DRC is the router's own count. Commits name the RTL that the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 9 9 9 9 8 14 12
+
+   * - run
+     - what
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - r01
+     - trial synthesis, LANES 24 and 12
+     - synthesis
+     - +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 83,839 / 67,703
+     - :doc:`r01-trial-synthesis`
+   * - r02
+     - first placement, no setup repair
+     - placement
+     - -59.8
+     -
+     -
+     -
+     -
+     - 85,500
+     - :doc:`r02-r03-placement`
+   * - r03
+     - placement with setup repair
+     - placement
+     - +55.5
+     - 0
+     -
+     - 49 edges
+     -
+     - 85,830
+     - :doc:`r02-r03-placement`
+   * - r04
+     - clock trees, hold repair
+     - clock tree
+     - +16.2
+     - 0
+     - +12.0
+     -
+     -
+     - 87,133
+     - :doc:`r04-r05-clock-route`
+   * - r05
+     - first routing
+     - detailed route
+     - +16.5
+     - 0
+     - +8.5
+     - 3
+     - 1,680
+     - 89,018
+     - :doc:`r04-r05-clock-route`
