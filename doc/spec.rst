@@ -149,10 +149,10 @@ one it accepted in the interval before. A load gives one candidate and accept cl
 a core accepts at most one source an interval. At a load, a result equal to either
 remembered source is dropped, an accept in the load cycle included; then the current slot
 moves to the previous one. The rule is exact when the pipeline delay D from the P and A
-sample to the load, plus the delay d from accept to the A update, is under one sweep: an
-accept in interval (L[t-1], L[t]] then makes only the results of sweeps t and t+1 stale,
-because sweep t+2 reads its first row at L[t] + 65 - D, after the A update at most
-L[t] + d. Here D + d is about 10 cycles of 64. A result dropped when it need not be only
+sample to the load, plus the delay d from the accept to the A update, is at most one
+sweep: an accept in interval (L[t-1], L[t]] then makes only the results of sweeps t and
+t+1 stale, because sweep t+2 samples its first row after the A update. In the RTL D is 5
+cycles and d is 1, against a sweep of 64 cycles. A result dropped when it need not be only
 delays its source by one sweep, since P stays set.
 
 Retarget. A presenter could hold a source's result from a sweep that read the old target
@@ -167,6 +167,29 @@ single step.
 Withdrawn sources. A deassert or a pending clear during a sweep does not reach a result
 already in the trees, so such a source can be presented once. Its accept returns it and
 its EOI retires it.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol (``make model``, outside CI, each run under five
+minutes). The message model treats events, deasserts, accept, EOI, reject, IPI, table
+writes, pending writes and sweep loads as atomic messages for two sources and two cores,
+and flags any message that a state does not expect. The sweep model runs the pipeline
+cycle by cycle with the implemented delays (D = 5, d = 1), the stale-result rule of the
+presenter, the engine's stall and the two-step retarget, over a sweep shortened to six
+rows, the shortest at which the rule holds; at five rows it finds a double delivery. Both
+check that no source is the candidate of two cores, that no active source is presented,
+that no edge event is accepted twice and that no event is lost, and each known fault
+(one remembered slot, an uncounted accept in the load cycle, a one-step retarget) gives a
+counterexample.
+
+The models leave out ECC, scrub, BIST, resets, the second event port, and more than one
+lane. The message model keeps an earlier, tag-based form of the stale-result rule, so the
+sweep model is the one that matches the RTL. Liveness is argued from the safety
+properties, because a liveness search did not finish. Two rules came out of the models
+and stand in this specification: the accept and the event reach the source state with the
+same delay, so an event in the accept's cycle cannot be lost, and the second step of a
+retarget waits for the load of the first sweep whose row 0 is read after the first step.
 
 Update engine
 -------------
