@@ -21,7 +21,7 @@ $(EQUIV_DIR)/equiv.sha256: $(EQUIV_NETLIST) FORCE
 	@{ $(EQUIV) --version; $(SYNTH) --version; sha256sum $(EQUIV_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.sha256 $(SYNTH_NETLIST)
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/equiv.sha256
 	rm -rf $@ $(@D)/in $(@D)/report.json $(@D)/equiv.log
 	mkdir -p $(@D)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
