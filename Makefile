@@ -12,6 +12,8 @@ include tools/tools.mk
 -include formal/formal.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/back.mk
+-include tools/equiv.mk
 -include scripts/checks.mk
 
 rtl/intc_pkg.sv: model/gen_pkg.py model/regmap.py model/ecc.py
@@ -21,3 +23,24 @@ rtl: rtl/intc_pkg.sv
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: function checks, the flow through detailed routing,
+# early sign-off on the placed design, floorplan targets and equivalence
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci:
+	$(MAKE) model-test
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) early-place
+	$(MAKE) check-floorplan
+	$(MAKE) route-check
+	$(MAKE) equiv
+
+# The whole sign-off: every stage to GDS and views, the sign-off command,
+# then the project's own checks on the final netlist and layout
+signoff:
+	$(MAKE) final views equiv
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) checks

@@ -52,20 +52,20 @@ DRC is the router's own count. Commits name the RTL that the run used.
    * - r04
      - clock trees, hold repair
      - clock tree
-     - +16.2
+     - +19.8
      - 0
      - +12.0
      -
      -
-     - 87,133
+     - 87,803
      - :doc:`r04-r05-clock-route`
    * - r05
      - first routing
      - detailed route
-     - +16.5
+     - +12.1
      - 0
-     - +8.5
-     - 3
-     - 1,680
-     - 89,018
+     - +6.8
+     - 2
+     - 0 (1,680 rail ends at banks)
+     - 88,969
      - :doc:`r04-r05-clock-route`
