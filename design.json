@@ -72,6 +72,7 @@
     "plusargs": [
       "+test=regs",
       "+test=present",
+      "+test=trees",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

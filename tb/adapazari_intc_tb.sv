@@ -303,6 +303,7 @@ module adapazari_intc_tb;
     case (test_name)
       "regs": test_regs();
       "present": test_present();
+      "trees": test_trees();
       "random": test_random(seed);
       "workload": test_workload();
       "latency": test_latency();

@@ -220,6 +220,17 @@
     bready_stall_percent = 0;
     rready_stall_percent = 0;
     for (int k = 0; k < 40; k++) table_read(300 + k, data);
+
+    // Case regs-trigger: with a level entry written last, a deassert of every source clears P of the level sources alone
+    table_write(1001, entry(8'h30, 2, 1, 1));
+    for (int row = 0; row < ROWS; row++) axi_write(ADDR_PENDING + 16'(4 * row), 32'h00ff_ffff);
+    for (int m = 0; m < SOURCES; m++) post_event(m % 2, m, 0);
+    while (!(event_queue[0].size() == 0 && event_queue[1].size() == 0 && !event_busy[0] && !event_busy[1])) @(negedge clk);
+    cycles(SETTLE);
+    for (int row = 0; row < ROWS; row++) read_register(ADDR_PENDING + 16'(4 * row), data);
+    for (int row = 0; row < ROWS; row++) axi_write(ADDR_PENDING_CLEAR + 16'(4 * row), 32'h00ff_ffff);
+    read_register(ADDR_PENDING + 16'(4 * 17), data);
+    expect_equal("PENDING[17] after clearing", data, 0);
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -259,6 +270,9 @@
     link(0, REG_MFRR, 0, 0, answer);
     expect_equal("MFRR read", answer, 32'h9c);
     set_mfrr(0, 8'hff);
+
+    // Case link-queue-full: with responses held back the link takes three requests, then answers all in order
+    for (int hold_after = 0; hold_after < 3; hold_after++) link_queue_full(hold_after);
 
     // Case eoi-values: EOI of values that name no source changes CPPR alone
     eoi(0, 32'h1000_0000);
@@ -439,6 +453,29 @@
     withdraw_presented(source_at(50, 20), 20);
   endtask
 
+  task automatic link_queue_full(int hold_after);
+    int tags [6];
+    bit [31:0] answer;
+    longint limit;
+    for (int k = 0; k < 6; k++) tags[k] = link_post(k * 5 + hold_after, (k % 2) ? REG_MFRR : REG_CPPR, 0, 0);
+    cycles(hold_after);
+    rsp_hold = 1;
+    cycles(20);
+    if (request_open.size() != 3)
+      fail($sformatf("link took %0d requests with responses held back and three queued", request_open.size()));
+    if (link_req_ready) fail("link ready with its response queue full");
+    rsp_hold = 0;
+    limit = cycle + 40;
+    for (int k = 0; k < 6; k++) begin
+      while (!link_answer.exists(tags[k]) && cycle < limit) @(negedge clk);
+      if (!link_answer.exists(tags[k])) begin
+        fail($sformatf("request %0d of six never answered after responses were held back", k));
+        return;
+      end
+      link_wait(tags[k], answer);
+    end
+  endtask
+
   task automatic present_every_lane(int lane_rows [24]);
     int n;
     bit [31:0] answer;
@@ -566,6 +603,171 @@
       end
       if (count > 1) fail($sformatf("withdrawn source %0d delivered %0d times", n, count));
     end
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Sweep trees: one source for every core and lane, the lanes of each group of four on one row
+  function automatic int tree_source(int core, int lane);
+    return source_at((2 * core - lane / 4 + ROWS) % ROWS, lane);
+  endfunction
+
+  // Within a core the pairs have disjoint priority ranges, and the two lanes of a pair sit one
+  // step apart. The first pass puts the lower value on the odd lane where core + pair is even.
+  // The second pass raises that lane, so the other lane wins by one step or, where the odd lane
+  // led, both tie and the even lane must win as the lower source number.
+  function automatic bit [7:0] tree_priority(int core, int lane, int pass);
+    int pair;
+    int rank;
+    bit [7:0] base;
+    bit odd_lower;
+    pair = lane / 2;
+    rank = pair ^ ((core + pair / 2) & 1);
+    base = 8'(8'h10 + 8 * rank + 2 * ((core + pair) % 3));
+    odd_lower = (core + pair) % 2 == 0;
+    if ((lane % 2 == 1) != odd_lower) return base + 8'd1;
+    if (pass == 0) return base;
+    return (lane % 2 == 1) ? base + 8'd1 : base + 8'd2;
+  endfunction
+
+  function automatic bit tree_lane_moves(int core, int lane);
+    return (lane % 2 == 1) == ((core + lane / 2) % 2 == 0);
+  endfunction
+
+  // Sources of one core in the order that accepts must return them
+  function automatic void tree_order(int core, int pass, output int order [BANKS]);
+    int n;
+    bit [7:0] p;
+    bit [7:0] q;
+    for (int lane = 0; lane < BANKS; lane++) order[lane] = tree_source(core, lane);
+    for (int i = 1; i < BANKS; i++) begin
+      for (int j = i; j > 0; j--) begin
+        p = tree_priority(core, order[j] % BANKS, pass);
+        q = tree_priority(core, order[j - 1] % BANKS, pass);
+        if (p > q || (p == q && order[j] > order[j - 1])) break;
+        n = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = n;
+      end
+    end
+  endfunction
+
+  // Entries are written masked, with ECC_INJECT inverting the mask bit and its check bits, so
+  // each is stored as a clean unmasked codeword in one step instead of the two-step write of
+  // about 140 cycles. No source is pending while the table is written, so the retarget wait
+  // that this skips has nothing to protect.
+  task automatic tree_configure(int pass);
+    axi_access access;
+    axi_write(ADDR_ECC_INJECT, 32'(1 << 13) | (32'(ecc_column[13]) << 22));
+    for (int core = 0; core < CORES; core++) begin
+      for (int lane = 0; lane < BANKS; lane++) begin
+        if (pass == 0 || tree_lane_moves(core, lane))
+          access = axi_post_write(ADDR_TABLE + 16'(4 * tree_source(core, lane)),
+                                  {10'h0, entry(tree_priority(core, lane, pass), core, 1)});
+      end
+    end
+    while (!(access.done)) @(negedge clk);
+    axi_write(ADDR_ECC_INJECT, 0);
+  endtask
+
+  // Even rows hold lane groups 0, 2 and 4, odd rows groups 1, 3 and 5
+  task automatic tree_set_pending();
+    for (int row = 0; row < ROWS; row++) axi_write(ADDR_PENDING + 16'(4 * row), (row % 2) ? 32'h00f0_f0f0 : 32'h000f_0f0f);
+  endtask
+
+  task automatic check_every_row();
+    bit [31:0] data;
+    cycles(SETTLE + 4);
+    for (int row = 0; row < ROWS; row++) begin
+      read_register(ADDR_ACTIVE + 16'(4 * row), data);
+      read_register(ADDR_PENDING + 16'(4 * row), data);
+    end
+  endtask
+
+  // Every core accepts its sources one a step; after the first step A and P of every row are read
+  task automatic tree_drain(int pass);
+    int order [BANKS];
+    int expected [CORES][BANKS];
+    int accept_tag [CORES];
+    int eoi_tag [CORES];
+    bit [31:0] answer;
+    for (int core = 0; core < CORES; core++) begin
+      tree_order(core, pass, order);
+      for (int step = 0; step < BANKS; step++) expected[core][step] = order[step];
+    end
+    for (int step = 0; step < BANKS; step++) begin
+      for (int core = 0; core < CORES; core++) begin
+        expect_irq(core, 300);
+        accept_tag[core] = link_post(core, REG_XIRR, 0, 0);
+        if (step != 0) eoi_tag[core] = link_post(core, REG_XIRR, 1, xirr(8'hff, expected[core][step]));
+      end
+      for (int core = 0; core < CORES; core++) begin
+        link_wait(accept_tag[core], answer);
+        expect_equal($sformatf("pass %0d, step %0d, accept by core %0d", pass, step, core), answer,
+                     xirr(8'hff, expected[core][step]));
+        if (step != 0) link_wait(eoi_tag[core], answer);
+        held_xirr[core].delete();
+      end
+      if (step == 0) begin
+        check_every_row();
+        for (int core = 0; core < CORES; core++) eoi(core, xirr(8'hff, expected[core][0]));
+      end
+    end
+    cycles(300);
+    for (int core = 0; core < CORES; core++) expect_poll(core, 32'hff00_0000);
+    check_every_row();
+  endtask
+
+  // Writes to codes 5 to 7 keep the candidate; REJECT drops it until the next load
+  task automatic unused_codes_and_reject(int core, int best);
+    int tags [8];
+    int poll_tags [2];
+    int dropped;
+    bit [31:0] answer;
+    expect_irq(core, 300);
+    for (int k = 0; k < 4; k++) begin
+      tags[2 * k] = link_post(core, 3'(5 + k % 3), 1, 32'hffff_ffff);
+      tags[2 * k + 1] = link_post(core, REG_POLL, 0, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      link_wait(tags[2 * k], answer);
+      link_wait(tags[2 * k + 1], answer);
+      expect_equal($sformatf("core %0d poll after a write to code %0d", core, 5 + k % 3), answer, xirr(8'hff, best));
+    end
+
+    // A load can fall between a REJECT and its poll, but not in both of two tries ten cycles apart
+    dropped = 0;
+    for (int k = 0; k < 2; k++) begin
+      void'(link_post(core, REG_REJECT, 1, 0, 0));
+      poll_tags[k] = link_post(core, REG_POLL, 0, 0);
+      link_wait(poll_tags[k], answer);
+      if (answer == 32'hff00_0000) dropped++;
+      else expect_equal($sformatf("core %0d poll after REJECT", core), answer, xirr(8'hff, best));
+      cycles(10);
+    end
+    if (dropped == 0) fail($sformatf("core %0d kept its candidate through two REJECT writes", core));
+  endtask
+
+  task automatic test_trees();
+    int order [BANKS];
+    watchdog_cycles = 120000;
+    tree_configure(0);
+    open_cores(0, CORES - 1);
+
+    // Case trees-unused-codes: every presenter keeps its candidate through writes to codes 5 to 7, REJECT drops it
+    tree_set_pending();
+    cycles(200);
+    for (int core = 0; core < CORES; core++) begin
+      tree_order(core, 0, order);
+      unused_codes_and_reject(core, order[0]);
+    end
+
+    // Case trees-drain: all 768 sources pending, each core returns its 24 in priority order, A and P of every row checked
+    tree_drain(0);
+
+    // Case trees-swap: the leading lane of every pair raised, the other lane wins or ties and the even lane wins
+    tree_configure(1);
+    tree_set_pending();
+    tree_drain(1);
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -1094,13 +1296,16 @@
     expect_no_irq(22, 400);
     expect_poll(22, 32'hff00_0000);
     read_register(ADDR_ERRORS, data);
-    expect_equal("ERRORS after a double error", data & 2, 2);
+    expect_equal("ERRORS after a double error", data & 3, 2);
     read_register(ADDR_ECC_SOURCE, data);
     expect_equal("ECC_SOURCE after a double error", data, 32'h8000_0000 | n);
+    axi_write(ADDR_ERRORS, 32'h3);
     axi_read(ADDR_TABLE + 16'(4 * n), data, response);
     expect_equal("read of an uncorrectable entry", response, SLVERR);
     expect_equal("stored bits of an uncorrectable entry", data[27:0],
                  ecc_encode(entry(8'h20, 22, 0)) ^ 28'((1 << 2) | (1 << 17)));
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after reading an uncorrectable entry", data & 3, 2);
     table_write(n, entry(8'h20, 22, 0));
     expect_irq(22, 300);
     expect_accept(22, xirr(8'hff, n));
@@ -1134,6 +1339,44 @@
     cycles(200);
     read_register(ADDR_ERRORS, data);
     expect_equal("ERRORS after the scrub cases", data & 3, 0);
+
+    // Case ecc-check-lanes: a check bit flipped in every lane of one row, each source presented and its entry rewritten
+    check_bit_every_lane(60, 24);
+  endtask
+
+  // Written masked with the mask bit, its check bits and one more check bit inverted, so each entry
+  // is stored unmasked in one step with a single check bit wrong. The sweep reports the lowest
+  // bank of a row first and the scrub rewrites one entry a sweep, so writing from bank 23 down
+  // leaves most lanes in error while their sources are pending.
+  task automatic check_bit_every_lane(int row, int core);
+    int order [BANKS];
+    int n;
+    bit [31:0] data;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      axi_write(ADDR_ECC_INJECT, 32'(1 << 13) | ((32'(ecc_column[13]) << 22) ^ 32'(1 << (22 + bank % 6))));
+      table_write(source_at(row, bank), entry(8'h20 + (bank * 5) % BANKS, core, 1));
+    end
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_PENDING + 16'(4 * row), 32'h00ff_ffff);
+    for (int bank = 0; bank < BANKS; bank++) order[(bank * 5) % BANKS] = source_at(row, bank);
+    for (int k = 0; k < BANKS; k++) begin
+      expect_irq(core, 300);
+      expect_accept(core, xirr(8'hff, order[k]));
+      eoi(core, xirr(8'hff, order[k]));
+    end
+    expect_no_irq(core, 200);
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ERRORS after single check bit errors", data & 3, 1);
+    read_register(ADDR_ECC_SOURCE, data);
+    if (data[31] || data[10:0] / BANKS != row)
+      fail($sformatf("ECC_SOURCE read %08x after check bit errors in row %0d", data, row));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      n = source_at(row, bank);
+      table_read(n, data);
+      expect_equal($sformatf("entry %0d after its check bit error", n), data,
+                   {4'h0, ecc_encode(entry(8'h20 + (bank * 5) % BANKS, core, 0))});
+    end
+    axi_write(ADDR_ERRORS, 32'h3);
   endtask
 
   // ------------------------------------------------------------------------------------------

@@ -1,13 +1,13 @@
 # Testbench in the RTL simulation, built and run as sign-off runs it
 
 TB_TOP := adapazari_intc_tb
-TB_DIR := build/tb
+TB_DIR ?= build/tb
 TB_PERIOD_NS := 0.851
 TB_SOURCES := sim/fakeram_fault_pkg.sv $(RTL_FILES) sim/fakeram7_64x28.sv tb/kit_cell_models.sv tb/$(TB_TOP).sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 
 # One word a run, plusargs joined by colons
-TB_RUNS := test=regs test=present test=random:seed=1 test=random:seed=2 test=workload test=latency \
+TB_RUNS := test=regs test=present test=trees test=random:seed=1 test=random:seed=2 test=workload test=latency \
            test=reset_core test=reset_cfg test=ecc test=bist test=tap
 
 TB_BINARY := $(TB_DIR)/obj/$(TB_TOP)
