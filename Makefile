@@ -33,7 +33,7 @@ ci:
 	$(MAKE) model-test
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) early-place
+	$(MAKE) place-early
 	$(MAKE) check-floorplan
 	$(MAKE) route-check
 	$(MAKE) equiv

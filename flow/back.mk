@@ -8,7 +8,6 @@ FINAL_DIR := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/views
 BACK_SDC ?= $(PLACE_SDC)
 PENDING ?= signoff/pending
-LAYOUT_VIEWER ?= openroad -gui -no_init
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_WIDTH ?= 900
 
@@ -120,7 +119,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def flow/views.tcl $(MODEL_SDC_DI
 	@mkdir -p $(@D)
 	rm -f $@
 	$(FLOW_ENV) STAGE_DIR=$(@D) CORNER=$(CORNER_$*) FINAL_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef \
-	    VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/views.tcl < /dev/null > $(@D)/views_$*.log 2>&1 || true
+	    VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc $(PNR_RUN) flow/views.tcl < /dev/null > $(@D)/views_$*.log 2>&1 \
+	    || { tail -n 30 $(@D)/views_$*.log; echo "flow/views.tcl failed"; exit 1; }
 	@test -s $@ || { tail -n 30 $(@D)/views_$*.log; echo "missing $@"; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_ss.lib
@@ -142,9 +142,12 @@ views: $(VIEW_FILES)
 .PHONY: cts route route-check eco final views
 
 # The route check seen failing on a summary with router violations, negative
-# slack and a constraint that matches nothing
+# slack and a constraint that matches nothing, and on one whose only fault is
+# an unconstrained endpoint beside the expected ones
 route-check-case:
 	! python3 scripts/check_route.py --stage route --summary tests/cases/route_summary_bad.txt \
 	    --log tests/cases/route_log_bad.log --pending /dev/null
+	! python3 scripts/check_route.py --stage route --summary tests/cases/route_summary_unconstrained.txt \
+	    --pending /dev/null
 
 .PHONY: route-check-case

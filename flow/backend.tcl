@@ -185,47 +185,12 @@ proc has_antenna_rules {} {
   return 0
 }
 
-# Violations in a report of the detailed router. Markers between a supply
-# rail and the obstruction of a macro alone are counted apart: the M1 and M2
-# rails end a few nm inside the banks' abstracts, which have no layout behind
-# them, and the sign-off router check does not report them.
+# Violations in a report of the detailed router
 proc drc_figures {file} {
   set in [open $file]
   set text [read $in]
   close $in
-  set total [llength [regexp -all -inline -line {^\s*violation type:} $text]]
-  set supply_at_macros 0
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    if {[supply_and_macros $sources]} {
-      incr supply_at_macros
-    }
-  }
-  list drc_violations [expr {$total - $supply_at_macros}] drc_supply_at_macros $supply_at_macros
-}
-
-proc supply_and_macros {sources} {
-  set block [ord::get_db_block]
-  set nets 0
-  set macros 0
-  foreach source $sources {
-    lassign [split $source :] kind name
-    if {$kind eq "net"} {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
-        return 0
-      }
-      incr nets
-    } elseif {$kind eq "inst"} {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-        return 0
-      }
-      incr macros
-    } else {
-      return 0
-    }
-  }
-  expr {$nets && $macros}
+  list drc_violations [llength [regexp -all -inline -line {^\s*violation type:} $text]]
 }
 
 # Signal and clock nets with two or more pins and no wire
@@ -253,9 +218,52 @@ proc wire_length_um {} {
   format %.0f [expr {$length / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 }
 
-proc unconstrained_endpoints {} {
+# Endpoints without a timing check, by kind. Inputs that drive nothing (bits
+# that the specification ignores) and pins whose only bound is a
+# set_max_delay (the reset synchronizers' first stages) are counted apart;
+# the rest are real misses. A name that can't be resolved counts as real.
+proc unconstrained_figures {file} {
   with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-  llength [regexp -all -inline -line {^  \S+} $text]
+  set block [ord::get_db_block]
+  set kinds [dict create endpoint {} unloaded_input {} max_delay_pin {}]
+  foreach {- name} [regexp -all -inline -line {^  (\S+)} $text] {
+    dict lappend kinds [endpoint_kind $block $name] $name
+  }
+  set out [open $file w]
+  dict for {kind names} $kinds {
+    foreach name $names {
+      puts $out "$kind $name"
+    }
+  }
+  close $out
+  list unconstrained_endpoints [llength [dict get $kinds endpoint]] \
+    unconstrained_unloaded_inputs [llength [dict get $kinds unloaded_input]] \
+    unconstrained_max_delay_pins [llength [dict get $kinds max_delay_pin]]
+}
+
+proc endpoint_kind {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL"
+        && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 1} {
+      return unloaded_input
+    }
+    return endpoint
+  }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pins] != 1} {
+    return endpoint
+  }
+  foreach path_end [find_timing_paths -to $pins -path_delay max] {
+    if {[$path_end is_path_delay]} {
+      return max_delay_pin
+    }
+  }
+  return endpoint
 }
 
 proc broken_supplies {} {
@@ -306,10 +314,18 @@ proc read_constraints {} {
 # Slew and load repair with the test controls free. Case analysis holds
 # scan_en and test_mode still in every mode, so repair would leave their
 # trees alone, while sign-off holds them to the slew limits too.
+# A slew margin leaves room for the step from estimated to extracted wires.
 set test_control_ports {scan_en test_mode}
 
-proc repair_design_with_test_controls {} {
+proc repair_design_with_test_controls {slew_margin} {
   unset_case_analysis [get_ports $::test_control_ports]
-  repair_design
+  repair_design -slew_margin $slew_margin
   read_sdc $::env(SDC)
+}
+
+# Pins over their slew or capacitance limit at the slow corner, test controls
+# included: case analysis holds them but leaves their slews timed
+proc limit_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes slow }
+  llength [regexp -all -inline {\(VIOLATED\)} $text]
 }

@@ -97,7 +97,7 @@ while {[mean_register_latency cfg_clk slow] < $target - $balance_tolerance} {
 
 # Slew and load
 estimate_parasitics -placement
-repair_design_with_test_controls
+repair_design_with_test_controls $cts_slew_margin
 
 # Setup, then hold with a margin, at both corners
 repair_timing -setup -setup_margin $cts_setup_margin

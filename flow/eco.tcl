@@ -17,12 +17,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ROUTED_SPEF)
 }
 
-set before [timing_figures]
+set before [concat [timing_figures] [list limit_violations [limit_violations]]]
 write_summary $reports/eco_before.txt $before
 
-# Repair only where the routed design misses
-if {[dict get $before setup_wns_ss_ps] < 0 || [dict get $before hold_wns_ff_ps] < 0} {
+# Repair only where the routed design misses. Slew and load come first, with
+# the test controls free, since the scan enable tree is held by case analysis.
+if {[dict get $before setup_wns_ss_ps] < 0 || [dict get $before hold_wns_ff_ps] < 0
+    || [dict get $before limit_violations] > 0} {
   global_route -start_incremental
+  if {[dict get $before limit_violations] > 0} {
+    repair_design_with_test_controls $eco_slew_margin
+  }
   if {[dict get $before setup_wns_ss_ps] < 0} {
     repair_timing -setup -setup_margin $route_setup_margin
   }
@@ -47,4 +52,4 @@ if {[dict get $before setup_wns_ss_ps] < 0 || [dict get $before hold_wns_ff_ps] 
 
 save_stage eco
 write_verilog -remove_cells $physical_cells $reports/$::env(TOP).v
-write_summary $reports/eco_after.txt [timing_figures]
+write_summary $reports/eco_after.txt [concat [timing_figures] [list limit_violations [limit_violations]]]

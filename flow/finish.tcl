@@ -38,5 +38,5 @@ check_setup -verbose > $reports/check_setup.rpt
 write_summary $reports/summary.txt [concat \
   [drc_figures $reports/drc.rpt] [list unrouted_nets [unrouted_nets]] \
   [timing_figures] \
-  [list unconstrained_endpoints [unconstrained_endpoints] illegal_macros [illegal_macros] broken_supplies [broken_supplies]] \
+  [unconstrained_figures $reports/unconstrained.rpt] [list illegal_macros [illegal_macros] broken_supplies [broken_supplies]] \
   [list wire_length_um [wire_length_um]] [design_figures]]

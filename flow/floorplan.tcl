@@ -27,21 +27,90 @@ foreach name $banks slot $bank_slots {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Halos: a strip at each bank's pin edge is held half empty for the hold
-# buffers that its inputs need, and stays open to them, so no hard keep-out.
-# The strip starts behind the row's end cap, which must not lie under it.
-set dbu [$block getDbUnitsPerMicron]
-set end_cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
-foreach name $banks {
-  set box [[$block findInst $name] getBBox]
-  set halo [odb::dbBlockage_create $block [expr {[$box xMax] + 2 * $end_cap_width}] [$box yMin] \
-    [expr {[$box xMax] + round($bank_pin_halo * $dbu)}] [$box yMax]]
-  $halo setMaxDensity $bank_pin_halo_density
+# Keep-outs around the banks, made of whole rows. The detailed placer keeps
+# every cell out of a partial blockage, so a density limit is built from rows
+# kept out and rows left open: the first of every $period rows stays open.
+# Each keep-out leaves the taps and end caps uncovered.
+proc row_keepouts {block x_low y_low x_high y_high period} {
+  global physical_boxes
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set fixed {}
+  foreach box $physical_boxes {
+    lassign $box low bottom high top
+    if {$high > $x_low && $low < $x_high && $top > $y_low && $bottom < $y_high} {
+      lappend fixed [list $low $high]
+    }
+  }
+  set spans {}
+  set start $x_low
+  foreach span [concat [lsort -integer -index 0 $fixed] [list [list $x_high $x_high]]] {
+    lassign $span low high
+    if {$low - $start >= 4 * $row_height / 5} {
+      lappend spans [list $start $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  set count 0
+  set first [expr {int(ceil(double($y_low - [$core yMin]) / $row_height))}]
+  for {set row $first} {[$core yMin] + ($row + 1) * $row_height <= $y_high} {incr row} {
+    if {($row - $first) % $period == 0} {
+      continue
+    }
+    set bottom [expr {[$core yMin] + $row * $row_height}]
+    foreach span $spans {
+      odb::dbBlockage_create $block [lindex $span 0] $bottom [lindex $span 1] [expr {$bottom + $row_height}]
+      incr count
+    }
+  }
+  return $count
 }
 
-# Taps; no row cut on the east (pin) edge of a bank, so hold buffers sit at its pins
+# Taps; rows end a site from a bank's sides, so hold buffers still sit at its pins
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y $bank_row_halo
+  -halo_width_x $bank_row_margin -halo_width_y $bank_row_halo
+
+set physical_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match PHY_EDGE* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend physical_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Pin edges: a strip at each bank's pin edge is held half empty for the hold
+# buffers that its inputs need, and every other row stays open to them
+set dbu [$block getDbUnitsPerMicron]
+set halo_count 0
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  incr halo_count [row_keepouts $block [$box xMax] [$box yMin] \
+    [expr {[$box xMax] + round($bank_pin_halo * $dbu)}] [$box yMax] $bank_pin_halo_period]
+}
+puts "floorplan: pin edges of [llength $banks] banks kept to one row in $bank_pin_halo_period by $halo_count keep-outs"
+
+# Gaps between banks of a column: the placer packs them with logic, and the
+# global route then overflows there and at the pin edge beside them, since only
+# M2 and M4 run east to west below the banks' M6.
+set columns {}
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMax]]
+}
+set gap_count 0
+set gap_keepouts 0
+dict for {column_x boxes} $columns {
+  set boxes [lsort -integer -index 0 $boxes]
+  foreach below [lrange $boxes 0 end-1] above [lrange $boxes 1 end] {
+    lassign $below - below_top column_east
+    set above_bottom [lindex $above 0]
+    if {$above_bottom > $below_top} {
+      incr gap_keepouts [row_keepouts $block $column_x $below_top $column_east $above_bottom $bank_gap_period]
+      incr gap_count
+    }
+  }
+}
+puts "floorplan: $gap_count gaps between banks kept to one row in $bank_gap_period by $gap_keepouts keep-outs"
 
 # Pins
 place_block_pins

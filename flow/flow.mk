@@ -6,7 +6,6 @@ PLACE_DIR := $(BUILD)/place
 PLACE_SDC ?= constraints/func.sdc
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 EARLY_PLACE_DIR ?= build/signoff-early-place
-PNR_RUN ?= $(PNR)
 export PLATFORM_DIR
 
 KIT_FILES := flow/load.tcl flow/settings/kit.tcl
@@ -22,11 +21,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The router's shell ends without an error code when a script fails, so a
-# stage is judged by the outputs that it writes last.
+# A stage fails on the tool's error code and on any output that it did not write
 define run_stage
 	rm -f $(2)
-	$(FLOW_ENV) STAGE_DIR=$(@D) $(3) $(PNR_RUN) $(1) < /dev/null > $(@D)/$(basename $(notdir $(1))).log 2>&1 || true
+	$(FLOW_ENV) STAGE_DIR=$(@D) $(3) $(PNR_RUN) $(1) < /dev/null > $(@D)/$(basename $(notdir $(1))).log 2>&1 \
+	    || { tail -n 30 $(@D)/$(basename $(notdir $(1))).log; echo "$(1) failed"; exit 1; }
 	@for output in $(2); do \
 	    test -s $$output || { tail -n 30 $(@D)/$(basename $(notdir $(1))).log; echo "missing $$output"; exit 1; }; \
 	done

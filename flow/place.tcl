@@ -12,6 +12,13 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# A buffer at every port that switches; clock ports get their tree instead.
+# buffer_ports passes over inputs under case analysis, so the test controls
+# are let go for it and the constraints read again after.
+unset_case_analysis [get_ports $test_control_ports]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+read_sdc $::env(SDC)
+
 # First placement, for the chains
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

@@ -21,7 +21,7 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_with_test_controls
+repair_design_with_test_controls $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -72,5 +72,5 @@ check_setup -verbose > $reports/check_setup.rpt
 write_summary $reports/summary.txt [concat \
   [list overflow_tracks $overflow] [drc_figures $reports/drc.rpt] [list unrouted_nets [unrouted_nets]] \
   [timing_figures] \
-  [list unconstrained_endpoints [unconstrained_endpoints] illegal_macros [illegal_macros] broken_supplies [broken_supplies]] \
+  [unconstrained_figures $reports/unconstrained.rpt] [list illegal_macros [illegal_macros] broken_supplies [broken_supplies]] \
   [list wire_length_um [wire_length_um]] [design_figures]]

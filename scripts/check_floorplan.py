@@ -133,7 +133,8 @@ def parse_statement(design, section, text):
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
             design["special_layers"][layer].add(name)
     elif section == "BLOCKAGES":
-        if "PLACEMENT" in text and "PARTIAL" not in text and "SOFT" not in text:
+        # The detailed placer keeps every cell out of a partial blockage too
+        if "PLACEMENT" in text and "SOFT" not in text:
             for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
                 design["blockages"].append(tuple(map(int, box)))
 
@@ -193,7 +194,7 @@ class Netlist:
                 ports = [pin for inst, pin in self.design["nets"].get(net, []) if inst == "PIN"]
                 return ("PIN", ports[0]) if ports else None
             inst = driver[0]
-            if not re.match(r"(BUF|INV|HB)", self.master(inst)):
+            if not re.match(r"(BUF|INV|HB|CKINV)", self.master(inst)):
                 return driver
             net = self.pin_net.get((inst, "A"))
             if net is None:
@@ -281,13 +282,16 @@ def main():
         faces_east = west_pins == (component["orient"] in ("FN", "S"))
         report.check(faces_east, f"{name} signal pins on its east edge")
 
-        # No hard keep-out at the pin edge: a row starts at it and no blockage covers it
+        # No full keep-out at the pin edge: rows start within the row margin of
+        # it, and at least half of them are open over their first micron
         edge = component["x"] + round(bank_width * dbu)
-        rows = [r for r in design["rows"] if edge <= r[0] <= edge + 60 and component["y"] <= r[1] < component["y"] + bank_height * dbu]
+        reach = round((float(settings["bank_row_margin"]) + 0.054) * dbu)
+        rows = [r for r in design["rows"] if edge <= r[0] <= edge + reach and component["y"] <= r[1] < component["y"] + bank_height * dbu]
         report.check(len(rows) >= int(bank_height / 0.27) - 1, f"{name} rows reach its pin edge ({len(rows)})")
-        covered = [b for b in design["blockages"] if b[0] <= edge + 1000 and b[2] >= edge
-                   and b[1] < component["y"] + bank_height * dbu and b[3] > component["y"]]
-        report.check(not covered, f"{name} no hard placement blockage at the pin edge")
+        open_rows = [r for r in rows if not any(b[0] < r[0] + 1000 and b[2] > r[0] and b[1] <= r[1] < b[3]
+                                                for b in design["blockages"])]
+        report.check(2 * len(open_rows) >= len(rows),
+                     f"{name} {len(open_rows)} of {len(rows)} rows at the pin edge open to hold buffers")
     channel = (max(columns) - min(columns)) / dbu - bank_width if len(columns) == 2 else 0
     report.check(channel >= 14.0, f"channel between the columns {channel:.2f} um, wide enough for taps")
 
@@ -405,7 +409,7 @@ def main():
         loads = netlist.loads.get(net, [])
         widest = max(widest, len(loads))
         for inst, pin in loads:
-            if re.match(r"(BUF|INV|HB)", netlist.master(inst)):
+            if re.match(r"(BUF|INV|HB|CKINV)", netlist.master(inst)):
                 tree.append(netlist.pin_net.get((inst, "Y")))
             elif pin == "SE":
                 reached.add(inst)

@@ -22,6 +22,14 @@ CONDITIONS = [
     ("broken_supplies", 0, False),
 ]
 
+# Endpoints without a timing check that are expected and only reported:
+# inputs that drive nothing, and pins whose bound is a set_max_delay. They
+# are figures of their own beside unconstrained_endpoints, which counts the rest.
+REPORTED_APART = [
+    ("unconstrained_unloaded_inputs", "inputs that drive nothing"),
+    ("unconstrained_max_delay_pins", "bounded by set_max_delay"),
+]
+
 
 def read_summary(path):
     figures = {}
@@ -95,8 +103,16 @@ def main():
             verdict = "FAIL"
             failed.append(name)
         print(f"{name:28} {value:12g}  {verdict}")
+    if "unconstrained_endpoints" not in args.skip:
+        for name, meaning in REPORTED_APART:
+            if name not in figures:
+                print(f"{name:28} {'missing':>12}  FAIL")
+                failed.append(name)
+            else:
+                print(f"{name:28} {figures[name]:12g}  apart ({meaning})")
+    shown = [condition[0] for condition in CONDITIONS] + [name for name, _ in REPORTED_APART]
     for name, value in figures.items():
-        if name not in [condition[0] for condition in CONDITIONS]:
+        if name not in shown:
             print(f"{name:28} {value:12g}")
 
     if failed:

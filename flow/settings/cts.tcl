@@ -1,6 +1,6 @@
 # Clock tree and the repair behind it
 
-set cts_threads 4
+set cts_threads 8
 
 # Tree
 # The platform prices clock wires at 51 ohm/um; the tree runs on M5 (19).
@@ -23,3 +23,5 @@ set bank_clock_buffer BUFx4_ASAP7_75t_L
 # Repair, ps
 set cts_setup_margin 0
 set cts_hold_margin 12
+# Slew, percent of each limit kept in hand for the routed wires
+set cts_slew_margin 10

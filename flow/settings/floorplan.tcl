@@ -13,8 +13,14 @@ set bank_orientation MY
 set bank_channel 16.2
 set bank_edge_margin 1.08
 set bank_row_halo 0.27
+# Rows, and the M1 and M2 rails that follow them, stop a site clear of a bank's
+# sides. Cut at the edge itself they end 0 to 4 nm from its obstruction, since
+# the bank width is no whole number of sites, and break the spacing rules.
+set bank_row_margin 0.054
 set bank_pin_halo 2.16
-set bank_pin_halo_density 50
+# Keep-outs by whole rows: of every period rows, one stays open
+set bank_pin_halo_period 2
+set bank_gap_period 2
 # Bank origins on a grid common to the rows (0.27) and the M4 tracks (0.048),
 # so that every bank pin lies on a track
 set bank_grid 2.16

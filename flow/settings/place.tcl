@@ -6,5 +6,9 @@ set place_seed 1
 set route_adjustment 0.25
 set setup_margin 0
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+set test_control_ports {scan_en test_mode}
+
 # Placed figures that the floorplan check holds
 set placed_utilization_max 0.80

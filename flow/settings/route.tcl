@@ -19,3 +19,8 @@ set route_end_iteration 64
 # Repair on global routes and after extraction, ps
 set route_setup_margin 0
 set route_hold_margin 8
+
+# Slew, percent of each limit kept in hand: at global route for the detailed
+# wires, and in the ECO on extracted wires for sign-off's own extraction
+set route_slew_margin 10
+set eco_slew_margin 5
