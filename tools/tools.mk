@@ -11,6 +11,11 @@ SIM_THREADS := 4
 EQUIV_THREADS := 4
 export SYNTH PNR SIM EQUIV PNR_THREADS SIM_THREADS EQUIV_THREADS
 
+# Layout stages run as scripts that end the tool with an error code on the
+# first error. Pictures come from OpenROAD's viewer with no display.
+PNR_RUN ?= $(PNR) -exit
+LAYOUT_VIEWER ?= openroad -no_init -no_splash -gui
+
 # Synthesis
 LANES ?= 24
 SYNTH_DIR ?= $(BUILD)/synth$(if $(filter-out 24,$(LANES)),_lanes$(LANES))
