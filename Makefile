@@ -27,7 +27,7 @@ clean:
 # Continuous integration: function checks, the flow through detailed routing,
 # early sign-off on the placed design, floorplan targets and equivalence
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(MAKE) model-test
