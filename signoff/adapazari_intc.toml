@@ -133,3 +133,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched after global placement; the RTL ties the scan outputs low"
+
+# Bump feed points for ir, as flow/floorplan.py places the bumps (its power_sources.toml)
+# on the 176.58 x 117.72 um die: three points on each of the three straps under every pad.
+[power]
+sources.VDD = [["M9", 17.9, 21.0], ["M9", 17.9, 25.0], ["M9", 17.9, 29.0], ["M9", 23.9, 21.0], ["M9", 23.9, 25.0], ["M9", 23.9, 29.0], ["M9", 29.9, 21.0], ["M9", 29.9, 25.0], ["M9", 29.9, 29.0], ["M9", 67.9, 71.0], ["M9", 67.9, 75.0], ["M9", 67.9, 79.0], ["M9", 73.9, 71.0], ["M9", 73.9, 75.0], ["M9", 73.9, 79.0], ["M9", 79.9, 71.0], ["M9", 79.9, 75.0], ["M9", 79.9, 79.0], ["M9", 117.9, 21.0], ["M9", 117.9, 25.0], ["M9", 117.9, 29.0], ["M9", 123.9, 21.0], ["M9", 123.9, 25.0], ["M9", 123.9, 29.0], ["M9", 129.9, 21.0], ["M9", 129.9, 25.0], ["M9", 129.9, 29.0]]
+sources.VSS = [["M9", 20.1, 71.0], ["M9", 20.1, 75.0], ["M9", 20.1, 79.0], ["M9", 26.1, 71.0], ["M9", 26.1, 75.0], ["M9", 26.1, 79.0], ["M9", 32.1, 71.0], ["M9", 32.1, 75.0], ["M9", 32.1, 79.0], ["M9", 70.1, 21.0], ["M9", 70.1, 25.0], ["M9", 70.1, 29.0], ["M9", 76.1, 21.0], ["M9", 76.1, 25.0], ["M9", 76.1, 29.0], ["M9", 82.1, 21.0], ["M9", 82.1, 25.0], ["M9", 82.1, 29.0], ["M9", 120.1, 71.0], ["M9", 120.1, 75.0], ["M9", 120.1, 79.0], ["M9", 126.1, 71.0], ["M9", 126.1, 75.0], ["M9", 126.1, 79.0], ["M9", 132.1, 71.0], ["M9", 132.1, 75.0], ["M9", 132.1, 79.0]]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
