@@ -16,8 +16,20 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # buffer_ports passes over inputs under case analysis, so the test controls
 # are let go for it and the constraints read again after.
 unset_case_analysis [get_ports $test_control_ports]
+set existing [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set existing [$inst getName] 1
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 read_sdc $::env(SDC)
+
+# Timing repair removed the buffer of trst_n once, leaving the port on the
+# TAP flops' reset pins, so the port buffers are kept from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # First placement, for the chains
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed

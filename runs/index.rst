@@ -69,3 +69,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0 (1,680 rail ends at banks)
      - 88,969
      - :doc:`r04-r05-clock-route`
+   * - r06
+     - round two from the frozen RTL
+     - GDS
+     - +15.0
+     - 0
+     - +7.2
+     - 4
+     - 0
+     - 88,780
+     - :doc:`r06-round-two`

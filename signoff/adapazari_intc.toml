@@ -87,6 +87,11 @@ names = ["link_rsp_data[11]", "link_rsp_data[12]", "link_rsp_data[13]", "link_rs
 reason = "XISR is at most 16 + 1535, so the upper 13 bits of its 24-bit field in an XIRR response are always 0"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (DLLx1) where a scan chain passes between clk and cfg_clk, inserted with the chains"
+
+[[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
