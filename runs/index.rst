@@ -79,3 +79,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 88,780
      - :doc:`r06-round-two`
+   * - c01
+     - CI from a fresh clone
+     - routed, equivalence
+     - +15.0
+     - 0
+     - +7.2
+     - 4
+     - 0
+     - 88,780
+     - :doc:`c01-ci-dry-run`

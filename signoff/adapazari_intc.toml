@@ -1,10 +1,14 @@
 include = "signoff/adapazari_intc.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another run's folder by -D build=...
+[vars]
+build = "build/adapazari_intc"
+
 [files]
-synth = "build/adapazari_intc/synth/adapazari_intc.v"
-def = "build/adapazari_intc/final/adapazari_intc.def"
-gds = "build/adapazari_intc/final/adapazari_intc.gds"
+synth = "$build/synth/adapazari_intc.v"
+def = "$build/final/adapazari_intc.def"
+gds = "$build/final/adapazari_intc.gds"
 
 [[mode]]
 name = "func"
