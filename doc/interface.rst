@@ -433,7 +433,10 @@ A BIST start is ignored while ``rst_n`` is asserted or a BIST runs. A BIST holds
 ports and the AXI port not ready, lets the table access in progress finish, stops the
 sweep, drops every presenter's candidate, runs March C- on all 24 banks at once at the core
 clock, and then writes every entry to its reset value before the ports open again. P and A
-keep their values, and the trigger copies return to edge with the entries. The done and
+keep their values, and the trigger copies return to edge with the entries. A table write
+that is waiting for its second step when the BIST starts makes that step after the BIST
+and the table initialization, so its entry holds the written value, every other entry its
+reset value, and the write is answered then. The done and
 fail bits stay until the next start or ``rst_n``. A run takes about 700 core cycles.
 
 Where requests meet

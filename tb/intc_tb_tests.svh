@@ -221,10 +221,10 @@
     rready_stall_percent = 0;
     for (int k = 0; k < 40; k++) table_read(300 + k, data);
 
-    // Case regs-trigger: with a level entry written last, a deassert of every source clears P of the level sources alone
+    // Case regs-trigger: T follows the writes of its own entry alone, so a deassert of every source clears P of level sources only
     table_write(1001, entry(8'h30, 2, 1, 1));
     for (int row = 0; row < ROWS; row++) axi_write(ADDR_PENDING + 16'(4 * row), 32'h00ff_ffff);
-    for (int m = 0; m < SOURCES; m++) post_event(m % 2, m, 0);
+    for (int source = 0; source < SOURCES; source++) post_event(source % 2, source, 0);
     while (!(event_queue[0].size() == 0 && event_queue[1].size() == 0 && !event_busy[0] && !event_busy[1])) @(negedge clk);
     cycles(SETTLE);
     for (int row = 0; row < ROWS; row++) read_register(ADDR_PENDING + 16'(4 * row), data);
