@@ -89,3 +89,23 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 88,780
      - :doc:`c01-ci-dry-run`
+   * - r07
+     - port buffers kept through repair
+     - GDS
+     - +15.6
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 90,187
+     - :doc:`r07-port-buffers`
+   * - s01
+     - first whole sign-off, on r06
+     - sign-off, not finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`s01-first-signoff`
