@@ -39,5 +39,25 @@ equiv``).
      - EQUIVALENT
      - EQUIVALENT
 
-Sign-off's structure check on r07 passed all seven items, with the scan lockup latches
-now listed as allowed latches (the whole run on r06 had failed on them alone).
+Sign-off on r07, run by check (``--only structure`` and ``--only
+slack,clocks,electrical,routing,placement -D build=build/r07``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure
+     - pass, 7 of 7, with the scan lockup latches listed as allowed latches (the whole run
+       on r06 had failed on them alone)
+   * - electrical
+     - pass, 31 of 31: every switching port has its buffer again
+   * - slack
+     - pass, 105 of 105: setup, hold and the other checks in all five modes at SS and FF
+       with extracted parasitics and 5% OCV
+   * - routing
+     - pass, 6 of 6
+   * - placement
+     - pass, 4 of 4
+   * - clocks
+     - not finished when the session ended

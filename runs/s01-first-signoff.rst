@@ -20,6 +20,10 @@ deck runs in windows. These checks finished:
      - pass, 7 of 7
    * - crossings
      - pass, 15 of 15
+   * - macros
+     - pass, 7 of 7
+   * - equiv
+     - pass, 6 of 6
    * - structure
      - fail, 6 of 7: "82 latches not listed under [[allow]] what = latch:
        scan_lockup_0_106 ..."; the lockup latches are now listed, and the check passed on
@@ -29,13 +33,14 @@ deck runs in windows. These checks finished:
 
 Not finished, so not judged on this layout by the whole run: timing (slack, clocks,
 electrical, sdc, constrained, exceptions, corners, parasitics) in every mode at SS and
-FF, gatesim, equiv, rtl, power, ir, drc, goals and record. Earlier targeted runs give the
+FF, gatesim, rtl, routing, power, ir, drc, goals and record. Earlier targeted runs give the
 state of some of them:
 
 - on r06, ``--only slack,clocks,electrical,routing,placement,macros,grid``: slack passed
   all 105 items (every mode at SS and FF with extracted parasitics), routing, placement,
-  macros and grid passed, and electrical failed only ``port_buffers`` on ``trst_n``,
-  fixed in r07;
+  macros and grid passed, and electrical failed only ``port_buffers`` on ``trst_n``;
+- on r07, slack (105 of 105), electrical (31 of 31), routing, placement and structure
+  pass (see r07);
 - the function checks (lock, design, bench, coverage, mutants) pass in CI (c01);
 - the equivalence of the routed netlist with the RTL passes in the flow (r06, r07).
 
