@@ -1,6 +1,10 @@
 include = "signoff/adapazari_intc.limits.toml"
 design = "design.json"
 
+# 90,000 cells: gate-level simulation and the DRC deck take hours, so every
+# time-out is tripled
+patience = 3
+
 # The flow's build folder; another run's folder by -D build=...
 [vars]
 build = "build/adapazari_intc"
