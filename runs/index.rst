@@ -109,3 +109,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      -
      -
      - :doc:`s01-first-signoff`
+   * - s02
+     - whole sign-off, on r07
+     - sign-off, finished
+     - +26.7
+     - 0
+     - +8.4
+     - 1
+     - 0
+     - 90,187
+     - :doc:`s02-whole-signoff`
