@@ -394,10 +394,11 @@ Power grid
 ----------
 
 Signals use M1 to M7 and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and
-M6 straps, M7 straps, and wide M8 and M9 straps under the bumps. A macro grid of M5 straps
-reaches each bank's M4 supply pins. Supply comes from bumps on a 50 um pitch over the
-block, VDD and VSS in a checkerboard starting with VDD at (25, 25) um from the lower left
-corner, each a 16 um pad on the M9 straps.
+M6 straps, M7 straps, and wide M8 and M9 straps in pairs of VDD and VSS. Three pairs run
+under each row and column of bumps, and five more fill each 50 um gap between them. A
+macro grid of M5 straps reaches each bank's M4 supply pins. Supply comes from bumps on a
+50 um pitch over the block, VDD and VSS in a checkerboard starting with VDD at (25, 25) um
+from the lower left corner, each a 16 um pad on the M9 straps.
 
 Static drop scales with current, so the limit of 3% at 1.25 times the heaviest workload's
 power is 2.4% at that power, which is the sign-off limit. The heaviest workload is both

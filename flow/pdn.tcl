@@ -27,6 +27,15 @@ for {set pair 0} {$pair < $top_pairs} {incr pair} {
     -offset [expr {$m9_offset + $shift}] -allow_out_of_core
 }
 
+# Mesh pairs between the bands
+foreach step $mesh_steps {
+  set shift [expr {$step * $mesh_step}]
+  add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_band_pitch \
+    -offset [expr {$m8_offset + $shift}] -allow_out_of_core
+  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_band_pitch \
+    -offset [expr {$m9_offset + $shift}] -allow_out_of_core
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -38,3 +38,7 @@ set bump_points_per_strap 3
 
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch {0.114 0.114}
+
+# Five more pairs in each gap between bump bands, 6.25 um apart
+set mesh_steps {3 4 5 6 7}
+set mesh_step 6.25
