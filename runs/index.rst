@@ -119,3 +119,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 90,187
      - :doc:`s02-whole-signoff`
+   * - r08
+     - M8 and M9 mesh between the bump bands
+     - GDS
+     - +29.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 89,663
+     - :doc:`r08-grid-mesh`

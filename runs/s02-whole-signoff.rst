@@ -116,7 +116,7 @@ Diagnosis, from the report's power table and voltage tables:
   standard cell (149 mV) is at the west edge next to the top bank; the mean over all cells
   is 29 mV on VDD and 24 mV on VSS, 4.2% and 3.4% by themselves.
 
-Planned fix: an M8 and M9 mesh between the bump bands (trial t01 below), and the
+Planned fix: an M8 and M9 mesh between the bump bands (run r08), and the
 SRAM power as the Statement of Work states it, which needs the locked item changed. With
 the locked item as it is, the west third of the die draws about 15 W/mm2, and no grid fed
 from a 50 um bump array has been seen to hold 2.4% at that density on ASAP7.
@@ -156,9 +156,6 @@ Mutants that survive
 - control, 102: ``rtl/intc_cfg_bridge.sv:119``, ``request_toggle != request_seen``
   inverted as the condition that loads ``request_wdata``.
 
-Each needs a better test; none has one yet.
-
-Trial t01: M8 and M9 mesh
--------------------------
-
-See ``t01-grid-mesh.rst``.
+Each needs a better test. Two cases added to the ``bist`` run after this run, a
+one-cycle reset in the middle of a BIST and a BIST start swept across a retarget write's
+wait, pass on the RTL and do not kill mutants 1 and 92.
