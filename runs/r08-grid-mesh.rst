@@ -50,8 +50,10 @@ of commit 5d9c53d from the floorplan on, built in a scratch folder.
 
 Sign-off figures for r08 come from runs by check, each with its own output folder:
 ``--only power,ir`` (power passes, ir fails as above) and ``--only
-slack,electrical,clocks,routing,grid,placement,macros``, of which placement, grid, macros
-and routing pass. The rest of the whole run was not repeated on r08.
+slack,electrical,clocks,routing,grid,placement,macros``, of which slack (105 of 105, every
+mode at SS and FF), electrical (31 of 31), placement, grid, macros and routing pass; clocks
+had not finished when the session ended. The rest of the whole run was not repeated on
+r08.
 
 Worst drop in each 1 um bin, black none to red 160 mV (VDD left, VSS right), drawn by
 ``scripts/drop_map.py``:
