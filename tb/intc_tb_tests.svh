@@ -1492,6 +1492,74 @@
     cycles(1200);
     bist_status(status);
     expect_equal("MBIST_STATUS after a start in reset", status, 0);
+
+    // Case bist-reset-mid-run: a one-cycle rst_n pulse during the r1 reads of elements 2 and 4
+    bist_reset_mid_run(260);
+    bist_reset_mid_run(500);
+
+    // Case bist-late-retarget: the start meets an unmasked table write at every point of its wait
+    bist_against_retarget();
+  endtask
+
+  task automatic bist_reset_mid_run(int offset);
+    bit [25:0] status;
+    watchdog_cycles = cycle + 20000;
+    bist_start();
+    while (bist_began < 0) @(negedge clk);
+    cycles(offset);
+    core_reset(1);
+    bist_window = 0;
+    cycles(200);
+    bist_status(status);
+    expect_equal($sformatf("MBIST_STATUS after a reset %0d cycles into a run", offset), status, 0);
+    expect_bist($sformatf("run after a reset %0d cycles into a run", offset), 24'h0);
+  endtask
+
+  // The start crosses from tck, so each try begins on a tck edge and the write is posted a
+  // measured lead before the start takes the ports
+  task automatic bist_against_retarget();
+    int source = source_at(17, 9);
+    longint base;
+    int lead;
+    axi_access access;
+    bit [25:0] status;
+    bit [31:0] data;
+    bit [21:0] written;
+    bit waiting;
+    watchdog_cycles = cycle + 200000;
+    wait_ready();
+
+    @(posedge tck);
+    base = cycle;
+    bist_start();
+    while (bist_began < 0) @(negedge clk);
+    lead = int'(bist_began - base);
+    while (bist_window) @(negedge clk);
+    cycles(SETTLE + 2);
+
+    for (int offset = 40; offset <= 200; offset += 3) begin
+      written = entry(8'h20 + offset[7:0], offset % CORES, 0);
+      @(posedge tck);
+      base = cycle;
+      fork
+        bist_start();
+        begin
+          cycles(lead > offset ? lead - offset : 0);
+          access = axi_post_write(ADDR_TABLE + 16'(4 * source), {10'h0, written});
+        end
+      join
+      while (bist_window || !access.done) @(negedge clk);
+      cycles(SETTLE + 2);
+      waiting = access.taken < bist_began && access.answered >= bist_began;
+      if (waiting && access.answered < bist_ended)
+        fail($sformatf("write taken %0d cycles before the BIST hold was answered inside it, %0d cycles in",
+                       bist_began - access.taken, access.answered - bist_began));
+      table_read(source, data);
+      if (waiting) expect_equal($sformatf("entry after a BIST %0d cycles into its write", offset),
+                                                  data[21:0], {written[21:16], 1'b0, written[14:0]});
+      bist_status(status);
+      expect_equal($sformatf("MBIST_STATUS with a write %0d cycles ahead", offset), status, {2'b01, 24'h0});
+    end
   endtask
 
   // ------------------------------------------------------------------------------------------
