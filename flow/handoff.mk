@@ -10,6 +10,10 @@ SIGNOFF_DIR ?= build/signoff/$(TOP)
 SIGNOFF_FIGURES ?= runs/signoff.csv
 HANDOFF_MODES := func shift capture bist tap
 HANDOFF_CORNERS := ss tt ff
+comma := ,
+empty :=
+space := $(empty) $(empty)
+HANDOFF_CORNER_ORDER := $(subst $(space),$(comma),$(HANDOFF_CORNERS))
 HANDOFF_CLOCKS := clk,cfg_clk,tck
 MODEL_MODE := $(VIEW_MODE)
 SUPPLY_LAYER := M9
@@ -101,13 +105,18 @@ $(HANDOFF_RECORD) $(HANDOFF_WORK)/signoff.json &: $(FINAL_DIR)/$(TOP).gds script
 	    --def $(FINAL_DIR)/$(TOP).def --gds $(FINAL_DIR)/$(TOP).gds --synth $(SYNTH_NETLIST) --top $(TOP) \
 	    --out-dir $(HANDOFF_DIR)/signoff --summary $(HANDOFF_WORK)/signoff.json
 
-# Port timing at SS: the abstract and the SS model read back as the one macro
-# of a small top, against the routed block with its parasitics
-# $(call port_timing,SOURCE,VARIABLES)
+# Port timing at SS and FF: the abstract and that corner's model read back as
+# the one macro of a small top, against the routed block with its
+# parasitics, each in a session of one corner
+PORT_CORNERS := ss ff
+CORNER_NAME_ss := slow
+CORNER_NAME_ff := fast
+
+# $(call port_timing,SOURCE,CORNER,VARIABLES)
 define port_timing
 	@mkdir -p $(@D)
 	rm -f $@
-	$(FLOW_ENV) TIMING_SOURCE=$(1) PORT_TABLE=$@ $(2) $(PNR_RUN) flow/port_timing.tcl \
+	$(FLOW_ENV) TIMING_SOURCE=$(1) CORNER=$(CORNER_NAME_$(2)) PORT_TABLE=$@ $(3) $(PNR_RUN) flow/port_timing.tcl \
 	    < /dev/null > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; echo "port timing of the $(1) failed"; exit 1; }
 	@test -s $@ || { tail -n 30 $(basename $@).log; echo "missing $@"; exit 1; }
 endef
@@ -116,31 +125,42 @@ $(HANDOFF_WORK)/$(WRAPPER_TOP).v: $(FINAL_DIR)/$(TOP).v scripts/port_compare.py
 	@mkdir -p $(@D)
 	python3 scripts/port_compare.py wrapper --netlist $< --top $(TOP) --wrapper-top $(WRAPPER_TOP) --out $@
 
-$(HANDOFF_WORK)/ports_model.txt: $(HANDOFF_DIR)/layout/$(TOP).lef $(HANDOFF_DIR)/timing/$(TOP)_ss.lib \
+$(HANDOFF_WORK)/ports_model_%.txt: $(HANDOFF_DIR)/layout/$(TOP).lef $(HANDOFF_DIR)/timing/$(TOP)_%.lib \
     $(HANDOFF_DIR)/constraints/$(MODEL_MODE).sdc $(HANDOFF_WORK)/$(WRAPPER_TOP).v flow/port_timing.tcl $(BACK_FILES)
-	$(call port_timing,model,ABSTRACT_LEF=$(HANDOFF_DIR)/layout/$(TOP).lef MODEL_LIB=$(HANDOFF_DIR)/timing/$(TOP)_ss.lib \
+	$(call port_timing,model,$*,ABSTRACT_LEF=$(HANDOFF_DIR)/layout/$(TOP).lef MODEL_LIB=$(HANDOFF_DIR)/timing/$(TOP)_$*.lib \
 	    WRAPPER=$(HANDOFF_WORK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) SDC=$(HANDOFF_DIR)/constraints/$(MODEL_MODE).sdc)
 
-$(HANDOFF_WORK)/ports_block.txt: $(FINAL_DIR)/$(TOP).def constraints/$(MODEL_MODE).sdc constraints/common.sdc \
+$(HANDOFF_WORK)/ports_block_%.txt: $(FINAL_DIR)/$(TOP).def constraints/$(MODEL_MODE).sdc constraints/common.sdc \
     flow/port_timing.tcl $(BACK_FILES)
-	$(call port_timing,block,FINAL_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=constraints/$(MODEL_MODE).sdc)
+	$(call port_timing,block,$*,FINAL_DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=constraints/$(MODEL_MODE).sdc)
 
-$(HANDOFF_DIR)/timing/port_timing_ss.txt $(HANDOFF_WORK)/ports.json &: $(HANDOFF_WORK)/ports_model.txt \
-    $(HANDOFF_WORK)/ports_block.txt $(HANDOFF_WORK)/constraints.json scripts/port_compare.py
-	python3 scripts/port_compare.py table --top $(TOP) --model $< --block $(HANDOFF_WORK)/ports_block.txt \
+$(HANDOFF_DIR)/timing/port_timing_%.txt $(HANDOFF_WORK)/ports_%.json &: $(HANDOFF_WORK)/ports_model_%.txt \
+    $(HANDOFF_WORK)/ports_block_%.txt $(HANDOFF_WORK)/constraints.json scripts/port_compare.py
+	python3 scripts/port_compare.py table --top $(TOP) --corner $* --model $< --block $(HANDOFF_WORK)/ports_block_$*.txt \
 	    --model-sdc "this folder's constraints/$(MODEL_MODE).sdc" --block-sdc "the block's own constraints/$(MODEL_MODE).sdc" \
 	    --constraints $(HANDOFF_WORK)/constraints.json --mode $(MODEL_MODE) \
-	    --out $(HANDOFF_DIR)/timing/port_timing_ss.txt --summary $(HANDOFF_WORK)/ports.json
+	    --out $(HANDOFF_DIR)/timing/port_timing_$*.txt --summary $(HANDOFF_WORK)/ports_$*.json
+
+# Keep both sessions' tables for reading
+.SECONDARY: $(foreach corner,$(PORT_CORNERS),$(addprefix $(HANDOFF_WORK)/ports_,model_$(corner).txt block_$(corner).txt))
+
+# The models' clock-to-output delays fall from SS through TT to FF, as they
+# do when each corner is written in a session of its own
+$(HANDOFF_WORK)/corners.json: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/$(TOP)_$(corner).lib) \
+    scripts/view_checks.py
+	python3 scripts/view_checks.py corners $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(HANDOFF_DIR)/timing/$(TOP)_$(corner).lib) \
+	    --order $(HANDOFF_CORNER_ORDER) --summary $@
 
 # Notes and manifest, written again on every hand-off for the commit
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/layout/$(TOP),.gds .lef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/$(TOP)_$(corner).lib) \
-    $(HANDOFF_DIR)/timing/$(TOP).spef $(HANDOFF_DIR)/timing/port_timing_ss.txt \
+    $(HANDOFF_DIR)/timing/$(TOP).spef $(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/timing/port_timing_$(corner).txt) \
     $(addprefix $(HANDOFF_DIR)/netlist/$(TOP),.v _pg.v) $(HANDOFF_SDC) \
     $(addprefix $(HANDOFF_DIR)/test/,scan_chains.csv test_modes.txt tap_instructions.txt) $(HANDOFF_RECORD)
 
 HANDOFF_SUMMARIES := $(addprefix $(HANDOFF_WORK)/,gds.json lef.json constraints.json netlists.json chains.json \
-    signoff.json ports.json) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lib_$(corner).json)
+    signoff.json corners.json) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lib_$(corner).json) \
+    $(foreach corner,$(PORT_CORNERS),$(HANDOFF_WORK)/ports_$(corner).json)
 
 $(HANDOFF_DIR)/README.txt: $(HANDOFF_FILES) $(HANDOFF_SUMMARIES) scripts/handoff_notes.py FORCE
 	python3 scripts/handoff_notes.py notes --top $(TOP) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
@@ -168,7 +188,9 @@ handoff-cases:
 	    $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=tests/cases/clocks_case.txt) \
 	    --mode func=tests/cases/func_wrong_budget.sdc --out-dir $(HANDOFF_WORK)/cases/constraints \
 	    --settings $(HANDOFF_WORK)/cases/test_modes.txt
-	! python3 scripts/port_compare.py table --top $(TOP) --model tests/cases/ports_model_bad.txt \
+	! python3 scripts/view_checks.py corners $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=tests/cases/model_no_tck.lib) \
+	    --order $(HANDOFF_CORNER_ORDER) --summary $(HANDOFF_WORK)/cases/corners.json
+	! python3 scripts/port_compare.py table --top $(TOP) --corner ss --model tests/cases/ports_model_bad.txt \
 	    --block tests/cases/ports_block_case.txt --model-sdc case --block-sdc case \
 	    --constraints tests/cases/constraints_case.json --mode $(MODEL_MODE) --out $(HANDOFF_WORK)/cases/port_timing.txt
 

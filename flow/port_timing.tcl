@@ -1,21 +1,26 @@
-# Worst setup and hold slack at every port at the slow corner, either of the
-# routed block with its parasitics or of its hand-off views read as a macro
+# Worst setup and hold slack at every port at one corner, either of the
+# routed block with its parasitics or of its hand-off views read as a macro.
+# One corner a session, as the views were written.
 
 source [file dirname [file normalize [info script]]]/backend.tcl
 set_thread_count $::env(PNR_THREADS)
 set source $::env(TIMING_SOURCE)
+set corner $::env(CORNER)
+if {![dict exists {slow ss typical tt fast ff} $corner]} {
+  error "CORNER is slow, typical or fast, not $corner"
+}
 
-read_corner_views [list slow]
+read_corner_views [list $corner]
 if {$source eq "block"} {
   read_db $::env(FINAL_DB)
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
 } elseif {$source eq "model"} {
   read_lef $::env(ABSTRACT_LEF)
-  read_liberty -corner slow $::env(MODEL_LIB)
+  read_liberty -corner $corner $::env(MODEL_LIB)
   read_verilog $::env(WRAPPER)
   link_design $::env(WRAPPER_TOP)
-  set ::boundary_corner ss
+  set ::boundary_corner [dict get {slow ss typical tt fast ff} $corner]
 } else {
   error "TIMING_SOURCE is block or model, not $source"
 }

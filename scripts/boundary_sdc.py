@@ -446,6 +446,23 @@ def build_mode(mode, sdc_path, ports, buses, config, arrivals, constraints_dir):
         text.append(f"{record['command']} -clock {clock}{edge} {side} {delay} "
                     f"{objects_text(record['objects'], buses)}")
 
+    # The model writer computes each arc from the cells' delays without the
+    # derates, so the top derates the model's arcs as the block derates its
+    # cells. A derate on named cells, the SRAMs, cannot reach inside the
+    # model and is left out below.
+    derates = [record for record in records if record["command"] == "set_timing_derate"]
+    if derates:
+        text.append("")
+        text.append("# On-chip variation")
+        text += wrap("The timing models' arcs are the cells' delays without derates, so the block's derates "
+                     "apply to them at the top.")
+        for record in derates:
+            if record["objects"]:
+                continue
+            words = ["set_timing_derate"] + [flag for flag in ("-early", "-late", "-cell_delay", "-net_delay")
+                                             if flag in record["flags"]]
+            text.append(" ".join(words + [number(record["value"])]))
+
     exceptions = [record for record in records if record["command"] in EXCEPTIONS]
     if exceptions:
         text.append("")
@@ -476,8 +493,12 @@ def build_mode(mode, sdc_path, ports, buses, config, arrivals, constraints_dir):
         del text[arrival_block - 1:arrival_at + 1]
 
     left_out = []
-    if any(record["command"] == "set_timing_derate" for record in records):
-        left_out.append("On-chip variation derates, which the timing models already carry.")
+    for record in derates:
+        if record["objects"]:
+            cells = ", ".join(name.split(":", 1)[1] for name in record["objects"])
+            side = "early" if "-early" in record["flags"] else "late"
+            left_out.append(f"The {side} derate of {number(record['value'])} on {cells}, which stand inside the "
+                            "timing models; their arcs through these cells take the block-wide derate above.")
     for file in skipped:
         left_out.append(f"The sign-off helper {file}, whose reference pins lie inside the block.")
     if left_out:

@@ -12,6 +12,7 @@ from pathlib import Path
 from text_table import table
 
 CORNERS = ("ss", "tt", "ff")
+PORT_CORNERS = ("ss", "ff")
 
 # What each file of the folder holds
 CONTENTS = [
@@ -19,7 +20,7 @@ CONTENTS = [
     (r"layout/.*\.lef", "abstract: size, pins, obstructions, M9 supply pins"),
     (r"timing/.*_(ss|tt|ff)\.lib", "timing model at {0}"),
     (r"timing/.*\.spef", "parasitics, one RC set for SS, TT and FF"),
-    (r"timing/port_timing_ss\.txt", "port timing of the views against the block at SS"),
+    (r"timing/port_timing_(ss|ff)\.txt", "port timing of the views against the block at {0}"),
     (r"netlist/.*_pg\.v", "final netlist with supply connections"),
     (r"netlist/.*\.v", "final netlist"),
     (r"constraints/(\w+)\.sdc", "constraints of mode {0} at the ports"),
@@ -139,7 +140,8 @@ def notes(args):
     netlists = load(work / "netlists.json")
     chains = load(work / "chains.json")
     record = load(work / "signoff.json")
-    ports = load(work / "ports.json")
+    ports = {corner: load(work / f"ports_{corner}.json") for corner in PORT_CORNERS}
+    corners = load(work / "corners.json")
     top = args.top
 
     text = [f"{top} hand-off", "=" * len(f"{top} hand-off"), ""]
@@ -194,20 +196,31 @@ def notes(args):
         groups.setdefault(reason, []).append(port)
     text += table(["ports", "reason"], [[port_ranges(names), reason] for reason, names in groups.items()])
     text.append("")
-    text += paragraph("The models carry the block's on-chip variation derates (5%, and 10% on the SRAMs), so none "
-                      "should be applied to them again. The model writer leaves out path exceptions with -to or "
+    text += paragraph("The model writer builds each arc from the cells' delays without the on-chip variation "
+                      "derates, so the models are nominal: the top applies the block's derates (5% early and late, "
+                      "set in each mode's constraints here) to the models' arcs, and an arc through an SRAM then "
+                      "takes 5% where the block takes 10%. The model writer leaves out path exceptions with -to or "
                       "-through, here the bounds on the crossings between tck and clk inside the block. The SRAM "
                       "has a typical view only, which serves every corner, so an arc whose path passes an SRAM is "
                       "an estimate.")
-    groups = ports["groups"]
-    text += paragraph("The abstract and the SS model were read back into a fresh timing session as the one macro "
-                      "of a small top, under the boundary constraints of mode "
+    ratios = corners["ratios"]
+    text += paragraph(f"On each of the {corners['arcs']} clock-to-output arcs the delay falls from SS through TT to "
+                      f"FF, as it must when each corner is written alone (median TT/SS {ratios['tt/ss']['median']:.3f}, "
+                      f"FF/TT {ratios['ff/tt']['median']:.3f}; largest {corners['largest_ps']['ss']:.1f}, "
+                      f"{corners['largest_ps']['tt']:.1f} and {corners['largest_ps']['ff']:.1f} ps). A fast model "
+                      "that carried the slow delays would hide hold misses at the top.")
+    text += paragraph("The abstract and the SS and FF models were read back into a fresh timing session, one corner "
+                      "a session, as the one macro of a small top, under the boundary constraints of mode "
                       f"{args.model_mode}, and each port's worst slack was compared with the routed block's own "
-                      "under its sign-off constraints (timing/port_timing_ss.txt). A positive difference means "
-                      "that the model is optimistic.")
-    text += table(["check", "ports", "largest difference (ps)", "at", "mean (ps)"],
-                  [[group, values["ports"], f"{values['worst_ps']:+.1f}", values["worst_port"],
-                    f"{values['mean_ps']:+.1f}"] for group, values in groups.items()])
+                      "at the same corner under its sign-off constraints (timing/port_timing_ss.txt and "
+                      "timing/port_timing_ff.txt). A positive difference means that the model is optimistic. "
+                      "Setup binds at SS and hold at FF.")
+    text += table(["corner", "check", "ports", "most optimistic (ps)", "at", "most pessimistic (ps)", "at",
+                   "mean (ps)"],
+                  [[corner.upper(), group, values["ports"], f"{values['optimistic_ps']:+.1f}",
+                    values["optimistic_port"], f"{values['pessimistic_ps']:+.1f}", values["pessimistic_port"],
+                    f"{values['mean_ps']:+.1f}"] for corner in PORT_CORNERS
+                   for group, values in ports[corner]["groups"].items()])
     text.append("")
     bounded = constraints["modes"][args.model_mode]["max_delay_ports"]
     if bounded:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Read back the hand-off views: timing model arcs, abstract pins and bump straps, GDS cells and netlists."""
+"""Read back the hand-off views: timing model arcs and corners, abstract pins and bump straps, GDS cells and netlists."""
 
 import argparse
 import json
@@ -46,6 +46,9 @@ def liberty_groups(text):
                 stack.append(group)
                 index = close + 2
             else:
+                # A complex attribute, kept under its name with "()" as its
+                # argument tokens
+                stack[-1][2][f"{token}()"] = [word.strip('"') for word in tokens[index + 2:close] if word != ","]
                 index = close + 2 if close + 1 < len(tokens) and tokens[close + 1] == ";" else close + 1
         else:
             index += 1
@@ -119,6 +122,86 @@ def check_liberty(args):
                "without_arcs": {name: allowed[name] for name in without}}
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"view_checks: {args.lib}: arcs against {clock_arcs}, {len(without)} ports without arcs as listed")
+
+
+# Corners: each model written in a session of its own
+
+def output_delays(path):
+    """The first entry of each clock-to-output delay table, by (pin, clock, edge, table)."""
+    root = liberty_groups(Path(path).read_text())
+    cells = [cell for library in root[3] if library[0] == "library" for cell in library[3] if cell[0] == "cell"]
+    if len(cells) != 1:
+        raise ValueError(f"{path} holds {len(cells)} cells")
+    delays = {}
+
+    def visit(group):
+        for child in group[3]:
+            if child[0] == "bus":
+                visit(child)
+            if child[0] != "pin" or child[2].get("direction") != "output":
+                continue
+            for timing in child[3]:
+                kind = timing[2].get("timing_type", "combinational")
+                if timing[0] != "timing" or kind not in ("rising_edge", "falling_edge"):
+                    continue
+                for values in timing[3]:
+                    if values[0] not in ("cell_rise", "cell_fall"):
+                        continue
+                    entries = values[2].get("values()")
+                    if not entries:
+                        raise ValueError(f"{path}: pin {child[1]} has a {values[0]} table without values")
+                    first = entries[0].split(",")[0].strip()
+                    try:
+                        delays[(child[1], timing[2].get("related_pin", ""), kind, values[0])] = float(first)
+                    except ValueError:
+                        raise ValueError(f"{path}: pin {child[1]}: {values[0]} value not understood: {first}")
+    visit(cells[0])
+    return delays
+
+
+def check_corners(args):
+    """Clock-to-output delays must fall from SS through TT to FF on every arc.
+
+    A model written with several corners loaded takes the slow corner's
+    clock-to-output delays into the fast view, and a top then reads hold at
+    the block's outputs as better than it is."""
+    faults = []
+    delays = {}
+    for entry in args.lib:
+        corner, _, path = entry.partition("=")
+        try:
+            delays[corner] = output_delays(path)
+        except (ValueError, OSError) as error:
+            fail([f"{path}: {error}"])
+        if not delays[corner]:
+            faults.append(f"{path} has no clock-to-output arc")
+    order = args.order.split(",")
+    if sorted(order) != sorted(delays):
+        fail([f"corners {sorted(delays)} given, {order} expected"])
+    arcs = set(delays[order[0]])
+    for corner in order[1:]:
+        for arc in sorted(arcs ^ set(delays[corner]))[:5]:
+            faults.append(f"arc {arc} is not in every corner's model")
+        arcs &= set(delays[corner])
+    ratios = {}
+    for slower, faster in zip(order, order[1:]):
+        values = []
+        for arc in sorted(arcs):
+            slow_delay, fast_delay = delays[slower][arc], delays[faster][arc]
+            if not fast_delay < slow_delay:
+                faults.append(f"{' '.join(arc)}: {fast_delay:g} ps at {faster.upper()} is not below "
+                              f"{slow_delay:g} ps at {slower.upper()}")
+            elif slow_delay > 0:
+                values.append(fast_delay / slow_delay)
+        if values:
+            values.sort()
+            ratios[f"{faster}/{slower}"] = {"median": round(values[len(values) // 2], 3), "max": round(values[-1], 3)}
+    if faults:
+        fail(faults)
+    summary = {"arcs": len(arcs), "ratios": ratios,
+               "largest_ps": {corner: max(delays[corner][arc] for arc in arcs) for corner in order}}
+    Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"view_checks: {len(arcs)} clock-to-output arcs fall from {' to '.join(c.upper() for c in order)}: {ratios}")
 
 
 # Abstract
@@ -312,6 +395,11 @@ def main():
     liberty.add_argument("--mode", required=True, help="the mode whose constraints the model was written with")
     liberty.add_argument("--summary", required=True)
 
+    corners = commands.add_parser("corners")
+    corners.add_argument("--lib", action="append", required=True, help="CORNER=FILE, once for each corner")
+    corners.add_argument("--order", required=True, help="the corners from slowest to fastest, as ss,tt,ff")
+    corners.add_argument("--summary", required=True)
+
     lef = commands.add_parser("lef")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--top", required=True)
@@ -333,7 +421,7 @@ def main():
     netlists.add_argument("--summary", required=True)
 
     args = parser.parse_args()
-    {"liberty": check_liberty, "lef": check_lef, "gds": check_gds, "netlists": check_netlists}[args.command](args)
+    {"liberty": check_liberty, "corners": check_corners, "lef": check_lef, "gds": check_gds, "netlists": check_netlists}[args.command](args)
 
 
 if __name__ == "__main__":
