@@ -36,7 +36,8 @@ and the commit it was built from.
        obstructions on every layer that the block uses.
    * - Liberty
      - Timing models of the routed block at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), one corner to a file.
+       (0.77 V, 0 C), one corner to a file, each written in a timing session of its own.
+       The arcs are nominal: the top applies the block's OCV derates to them (below).
    * - netlist
      - The final netlist, once without and once with supply connections.
    * - SPEF
@@ -53,14 +54,55 @@ and the commit it was built from.
    * - sign-off record
      - The sign-off report, its figures and the items still pending.
 
-The SS model and the abstract were read back as the one macro of a small top, and its port
-timing compared with the routed block's own timing at the same ports (s03, the hand-off's
-``timing/port_timing_ss.txt``). In setup the model is at most 16.3 ps optimistic
-(``link_req_ready``, mean +5.4 ps over 286 port checks). In hold it lies between 10.1 ps
-pessimistic and 17.7 ps optimistic, except at ``scan_out[0]``, the one scan output that a
-``cfg_clk`` flop drives, where it is 31.7 ps optimistic. Keep that much hold margin at the
-block's ports when timing the chip with the models. The three reset inputs are bound by
-``set_max_delay`` alone, which the model turns into a setup arc against the clock.
+Each corner's model is written in a timing session that holds that corner alone, since a
+session with several corners gives the fast model the slow corner's clock-to-output delays,
+which would hide hold misses at the top. ``make handoff`` checks that every clock-to-output
+arc falls from SS through TT to FF (s06: 252 arcs, FF at a median 0.77 of TT and TT at 0.71
+of SS, the largest 450.6, 316.6 and 239.1 ps) and fails otherwise.
+
+The model writer builds each arc from the cells' delays without the OCV derates, so the
+models are nominal, and each mode's SDC in the hand-off sets the block's derates (0.95
+early and 1.05 late on cells and nets) for the top to apply to them. The SRAMs' own
+derate of 10% cannot reach inside the model, and arcs through them take the 5%. Release
+1.0's notes said that the models carried the derates and that none should be applied
+again; that was wrong, and a top that followed them timed the block's ports about 5%
+optimistic both ways (up to 16.3 ps in hold at FF).
+
+The models and the abstract were read back as the one macro of a small top, one corner a
+session, and its port timing compared with the routed block's own timing at the same ports
+and the same corner (s06, the hand-off's ``timing/port_timing_ss.txt`` and
+``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - corner
+     - check
+     - most optimistic
+     - most pessimistic
+   * - SS
+     - setup
+     - +4.5 ps, ``scan_in[5]``
+     - -29.9 ps, ``axi_bvalid``
+   * - SS
+     - hold
+     - +13.0 ps, ``tms``
+     - -29.9 ps, ``axi_bvalid``
+   * - FF
+     - setup
+     - +1.9 ps, ``tdi``
+     - -15.3 ps, ``axi_rdata[10]``
+   * - FF
+     - hold
+     - +5.4 ps, ``scan_out[0]``
+     - -15.1 ps, ``axi_bresp[1]``
+
+Setup binds at SS and hold at FF. Keep 5.4 ps of hold margin at the block's outputs at FF,
+and 4.5 ps of setup margin at SS, when timing the chip with the models. Flat timing of a block inside its top can read hold a
+few ps worse than the block alone, so more margin is better. The three reset inputs are bound by ``set_max_delay`` alone, which
+the model turns into a setup arc against the clock, and only the block's own figure holds
+for them.
 
 Placement on the die
 --------------------

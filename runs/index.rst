@@ -239,3 +239,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,607
      - :doc:`s05-whole-signoff`
+   * - s06
+     - whole sign-off at the last bench commit, r12; hand-off models at FF and with derates
+     - sign-off, finished, SIGNOFF OPEN
+     - +24.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 89,607
+     - :doc:`s06-whole-signoff`
