@@ -145,11 +145,45 @@ Clocks and resets
 ``cfg_clk`` is ``clk`` divided by two at its source, so both are timed together and no
 signal between them is synchronized. ``tck`` is asynchronous to both.
 
-Each clock has its own reset. ``rst_n`` and ``cfg_rst_n`` are sampled by two flops in their
-own domain, so both their assertion and their release act two to three cycles after the
-port changes, and the clock must run while a reset is asserted. ``trst_n`` clears the TAP
-at once, with or without ``tck``. With ``test_mode`` at 1 the two functional resets bypass
-their synchronizers.
+Each clock has its own reset. ``cfg_rst_n`` is sampled by two flops on ``cfg_clk``, so
+its assertion and its release take effect on the ``cfg_clk`` edge two to three ``cfg_clk``
+cycles after the pin changes. ``rst_n`` is sampled by two flops on ``clk`` and then passes
+two more, so its assertion and its release take effect on the ``clk`` edge four to five
+``clk`` cycles after the pin changes. A reset takes effect on the edge on which the flops
+behind it first take their reset values, and the clock must run while a reset is asserted.
+``trst_n`` clears the TAP at once, with or without ``tck``. With ``test_mode`` at 1 the two
+functional resets bypass their synchronizers and take effect on the first edge of their
+clock, and the rule below for the AXI port does not hold.
+
+The AXI port sees a core reset two ``clk`` cycles before it takes effect, because its ready
+outputs are registers on ``cfg_clk``, which decide on one ``cfg_clk`` edge what the next
+edge can take. No AXI handshake on any channel then completes on a ``cfg_clk`` edge at or
+after the ``clk`` edge on which the core reset takes effect (edge E below). Edge E falls on
+a ``cfg_clk`` edge or between two of them, depending on the ``clk`` cycle of the
+``cfg_clk`` period in which ``rst_n`` falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``rst_n`` falls in the ``clk`` cycle
+     - edge E
+     - last AXI handshake
+     - ready outputs low from
+   * - that ends on a ``cfg_clk`` edge
+     - a ``cfg_clk`` edge
+     - E minus 2 ``clk`` cycles
+     - E minus 2 ``clk`` cycles
+   * - that begins on a ``cfg_clk`` edge
+     - between ``cfg_clk`` edges
+     - E minus 1 ``clk`` cycle
+     - E minus 1 ``clk`` cycle
+
+``axi_awready``, ``axi_wready`` and ``axi_arready`` then stay low until the port opens
+again as described below. An access taken on the last handshake, or earlier and not yet
+answered, gets SLVERR. The event ports and the link drop ready on edge E itself, so a
+transfer on them that completes on edge E is lost with the reset, as is one on the AXI
+port that completes on the edge where ``cfg_rst_n`` takes effect.
 
 A reset of one domain alone does the following:
 
@@ -163,9 +197,9 @@ A reset of one domain alone does the following:
      - Clears the pending, active and trigger bits of every source, every presenter (CPPR
        0x00, MFRR 0xFF, no candidate, ``irq`` low), the sweep, the link and the error
        registers. The event ports and the link are not ready. The AXI port stops taking
-       accesses, and an access already taken is answered with SLVERR. After release the
-       table is initialized (every entry masked, priority 0xFF) in 64 cycles, and the AXI
-       port takes accesses again once that ends. The event ports are ready from the second
+       accesses before the reset takes effect, and an access already taken is answered
+       with SLVERR. After release the table is initialized (every entry masked, priority
+       0xFF) in 64 cycles, and the AXI port takes accesses again once that ends. The event ports are ready from the second
        cycle after release. BIST status is cleared.
    * - ``cfg_rst_n``
      - Clears the AXI port. An access that the core side was serving is finished there and
@@ -282,8 +316,8 @@ or DECERR (3):
 * a write with ``axi_wstrb`` other than 4'b1111 gets SLVERR and has no effect;
 * a read of a table entry whose check bits show an uncorrectable error gets SLVERR, with
   the entry's stored bits as data and bit 15 showing the queued state;
-* an access taken but not yet answered when ``rst_n`` asserts gets SLVERR (a response
-  already presented on the bus stays as it is);
+* an access taken but not yet answered when a core reset takes effect gets SLVERR (a
+  response already presented on the bus stays as it is);
 * a write to a read-only register or field is ignored and gets OKAY.
 
 The register map is declared once, in ``model/regmap.py``, which also generates the RTL

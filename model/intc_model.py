@@ -837,7 +837,9 @@ class Intc:
         self.tap = Tap(self)
         self.bridge = Bridge()
         self.axi = AxiPort()
-        self.core_sync = [1, 1]
+        # Core reset: two synchronizer flops, then two more ahead of the core side; the
+        # AXI port reads the second. Each entry is 1 while that flop holds the reset.
+        self.core_sync = [1, 1, 1, 1]
         self.cfg_sync = [1, 1]
         self.bist_sync = [0, 0, 0]
         self.irq = 0
@@ -868,7 +870,7 @@ class Intc:
 
     @property
     def core_reset(self):
-        return bool(self.core_sync[1])
+        return bool(self.core_sync[3])
 
     @property
     def init_busy(self):
@@ -876,13 +878,14 @@ class Intc:
 
     def step(self, pins):
         cycle = self.cycle
-        core_reset = (not pins.rst_n) if pins.test_mode else bool(self.core_sync[1])
+        core_reset = (not pins.rst_n) if pins.test_mode else bool(self.core_sync[3])
 
-        # The cfg_clk edge samples the core-side registers as they stand in this cycle
+        # The cfg_clk edge samples the core-side registers as they stand in this cycle.
+        # The port closes on the synchronized reset, two cycles before the core side resets.
         view = {
             "response": self.bridge.response,
             "busy": self.bridge.busy,
-            "closed": self.engine.initializing or self.bist.running,
+            "closed": self.engine.initializing or self.bist.running or bool(self.core_sync[1]),
         }
 
         if core_reset:
@@ -896,7 +899,7 @@ class Intc:
             self.axi.edge(pins, cfg_reset, core_reset, view, self.bridge)
             self.cfg_sync = [int(not pins.cfg_rst_n), self.cfg_sync[0]]
 
-        self.core_sync = [int(not pins.rst_n), self.core_sync[0]]
+        self.core_sync = [int(not pins.rst_n)] + self.core_sync[:3]
         self.cycle += 1
 
     # Core reset

@@ -742,10 +742,51 @@ def test_core_reset_alone_answers_the_outstanding_write(bench):
     assert model.table.words[99] == ENTRY_RESET_WORD
 
 
+@pytest.mark.parametrize("phase", [0, 1])
+def test_axi_port_takes_nothing_once_the_core_reset_takes_effect(bench, phase):
+    model = bench.model
+    pins = bench.pins
+    pins.axi_arvalid = 1
+    pins.axi_araddr = REGISTER["STATUS"].address()
+    handshakes = []
+
+    def cycle():
+        out = model.outputs()
+        if model.cycle % 2 == 1 and out.axi_arready and pins.axi_arvalid:
+            handshakes.append(model.cycle)
+        model.step(pins)
+
+    for _ in range(20):
+        cycle()
+    while model.cycle % 2 != phase:
+        cycle()
+    assert handshakes
+    served = len(handshakes)
+    pins.rst_n = 0
+    fall = model.cycle
+    effect = None
+    while effect is None:
+        if model.core_reset:
+            effect = model.cycle
+        cycle()
+    assert effect - fall == 4
+    for _ in range(8):
+        cycle()
+    assert all(handshake < effect for handshake in handshakes[served:])
+
+    # The port opens again once the table is initialized, and serves the waiting read
+    pins.rst_n = 1
+    for _ in range(200):
+        cycle()
+        if len(handshakes) > served and handshakes[-1] > effect:
+            break
+    assert handshakes[-1] > effect and not model.core_reset and not model.engine.initializing
+
+
 def test_core_reset_clears_core_state_and_keeps_the_table_for_init(bench):
     bench, _ = busy_bench()
     model = bench.model
-    bench.reset_domain("rst_n", 4)
+    bench.reset_domain("rst_n", 6)
     assert not any(model.state.pending) and not any(model.state.active)
     assert not any(model.state.trigger) and bench.irq == 0
     assert all(p.candidate is None and p.cppr == 0 and p.mfrr == 0xFF for p in model.presenters)
