@@ -17,6 +17,8 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include tools/mutant_equiv.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include tools/eco_equiv.mk
 
 rtl/intc_pkg.sv: model/gen_pkg.py model/regmap.py model/ecc.py
 	python3 model/gen_pkg.py $@

@@ -1,0 +1,89 @@
+# Release 1.1: the functional ECO on the release's final database. The release
+# keeps its own sources and stages; the patched copies, their synthesis and the
+# ECO's layout stages live under $(ECO_DIR).
+
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/sources
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RELEASE_RTL := rtl/intc_pkg.sv $(filter-out rtl/intc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ECO_RELEASE_RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+# Patched copies of rtl/ and tb/
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_RELEASE_RTL) $(wildcard tb/*))
+
+$(ECO_SOURCES)/applied: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch_file in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch_file || exit 1; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/applied
+
+# Synthesis of the patched RTL, with the release's script and settings; the
+# nested make reruns it only when an input's content changes
+eco-synth: $(ECO_SOURCES)/applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-sources eco-synth
+
+# Edits: the changed registers and their input cones, against the release database
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
+    $(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+$(ECO_PATCH_DIR)/edits.tcl: eco-synth $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --database $(FINAL_DIR)/$(TOP).v $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --tcl $@.new --json $(@D)/edits.json
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Layout: the edits on the release's final database, routed and filled
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_LAYOUT_INPUTS = $(ECO_PATCH_DIR)/edits.tcl $(FINAL_DIR)/$(TOP).def $(BACK_SDC_FILES) flow/eco_function.tcl \
+    flow/settings/route.tcl flow/settings/finish.tcl flow/settings/eco.tcl scripts/clock_report.tcl $(BACK_FILES)
+
+$(ECO_FINAL_DIR)/eco.sha256: $(ECO_PATCH_DIR)/edits.tcl $(FINAL_DIR)/$(TOP).def FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_FINAL_DIR)/$(TOP).def: $(ECO_FINAL_DIR)/eco.sha256
+	$(call run_stage,flow/eco_function.tcl,$(@D)/$(TOP).odb $@ $(@D)/$(TOP).v $(@D)/$(TOP).spef $(@D)/summary.txt,\
+	    RELEASE_DB=$(FINAL_DIR)/$(TOP).odb RELEASE_SPEF=$(FINAL_DIR)/$(TOP).spef EDITS=$(ECO_PATCH_DIR)/edits.tcl \
+	    SDC=$(BACK_SDC))
+	@paste $(@D)/paths_before.txt $(@D)/paths_after.txt
+
+$(ECO_FINAL_DIR)/$(TOP).v $(ECO_FINAL_DIR)/$(TOP).spef $(ECO_FINAL_DIR)/$(TOP).odb: $(ECO_FINAL_DIR)/$(TOP).def
+	@test -s $@ || { echo "missing $@"; exit 1; }
+
+$(ECO_FINAL_DIR)/check.txt: $(ECO_FINAL_DIR)/$(TOP).def scripts/check_route.py $(wildcard $(PENDING))
+	$(call check_stage,final,--log $(@D)/eco_function.log --skip overflow_tracks)
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram7_.*' --out $@
+
+$(ECO_FINAL_DIR)/$(TOP).png: $(ECO_FINAL_DIR)/$(TOP).def flow/picture.tcl flow/settings/kit.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) $(LAYOUT_VIEWER) flow/picture.tcl \
+	    < /dev/null > $(@D)/picture.log 2>&1 || true
+	@test -s $@ || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+eco-final: $(ECO_FINAL_DIR)/check.txt $(ECO_FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).png
+
+.PHONY: eco-final
+
+# Equivalence of the ECO's final netlist with the patched RTL, as for the release.
+# The nested make takes the ECO's files as they stand and rebuilds none of them.
+ECO_EQUIV_FILES := -o $(ECO_FINAL_DIR)/$(TOP).v -o $(ECO_FINAL_DIR)/$(TOP).def -o $(ECO_SYNTH_NETLIST)
+
+eco-equiv: eco-final
+	$(MAKE) --no-print-directory $(ECO_EQUIV_FILES) equiv EQUIV_DIR=$(ECO_DIR)/equiv \
+	    EQUIV_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-equiv
