@@ -363,10 +363,11 @@ Each clock has its own active-low reset, and each can be asserted alone.
      - closed while the logic behind it is in reset
    * - ``rst_n``
      - north, M5, x 89.29
-     - two flops on ``clk``, for assertion and release; straight through when
-       ``test_mode`` is 1
-     - event ports and presenter link not ready; AXI port not ready until the table
-       initialization after release has ended
+     - two flops on ``clk``, for assertion and release, then two more ahead of the core
+       side; straight through when ``test_mode`` is 1
+     - event ports and presenter link not ready; AXI port not ready from two ``clk``
+       cycles before the reset takes effect until the table initialization after
+       release has ended
    * - ``cfg_rst_n``
      - west, M6, y 59.73
      - two flops on ``cfg_clk``, as ``rst_n``
@@ -386,15 +387,24 @@ flight.
 
 Because both edges pass the synchronizers, ``clk`` and ``cfg_clk`` must run while their
 resets are asserted. Hold ``rst_n`` low for at least two ``clk`` cycles and ``cfg_rst_n``
-for at least two ``cfg_clk`` cycles, so that each is sampled cleanly at least once. A
-reset takes effect on the clock edge two to three cycles after its pin falls, and from
-that edge on the event ports and the link are not ready. A transfer completed between the
-pin's fall and that edge is lost with the reset, which drops an event or a link request
-with its response. The AXI port runs on ``cfg_clk`` and closes at most one ``cfg_clk``
-cycle after a core reset has taken effect. An access that it takes in that cycle, like one
-still open, never reaches the core and is answered with SLVERR. After ``cfg_rst_n`` an
-access in flight gets no response. So no transfer reaches logic that is in reset, though
-the AXI port itself can take one access in the first ``cfg_clk`` cycle of a core reset.
+for at least two ``cfg_clk`` cycles, so that each is sampled cleanly at least once.
+``cfg_rst_n`` takes effect on the ``cfg_clk`` edge two to three ``cfg_clk`` cycles after
+its pin falls. ``rst_n`` takes effect on the ``clk`` edge four to five ``clk`` cycles
+after its pin falls, and from that edge on the event ports and the link are not ready. A
+transfer on them completed between the pin's fall and that edge is lost with the reset,
+which drops an event or a link request with its response. The AXI port sees the
+synchronized core reset two ``clk`` cycles before it takes effect, and no AXI handshake
+completes on a ``cfg_clk`` edge at or after the edge where the core reset takes effect, at
+either phase of ``rst_n`` against ``cfg_clk`` (:doc:`interface`, Clocks and resets). An
+access that it took before, and that is still open, never reaches the core and is
+answered with SLVERR. After ``cfg_rst_n`` an access in flight gets no response, and a
+handshake on the edge where ``cfg_rst_n`` takes effect is lost with it.
+
+Release 1.1 changed this. In release 1.0 the core reset took effect two to three ``clk``
+cycles after its pin, and the AXI port could take one access on the first ``cfg_clk``
+edge of a core reset, which it answered with SLVERR. A top that counted on the shorter
+latency of ``rst_n`` must allow two more ``clk`` cycles before the event ports and the
+link drop ready, and two more before the table initialization ends.
 
 The three resets can be released in any order. After ``rst_n`` the event ports and the link
 are ready two cycles after the internal release, and the AXI port opens once both
@@ -684,9 +694,8 @@ Known weaknesses
   verify them.
 - In test mode a ``cfg_rst_n`` pulse shorter than one ``cfg_clk`` cycle can repeat the
   access in flight (Test).
-- A transfer taken between a reset's pin and the edge where it takes effect is lost, and
-  the AXI port can take one access in the first ``cfg_clk`` cycle of a core reset, which
-  it answers with SLVERR.
+- A transfer taken between a reset's pin and the edge where it takes effect is lost: on
+  the event ports and the link for ``rst_n``, and on the AXI port for ``cfg_rst_n``.
 - The TAP has no boundary register, and its IDCODE carries manufacturer code 0.
 
 .. list-table:: Figures that are estimates

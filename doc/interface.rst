@@ -158,30 +158,40 @@ clock, and the rule below for the AXI port does not hold.
 The AXI port sees a core reset two ``clk`` cycles before it takes effect, because its ready
 outputs are registers on ``cfg_clk``, which decide on one ``cfg_clk`` edge what the next
 edge can take. No AXI handshake on any channel then completes on a ``cfg_clk`` edge at or
-after the ``clk`` edge on which the core reset takes effect (edge E below). Edge E falls on
-a ``cfg_clk`` edge or between two of them, depending on the ``clk`` cycle of the
-``cfg_clk`` period in which ``rst_n`` falls:
+after the ``clk`` edge on which the core reset takes effect (edge E below). Edge E comes
+four ``clk`` edges after the first edge that samples ``rst_n`` low (edge S), so it falls on
+a ``cfg_clk`` edge or between two of them as edge S does:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - ``rst_n`` falls in the ``clk`` cycle
+   * - edge S
      - edge E
      - last AXI handshake
      - ready outputs low from
-   * - that ends on a ``cfg_clk`` edge
+   * - a ``cfg_clk`` edge
      - a ``cfg_clk`` edge
      - E minus 2 ``clk`` cycles
      - E minus 2 ``clk`` cycles
-   * - that begins on a ``cfg_clk`` edge
+   * - between ``cfg_clk`` edges
      - between ``cfg_clk`` edges
      - E minus 1 ``clk`` cycle
      - E minus 1 ``clk`` cycle
 
-``axi_awready``, ``axi_wready`` and ``axi_arready`` then stay low until the port opens
-again as described below. An access taken on the last handshake, or earlier and not yet
-answered, gets SLVERR. The event ports and the link drop ready on edge E itself, so a
+The port closes while any of the three flops after the first synchronizer stage holds the
+reset, and from edge E on while the table is initialized, so it stays closed without a gap
+even for a reset that edge S alone sampled low. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` then stay low until the port opens again as described below.
+
+An access taken on the last handshake or earlier is answered as follows. The configuration
+side takes the core side's answer on a ``cfg_clk`` edge, and ``axi_bvalid`` or
+``axi_rvalid`` rises on the next ``cfg_clk`` edge, two ``clk`` cycles later. An answer
+taken on a ``cfg_clk`` edge at or before edge E is kept, so it can be presented on the
+first ``cfg_clk`` edge after E. An access whose answer was not taken by edge E gets SLVERR,
+presented at the earliest on the second ``cfg_clk`` edge after E, because the
+configuration side sees the core reset from the first ``cfg_clk`` edge after E until the
+table is initialized. A response already presented on the bus stays as it is. The event ports and the link drop ready on edge E itself, so a
 transfer on them that completes on edge E is lost with the reset, as is one on the AXI
 port that completes on the edge where ``cfg_rst_n`` takes effect.
 
@@ -316,8 +326,8 @@ or DECERR (3):
 * a write with ``axi_wstrb`` other than 4'b1111 gets SLVERR and has no effect;
 * a read of a table entry whose check bits show an uncorrectable error gets SLVERR, with
   the entry's stored bits as data and bit 15 showing the queued state;
-* an access taken but not yet answered when a core reset takes effect gets SLVERR (a
-  response already presented on the bus stays as it is);
+* an access whose answer has not reached the configuration side when a core reset takes
+  effect gets SLVERR (see Clocks and resets);
 * a write to a read-only register or field is ignored and gets OKAY.
 
 The register map is declared once, in ``model/regmap.py``, which also generates the RTL
@@ -463,7 +473,7 @@ least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
      - 1
      - captures 0
 
-A BIST start is ignored while ``rst_n`` is asserted or a BIST runs. A BIST holds the event
+A BIST start is ignored while the core side is in reset or a BIST runs. A BIST holds the event
 ports and the AXI port not ready, lets the table access in progress finish, stops the
 sweep, drops every presenter's candidate, runs March C- on all 24 banks at once at the core
 clock, and then writes every entry to its reset value before the ports open again. P and A

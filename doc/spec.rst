@@ -375,8 +375,9 @@ Resets
 ------
 
 Each clock has its own reset port. ``rst_n`` and ``cfg_rst_n`` pass two plain flops in
-their own domain (``intc_reset_sync``), so both their assertion and their release are
-synchronous, and every flop of the domain is reset by a timed path from the second flop.
+their own domain (``intc_reset_sync``), and ``rst_n`` two more after them (see below), so
+both their assertion and their release are synchronous, and every flop of the domain is
+reset by a timed path from the last flop.
 An asynchronous assertion would reach the flops of a domain at different times, and a
 request flop could miss the reset while its address and data flops took it (second review,
 case 3). The synchronizers have no asynchronous clear, so the clock must run while a reset
@@ -387,10 +388,15 @@ requires, so it resets with ``tck`` stopped (finding 7). These flops are not sca
 
 No transfer reaches logic that is in reset. Every ready output is a register, and the
 event ports and the link drop ready on the edge where the core reset takes effect. The AXI
-port runs on ``cfg_clk`` and sees a core reset through the bridge, so its ready falls up to
-one ``cfg_clk`` cycle later. An access that it takes in that cycle is answered with SLVERR
-by the configuration side and never reaches the core. The behaviour of each reset alone is
-tabled in :doc:`interface` (finding 8).
+port runs on ``cfg_clk``, so its ready flops decide on one ``cfg_clk`` edge what the next
+edge takes, two ``clk`` cycles ahead. The core reset synchronizer therefore holds the
+synchronized reset for two more ``clk`` cycles before the core side takes it, and the
+bridge closes the AXI port on the early copy (``rst_n_ahead``). No AXI handshake then
+completes on a ``cfg_clk`` edge at or after the edge where the core reset takes effect,
+whichever ``clk`` cycle of a ``cfg_clk`` period the pin falls in. This came in release 1.1;
+release 1.0 closed the port up to one ``cfg_clk`` cycle after the core reset, and answered
+an access taken in that cycle with SLVERR. The behaviour of each reset alone is tabled in
+:doc:`interface` (finding 8).
 
 Memory BIST and TAP
 -------------------

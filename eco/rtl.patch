@@ -56,7 +56,7 @@ diff -ruN a/rtl/intc_cfg_bridge.sv b/rtl/intc_cfg_bridge.sv
    input  logic        bist_active,
    input  logic        init_busy,
    output logic        request_valid,
-@@ -84,8 +85,10 @@
+@@ -84,8 +85,11 @@
      end
    end
  
@@ -64,7 +64,8 @@ diff -ruN a/rtl/intc_cfg_bridge.sv b/rtl/intc_cfg_bridge.sv
 -  assign core_available = !init_busy && !bist_active && !core_busy;
 +  // The AXI ready flops decide on one cfg_clk edge what the next one takes. rst_n_ahead
 +  // falls two clk cycles before the core reset takes effect, so they close in time at either
-+  // phase; rst_n and then init_busy keep them closed to the end of the table initialization.
++  // phase, even for a reset sampled on one edge alone; rst_n and then init_busy keep them
++  // closed without a gap to the end of the table initialization.
 +  assign core_available = rst_n_ahead && rst_n && !init_busy && !bist_active && !core_busy;
  
    // Core side. The request toggle returns to 0 one cfg_clk edge into a configuration reset,
@@ -72,9 +73,9 @@ diff -ruN a/rtl/intc_cfg_bridge.sv b/rtl/intc_cfg_bridge.sv
 diff -ruN a/rtl/intc_reset_sync.sv b/rtl/intc_reset_sync.sv
 --- a/rtl/intc_reset_sync.sv
 +++ b/rtl/intc_reset_sync.sv
-@@ -1,19 +1,47 @@
+@@ -1,19 +1,49 @@
  // Reset synchronizer: both edges of the port reset pass two plain flops, bypassed in test mode.
-+// HOLD_CYCLES more flops delay the domain's reset, and rst_n_ahead is the synchronized reset
++// HOLD_CYCLES more flops delay the domain's reset, and rst_n_ahead shows the synchronized reset
 +// that many cycles ahead of it, so that a port on a divided clock can close in time.
  
 -module intc_reset_sync (
@@ -114,8 +115,10 @@ diff -ruN a/rtl/intc_reset_sync.sv b/rtl/intc_reset_sync.sv
 +      end
 +    end
 +
++    // Low while any hold flop is, so that a reset that the first stage sampled on one
++    // edge alone still spans a cfg_clk edge before the domain's reset takes over
 +    assign synchronized_n = hold_stage[HOLD_CYCLES-1];
-+    assign rst_n_ahead = hold_stage[0];
++    assign rst_n_ahead = &hold_stage;
 +  end
 +
 +  always_ff @(posedge clk) begin

@@ -838,10 +838,13 @@ class Intc:
         self.bridge = Bridge()
         self.axi = AxiPort()
         # Core reset: two synchronizer flops, then two more ahead of the core side; the
-        # AXI port reads the second. Each entry is 1 while that flop holds the reset.
+        # AXI port reads the last three. Each entry is 1 while that flop holds the reset.
         self.core_sync = [1, 1, 1, 1]
         self.cfg_sync = [1, 1]
         self.bist_sync = [0, 0, 0]
+        # The bridge's answer to a core reset: held from the reset until the table is
+        # initialized, so the configuration side sees even a reset shorter than its clock
+        self.reset_answer = True
         self.irq = 0
         self.errors = 0
         self.ecc_source = 0
@@ -881,22 +884,27 @@ class Intc:
         core_reset = (not pins.rst_n) if pins.test_mode else bool(self.core_sync[3])
 
         # The cfg_clk edge samples the core-side registers as they stand in this cycle.
-        # The port closes on the synchronized reset, two cycles before the core side resets.
+        # The port closes on the synchronized reset, two cycles before the core side resets,
+        # and stays closed while any later stage holds it, then while the table initializes.
+        # The bridge answers SLVERR from the edge after the core reset until then.
         view = {
             "response": self.bridge.response,
             "busy": self.bridge.busy,
-            "closed": self.engine.initializing or self.bist.running or bool(self.core_sync[1]),
+            "closed": self.engine.initializing or self.bist.running or any(self.core_sync[1:]),
         }
+        answer = self.reset_answer
 
         if core_reset:
             self._reset_core()
         else:
             self._core_cycle(pins, cycle)
+            if not self.engine.initializing:
+                self.reset_answer = False
 
         # cfg_clk rises with the clk edge that ends every odd cycle
         if cycle % 2 == 1:
             cfg_reset = (not pins.cfg_rst_n) if pins.test_mode else bool(self.cfg_sync[1])
-            self.axi.edge(pins, cfg_reset, core_reset, view, self.bridge)
+            self.axi.edge(pins, cfg_reset, answer, view, self.bridge)
             self.cfg_sync = [int(not pins.cfg_rst_n), self.cfg_sync[0]]
 
         self.core_sync = [int(not pins.rst_n)] + self.core_sync[:3]
@@ -921,6 +929,7 @@ class Intc:
         self.reports.clear()
         self.bist_sync = [self.tap.start_toggle] * 3
         self.engine.start(Operation("init"))
+        self.reset_answer = True
 
     # One core cycle
 

@@ -717,7 +717,7 @@ def test_core_reset_alone_answers_the_outstanding_write(bench):
     axi_before = (model.axi.wait_core_idle, model.cfg_sync)
     bench.pins.rst_n = 0
     ready = []
-    for _ in range(8):
+    for _ in range(12):
         out = model.outputs()
         ready.append((out.ev_ready, out.link_req_ready, out.axi_awready, out.axi_arready))
         bench.step()
@@ -742,8 +742,11 @@ def test_core_reset_alone_answers_the_outstanding_write(bench):
     assert model.table.words[99] == ENTRY_RESET_WORD
 
 
-@pytest.mark.parametrize("phase", [0, 1])
-def test_axi_port_takes_nothing_once_the_core_reset_takes_effect(bench, phase):
+# rst_n falls at twelve points of the read traffic, both phases against cfg_clk among
+# them, and stays low for one, two or eight samples
+@pytest.mark.parametrize("offset", range(12))
+@pytest.mark.parametrize("samples", [1, 2, 8])
+def test_axi_port_takes_nothing_once_the_core_reset_takes_effect(bench, offset, samples):
     model = bench.model
     pins = bench.pins
     pins.axi_arvalid = 1
@@ -756,9 +759,7 @@ def test_axi_port_takes_nothing_once_the_core_reset_takes_effect(bench, phase):
             handshakes.append(model.cycle)
         model.step(pins)
 
-    for _ in range(20):
-        cycle()
-    while model.cycle % 2 != phase:
+    for _ in range(20 + offset):
         cycle()
     assert handshakes
     served = len(handshakes)
@@ -766,11 +767,16 @@ def test_axi_port_takes_nothing_once_the_core_reset_takes_effect(bench, phase):
     fall = model.cycle
     effect = None
     while effect is None:
+        if model.cycle == fall + samples:
+            pins.rst_n = 1
         if model.core_reset:
             effect = model.cycle
         cycle()
     assert effect - fall == 4
-    for _ in range(8):
+    pins.rst_n = int(model.cycle >= fall + samples)
+    while model.engine.initializing or model.core_reset or not pins.rst_n:
+        if model.cycle == fall + samples:
+            pins.rst_n = 1
         cycle()
     assert all(handshake < effect for handshake in handshakes[served:])
 
