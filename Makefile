@@ -4,7 +4,7 @@ TOP := adapazari_intc
 BUILD := build/$(TOP)
 export TOP BUILD
 
-.PHONY: all rtl sim model synth floorplan place cts route final views handoff signoff ci clean
+.PHONY: all rtl sim model synth floorplan place cts route final views handoff signoff signoff-release ci clean
 all: final
 
 include tools/tools.mk
@@ -35,6 +35,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_THREADS ?= 4
 CI_SIGNOFF_THREADS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS ?= lock,design,bench
 
 ci:
 	$(MAKE) model-test cases
@@ -45,6 +46,8 @@ cases: route-check-case scan-chains-case handoff-cases bad-clock-tree
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci-eco
 
 ci-layout:
 	$(MAKE) place
@@ -52,11 +55,21 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) route-check
 	$(MAKE) equiv
+	$(MAKE) eco-final eco-equiv eco-diff
 
-# The whole sign-off: every stage to GDS and views, the sign-off command, then the
-# project's own checks on the final netlist and layout. The own checks run even
-# when the command fails, and the target fails when either does.
+# The whole sign-off of the current release, 1.1: the release's stages to GDS and
+# views, then the ECO on that database, the sign-off command on the ECO's
+# configuration, and the project's own checks on the ECO's netlist and layout. The
+# own checks run even when the command fails, and the target fails when either does.
 signoff:
+	$(MAKE) final views equiv
+	$(MAKE) eco-final eco-equiv eco-diff
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
+	$(MAKE) eco-checks || status=1; \
+	test $$status -eq 0
+
+# Release 1.0 as it was signed, on its own configuration
+signoff-release:
 	$(MAKE) final views equiv
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
 	$(MAKE) checks || status=1; \

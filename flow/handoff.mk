@@ -168,9 +168,11 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_FILES) $(HANDOFF_SUMMARIES) scripts/handoff
 
 $(HANDOFF_DIR)/manifest.json: $(HANDOFF_DIR)/README.txt FORCE
 	python3 scripts/handoff_notes.py manifest --top $(TOP) --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	    $(patsubst $(HANDOFF_DIR)/%,--file %,$(HANDOFF_FILES) $<) --out $@
+	    $(patsubst $(HANDOFF_DIR)/%,--file %,$(HANDOFF_FILES) $<) \
+	    $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS) --previous-label $(HANDOFF_PREVIOUS_LABEL)) --out $@
 
-handoff: views $(HANDOFF_DIR)/manifest.json
+# The release's own hand-off; make handoff (eco/eco.mk) builds the current release's
+handoff-release: views $(HANDOFF_DIR)/manifest.json
 
 # The hand-off's own checks, each seen failing on a damaged input
 handoff-cases:
@@ -194,4 +196,4 @@ handoff-cases:
 	    --block tests/cases/ports_block_case.txt --model-sdc case --block-sdc case \
 	    --constraints tests/cases/constraints_case.json --mode $(MODEL_MODE) --out $(HANDOFF_WORK)/cases/port_timing.txt
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff-release handoff-cases

@@ -322,13 +322,28 @@ def manifest(args):
                   f"sign-off record from {record['folder']}: SIGNOFF {record['verdict']}"]
     if not record["layout_matches"]:
         notes_list.append(f"the sign-off run judged {record['run_layout']}, not this hand-off's layout")
+    files = [{"path": path, "sha256": sha256(folder / path), "bytes": (folder / path).stat().st_size,
+              "content": content(path)} for path in expected]
+    if args.previous:
+        previous = Path(args.previous)
+        if not previous.is_dir():
+            fail(f"no earlier hand-off in {previous}")
+        for entry in files:
+            earlier = previous / entry["path"]
+            if not earlier.is_file():
+                entry["against_" + args.previous_label] = "new"
+            else:
+                same = sha256(earlier) == entry["sha256"]
+                entry["against_" + args.previous_label] = "unchanged" if same else "changed"
+        unchanged = sum(1 for entry in files if entry["against_" + args.previous_label] == "unchanged")
+        notes_list.append(f"{unchanged} of {len(files)} files are byte for byte those of the {args.previous_label} "
+                          "hand-off; each file's entry says whether it changed")
     data = {
         "top": args.top,
         "commit": commit(),
         "generated_by": "scripts/handoff_notes.py",
         "notes": notes_list,
-        "files": [{"path": path, "sha256": sha256(folder / path), "bytes": (folder / path).stat().st_size,
-                   "content": content(path)} for path in expected],
+        "files": files,
     }
     Path(args.out).write_text(json.dumps(data, indent=1) + "\n")
     print(f"handoff_notes: {len(expected)} files in {args.out} at {data['commit']}")
@@ -348,6 +363,8 @@ def main():
     notes_parser.add_argument("--build", required=True)
     notes_parser.add_argument("--model-mode", required=True)
     manifest_parser.add_argument("--file", action="append", required=True)
+    manifest_parser.add_argument("--previous", help="an earlier hand-off folder to compare each file with")
+    manifest_parser.add_argument("--previous-label", default="previous", help="its name in the manifest")
     args = parser.parse_args()
     if args.command == "notes":
         notes(args)
