@@ -118,3 +118,17 @@ eco-checks: eco-final
 	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) checks $(ECO_CHECK_SETTINGS)
 
 .PHONY: eco-checks
+
+# Picture of the cells that the ECO added, highlighted where they stand
+$(ECO_FINAL_DIR)/added_cells.txt: $(ECO_FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def scripts/eco_added_cells.py
+	python3 scripts/eco_added_cells.py --release $(FINAL_DIR)/$(TOP).def --eco $< --out $@
+
+$(ECO_FINAL_DIR)/eco_cells.png: $(ECO_FINAL_DIR)/added_cells.txt flow/eco_picture.tcl flow/settings/kit.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/$(TOP).def CELLS=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
+	    $(LAYOUT_VIEWER) flow/eco_picture.tcl < /dev/null > $(@D)/eco_picture.log 2>&1 || true
+	@test -s $@ || { tail -n 20 $(@D)/eco_picture.log; exit 1; }
+
+eco-picture: $(ECO_FINAL_DIR)/eco_cells.png
+
+.PHONY: eco-picture
