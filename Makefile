@@ -33,6 +33,8 @@ clean:
 # equivalence
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_THREADS ?= 4
+# --record renews runs/signoff.csv from the run, after a change that moves its figures
+SIGNOFF_FLAGS ?=
 CI_SIGNOFF_THREADS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS ?= lock,design,bench
@@ -64,7 +66,7 @@ ci-layout:
 signoff:
 	$(MAKE) final views equiv
 	$(MAKE) eco-final eco-equiv eco-diff
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) eco-checks || status=1; \
 	test $$status -eq 0
 

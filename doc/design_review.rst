@@ -167,3 +167,64 @@ Second review
      - A scrub carries only the row and bank; the engine re-reads, corrects and writes
        back with nothing between.
      - ``ecc / review2-5``; model test with a write-back-the-copy variant failing
+
+Review of release 1.1
+---------------------
+
+The reset change of release 1.1 (the core reset held two more ``clk`` cycles, the AXI port
+closed on the synchronized reset ahead of it) was reviewed the same way, from the
+requirements, the specification and the interface alone. The reviewer worked both phases of
+``rst_n`` against ``cfg_clk``, pulses of one to four samples, both resets together and in
+either order, resets during BIST and initialization, and test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A legal two-cycle ``rst_n`` pulse that the first stage samples low on one edge
+       alone leaves the second stage low for one ``clk`` cycle between two ``cfg_clk``
+       edges, so the port never closes and takes an access one cycle after the core
+       reset takes effect.
+     - high
+     - The port closes while any of the three flops after the first stage holds the
+       reset, then on the core reset and the table initialization.
+     - ``reset_core / reset-axi`` one-sample cases; model test with the port closed on
+       the second stage alone failing
+   * - 2
+     - A two-sample pulse with the core reset on a ``cfg_clk`` edge: the second stage is
+       high again on that edge, and the documents named nothing that kept the port
+       closed before the initialization flag.
+     - medium
+     - The design already closed on the core reset itself; the interface now says so.
+     - ``reset_core / reset-axi``
+   * - 3
+     - The phase table was keyed on the cycle in which the pin falls, which a metastable
+       first sample can move by one cycle.
+     - low
+     - The table is keyed on the first edge that samples ``rst_n`` low.
+     - interface text
+   * - 4
+     - The BIST start was ignored "while ``rst_n`` is asserted" in one document and
+       "while the core is in reset" in the others.
+     - low
+     - One rule: while the core side is in reset.
+     - interface text
+   * - 5
+     - The documents placed the SLVERR decision for an access in flight in three
+       different places.
+     - low
+     - The interface gives one rule: an answer taken on a ``cfg_clk`` edge at or before
+       the reset's edge is kept, a later one is SLVERR.
+     - ``reset_core / reset-axi`` response checks
+   * - 6
+     - Test mode: the documents did not say whether the early reset is bypassed.
+     - low
+     - The interface says that in test mode the resets bypass the synchronizers and the
+       AXI rule does not hold.
+     - interface text

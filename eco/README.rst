@@ -23,12 +23,15 @@ Change
 ``rtl.patch`` gives ``intc_reset_sync`` a parameter ``HOLD_CYCLES`` and an output
 ``rst_n_ahead``. The core reset synchronizer holds its reset for two more ``clk`` cycles, so
 the core side resets four to five cycles after the pin. The configuration bridge closes the
-AXI port on ``rst_n_ahead``, the synchronized reset two cycles ahead of the core, and keeps
-it closed on the core reset itself until ``init_busy`` takes over. The configuration reset
+AXI port on ``rst_n_ahead``, which is low while either hold flop holds the reset, and keeps
+it closed on the core reset itself until ``init_busy`` takes over. A reset that the first
+stage sampled on one edge alone thus still closes the port without a gap. The configuration reset
 is unchanged. Test mode still bypasses both synchronizers.
 
-``tb.patch`` adds the bench run ``reset_axi`` and moves the reset latency that two existing
-runs expect to the 1.1 figure.
+``tb.patch`` adds the bench case ``reset_axi``, which the ``reset_core`` run also runs since
+sign-off allows twelve runs, and moves the reset latency that two existing runs expect to
+the 1.1 figure. ``make eco-bench-on-release`` runs the case alone on release 1.0's RTL,
+where it must fail.
 
 Cells touched
 -------------
@@ -49,8 +52,8 @@ the release's final database.
      - input from ``hold_stage[1]`` in place of ``first_stage``
    * - ``u_axi_slave.axi_awready``, ``axi_wready``, ``axi_arready``
      - input cones rebuilt with ``rst_n_ahead`` and the core reset
-   * - 40 gates and one delay cell
-     - added: the new input cones, and hold at ``axi_arready``
+   * - 41 gates and two delay cells
+     - added: the new input cones, and hold at ``axi_arready`` (run record e01)
    * - ``u_core_reset._07_``, ``_51454_``
      - removed: they drove only the old inputs
 

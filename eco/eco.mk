@@ -132,3 +132,46 @@ $(ECO_FINAL_DIR)/eco_cells.png: $(ECO_FINAL_DIR)/added_cells.txt flow/eco_pictur
 eco-picture: $(ECO_FINAL_DIR)/eco_cells.png
 
 .PHONY: eco-picture
+
+# The patched bench, in the RTL simulator as sign-off runs it: every run on the patched
+# RTL (make eco-sim), and the ECO's case on release 1.0's RTL, where it must fail
+# (make eco-bench-on-release, outside CI)
+ECO_TB_RUNS := $(TB_RUNS)
+ECO_RELEASE_CASE := test=reset_axi
+
+# $(call eco_bench_binary,FOLDER,RTL_FILES)
+define eco_bench_binary
+	@mkdir -p $(1)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(TB_TOP) -I$(ECO_SOURCES)/tb --Mdir $(1)/obj -o $(TB_TOP) sim/fakeram_fault_pkg.sv $(2) \
+	    sim/fakeram7_64x28.sv $(ECO_SOURCES)/tb/kit_cell_models.sv $(ECO_SOURCES)/tb/$(TB_TOP).sv \
+	    > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
+endef
+
+$(ECO_DIR)/tb/obj/$(TB_TOP): $(ECO_SOURCES)/applied
+	$(call eco_bench_binary,$(ECO_DIR)/tb,$(ECO_RTL_FILES))
+
+$(ECO_DIR)/tb-release/obj/$(TB_TOP): $(ECO_SOURCES)/applied $(ECO_RELEASE_RTL)
+	$(call eco_bench_binary,$(ECO_DIR)/tb-release,$(ECO_RELEASE_RTL))
+
+eco-sim: $(ECO_DIR)/tb/obj/$(TB_TOP)
+	@failed=0; \
+	for run in $(ECO_TB_RUNS); do \
+	    args="+$$(echo $$run | sed 's/:/ +/g')"; \
+	    log=$(ECO_DIR)/tb/$$(echo $$run | tr ':=' '__').log; \
+	    $< $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-28s %s\n' "$$args" $$result; \
+	done; \
+	echo "$$failed failed"; test $$failed -eq 0
+
+eco-bench-on-release: $(ECO_DIR)/tb-release/obj/$(TB_TOP)
+	@args="+$$(echo $(ECO_RELEASE_CASE) | sed 's/:/ +/g')"; log=$(ECO_DIR)/tb-release/release_case.log; \
+	$< $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	if grep -q "BENCH FAIL" $$log; then \
+	    echo "the case fails on release 1.0's RTL, as it must; first failing lines:"; \
+	    grep -m 12 "BENCH FAIL" $$log; \
+	else echo "eco-bench-on-release: FAIL: $(ECO_RELEASE_CASE) passes on release 1.0's RTL"; exit 1; fi
+
+.PHONY: eco-sim eco-bench-on-release
