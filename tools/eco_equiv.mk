@@ -14,7 +14,7 @@ eco-diff: eco-final
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))',)|" \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|,\]|]|g' \
 	    tools/eco_diff.yaml.in > $(ECO_DIFF_DIR)/job.yaml
-	cd $(realpath $(ECO_DIFF_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(ECO_DIFF_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	    echo "equivalence exit $$?"
 	python3 tools/eco_diff.py --log $(ECO_DIFF_DIR)/run.log --edits $(ECO_PATCH_DIR)/edits.json \
 	    > $(ECO_DIFF_DIR)/diff.txt; status=$$?; cat $(ECO_DIFF_DIR)/diff.txt; test $$status -eq 0
