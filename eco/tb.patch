@@ -1,6 +1,6 @@
 diff -ruN a/tb/adapazari_intc_tb.sv b/tb/adapazari_intc_tb.sv
---- a/tb/adapazari_intc_tb.sv
-+++ b/tb/adapazari_intc_tb.sv
+--- a/tb/adapazari_intc_tb.sv	2026-12-22 01:53:58.505215256 +0000
++++ b/tb/adapazari_intc_tb.sv	2026-12-22 01:53:58.507366623 +0000
 @@ -237,6 +237,7 @@
      cfg_reset_on = 0;
      cfg_reset_off = NEVER;
@@ -27,8 +27,8 @@ diff -ruN a/tb/adapazari_intc_tb.sv b/tb/adapazari_intc_tb.sv
      endcase
      cycles(20);
 diff -ruN a/tb/intc_tb_ports.svh b/tb/intc_tb_ports.svh
---- a/tb/intc_tb_ports.svh
-+++ b/tb/intc_tb_ports.svh
+--- a/tb/intc_tb_ports.svh	2026-12-22 01:53:58.505525406 +0000
++++ b/tb/intc_tb_ports.svh	2026-12-22 01:53:58.507419441 +0000
 @@ -47,6 +47,7 @@
    longint cfg_reset_on;
    longint cfg_reset_off;
@@ -58,9 +58,9 @@ diff -ruN a/tb/intc_tb_ports.svh b/tb/intc_tb_ports.svh
  
    function automatic void check_irq(int core);
 diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
---- a/tb/intc_tb_tests.svh
-+++ b/tb/intc_tb_tests.svh
-@@ -1237,6 +1237,714 @@
+--- a/tb/intc_tb_tests.svh	2026-12-22 01:53:58.505602861 +0000
++++ b/tb/intc_tb_tests.svh	2026-12-22 01:53:58.507508388 +0000
+@@ -1237,6 +1237,774 @@
    endtask
  
    // ------------------------------------------------------------------------------------------
@@ -94,6 +94,7 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +  reset_axi_access closing_writes_open [$];
 +  reset_axi_access closing_reads_open [$];
 +  bit closing_offer;
++  longint closing_offer_from;
 +  bit closing_read_since_write;
 +  bit closing_traffic;
 +  int closing_serial;
@@ -112,6 +113,8 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +  bit closing_core_done;
 +  bit closing_phase;
 +  bit closing_pulse;
++  int closing_width;
++  bit closing_idle;
 +  longint closing_fall;
 +  longint closing_sample;
 +  longint closing_edge;
@@ -145,6 +148,8 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +  longint closing_slverr_earliest [2];
 +  longint closing_reopen_min;
 +  longint closing_reopen_max;
++  int closing_idle_cases [2][2];
++  int closing_idle_ready [2];
 +
 +  function automatic longint next_cfg_edge();
 +    return cfg_clk ? cycle + 2 : cycle + 1;
@@ -172,7 +177,8 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    how = "a cfg_clk edge";
 +    if (closing_phase) how = "between cfg_clk edges";
 +    width = "";
-+    if (closing_pulse) width = " for one cycle";
++    if (closing_pulse) width = $sformatf(" for %0d cycle%s", closing_width, closing_width == 1 ? "" : "s");
++    if (closing_idle) width = {width, " with the port idle"};
 +    if (closing_core)
 +      text = {$sformatf("rst_n fell in cycle %0d%s, edge S %0d is %s, so edge E is %0d, ", closing_fall, width,
 +                        closing_sample, how, closing_edge),
@@ -384,20 +390,30 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    if (closing_cfg && edge_at > closing_cfg_edge && edge_at <= closing_cfg_open && (axi_bvalid || axi_rvalid))
 +      fail($sformatf("AXI response valid before edge %0d in the configuration reset (%s)", edge_at, closing_reset_text()));
 +
++    // Idle port on the last allowed edge
++    if (closing_idle && edge_at == closing_last) begin
++      if (closing_write != null || closing_read != null || closing_writes_open.size() != 0 || closing_reads_open.size() != 0 ||
++          axi_bvalid || axi_rvalid)
++        fail($sformatf("AXI port not idle on the last allowed edge %0d: write %0d, read %0d, %0d writes and %0d reads open, bvalid %b, rvalid %b (%s)",
++                       edge_at, closing_write != null, closing_read != null, closing_writes_open.size(), closing_reads_open.size(),
++                       axi_bvalid, axi_rvalid, closing_reset_text()));
++      if (axi_awready && axi_wready && axi_arready) closing_idle_ready[closing_phase]++;
++    end
++
 +    // Requests. Reads are offered in every cycle, and a write after each read, because a
 +    // waiting write is always served first and would hold the reads off. While the core reset
 +    // holds the port closed, a write is offered in every cycle too.
 +    if (closing_write == null) begin
 +      if (closing_write_queue.size() != 0) begin
 +        closing_write = closing_write_queue.pop_front();
-+      end else if (closing_offer && (closing_read_since_write || closing_core_closed(edge_at))) begin
++      end else if (closing_offering(edge_at) && (closing_read_since_write || closing_core_closed(edge_at))) begin
 +        closing_write = closing_new_write();
 +        closing_read_since_write = 0;
 +      end
 +    end
 +    if (closing_read == null) begin
 +      if (closing_read_queue.size() != 0) closing_read = closing_read_queue.pop_front();
-+      else if (closing_offer) closing_read = closing_new_read(closing_traffic_address());
++      else if (closing_offering(edge_at)) closing_read = closing_new_read(closing_traffic_address());
 +    end
 +    axi_awvalid = 0;
 +    axi_wvalid = 0;
@@ -418,7 +434,7 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    data_taken = axi_wvalid && axi_wready;
 +    read_taken = axi_arvalid && axi_arready;
 +    if (address_taken || data_taken || read_taken) closing_handshake(edge_at, address_taken, data_taken, read_taken);
-+    if (closing_offer && closing_core_closed(edge_at) && edge_at >= closing_edge) begin
++    if (closing_offering(edge_at) && closing_core_closed(edge_at) && edge_at >= closing_edge) begin
 +      offered = 0;
 +      if (closing_write != null)
 +        offered = axi_arvalid && (axi_awvalid || closing_write.address_sent) && (axi_wvalid || closing_write.data_sent);
@@ -548,6 +564,19 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    end
 +  endtask
 +
++  // Written with != and || because the simulator evaluates a handle compared with null and ANDed
++  // with a negated bit wrongly, which ended the wait for an idle port with an access still offered.
++  function automatic bit closing_port_idle();
++    if (closing_write != null || closing_read != null) return 0;
++    if (closing_writes_open.size() != 0 || closing_reads_open.size() != 0) return 0;
++    if (axi_bvalid || axi_rvalid) return 0;
++    return 1;
++  endfunction
++
++  function automatic bit closing_offering(longint edge_at);
++    return closing_offer && edge_at >= closing_offer_from;
++  endfunction
++
 +  function automatic bit closing_table_read_taken();
 +    foreach (closing_reads_open[i])
 +      if (closing_reads_open[i].address >= ADDR_TABLE && closing_reads_open[i].taken >= cycle - 1) return 1;
@@ -555,9 +584,10 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +  endfunction
 +
 +  // Mode 0 rst_n alone, 1 rst_n and cfg_rst_n together, 2 cfg_rst_n alone, 3 rst_n low for one
-+  // clk cycle. Phase 1 drops the pins in a clk cycle that begins on a cfg_clk edge, so edge S
-+  // lies between cfg_clk edges, and phase 0 in one that ends on a cfg_clk edge. Order applies to
-+  // mode 1: 0 releases both pins together, 1 releases rst_n first and 2 cfg_rst_n first.
++  // clk cycle, 4 and 5 rst_n low for one and two clk cycles with the AXI port idle. Phase 1
++  // drops the pins in a clk cycle that begins on a cfg_clk edge, so edge S lies between cfg_clk
++  // edges, and phase 0 in one that ends on a cfg_clk edge. Order applies to mode 1: 0 releases
++  // both pins together, 1 releases rst_n first and 2 cfg_rst_n first.
 +  task automatic reset_axi_attempt(int mode, bit phase, real offset_ns, int lead, int order);
 +    reset_axi_access access;
 +    request_t head;
@@ -570,7 +600,10 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    closing_reopen_write = 0;
 +    closing_attempt_open = 0;
 +    closing_pulse = 0;
++    closing_width = 0;
++    closing_idle = 0;
 +    closing_offer = 1;
++    closing_offer_from = 0;
 +    closing_traffic = 1;
 +    fork
 +      reset_axi_feed();
@@ -582,6 +615,15 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    if (mode == 3) begin
 +      while (!closing_table_read_taken()) @(negedge clk);
 +      cycles(lead / 2);
++    end
++
++    // An access held by the port can keep its ready outputs low and hide a gap in the closure.
++    // Offers stop until every access is answered, and start again on the first edge after the
++    // last allowed handshake.
++    if (mode >= 4) begin
++      closing_offer = 0;
++      while (!closing_port_idle()) @(negedge clk);
++      cycles(2);
 +    end
 +
 +    // Pins fall at the chosen point of a clk cycle
@@ -598,7 +640,9 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +      core_reset_off = NEVER;
 +      closing_fall = cycle;
 +      closing_phase = cfg_clk;
-+      closing_pulse = (mode == 3);
++      closing_pulse = (mode >= 3);
++      closing_width = (mode == 5) ? 2 : 1;
++      closing_idle = (mode >= 4);
 +      closing_sample = cycle + 1;
 +      closing_edge = closing_sample + SAMPLE_TO_EFFECT;
 +      closing_last = closing_edge - (cfg_clk ? 1 : 2);
@@ -606,6 +650,11 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +      closing_open = NEVER;
 +      closing_core_done = 0;
 +      closing_core = 1;
++      if (closing_idle) begin
++        closing_offer_from = closing_last + 1;
++        closing_offer = 1;
++        closing_idle_cases[closing_width - 1][closing_phase]++;
++      end
 +    end
 +    if (mode == 1 || mode == 2) begin
 +      cfg_rst_n = 0;
@@ -617,9 +666,10 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    end
 +
 +    // A one-cycle pulse stands for a two-cycle pulse that came so close to a clk edge that the
-+    // first synchronizer stage saw it low on one edge only. Edge S alone samples it low.
-+    if (mode == 3) begin
-+      #(period_ns);
++    // first synchronizer stage saw it low on one edge only. Edge S alone samples it low. A
++    // two-cycle pulse is sampled low on edges S and S + 1.
++    if (mode >= 3) begin
++      #(closing_width * period_ns);
 +      rst_n = 1;
 +      core_reset_off = cycle;
 +      core_open = cycle + CORE_RESET_EDGES + INIT_CYCLES;
@@ -696,6 +746,7 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    closing_core = 0;
 +    closing_cfg = 0;
 +    closing_pulse = 0;
++    closing_idle = 0;
 +    cycles(4);
 +  endtask
 +
@@ -728,15 +779,20 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    closing_pulse = 0;
 +    closing_reopen_min = NEVER;
 +    closing_reopen_max = -NEVER;
++    closing_idle_cases = '{'{0, 0}, '{0, 0}};
++    closing_idle_ready = '{0, 0};
++    closing_idle = 0;
++    closing_width = 0;
 +    for (int k = 0; k < ENTRY_SET; k++) closing_allowed[k].push_back(RESET_DATA);
 +    reset_axi_driver = 1;
 +
-+    // Case reset-axi-core, reset-axi-both, reset-axi-cfg, reset-axi-pulse: each pin phase and point
-+    // in the cycle, four traffic leads, and in reset-axi-both every release order
-+    for (int mode = 0; mode < 4; mode++) begin
++    // Case reset-axi-core, reset-axi-both, reset-axi-cfg, reset-axi-pulse, reset-axi-idle-pulse:
++    // each pin phase and point in the cycle, four traffic leads (two with the port idle), and in
++    // reset-axi-both every release order
++    for (int mode = 0; mode < 6; mode++) begin
 +      for (int phase = 0; phase < 2; phase++) begin
 +        for (int position = 0; position < 3; position++) begin
-+          for (int lead = 0; lead < 8; lead += 2)
++          for (int lead = 0; lead < 8; lead += (mode >= 4) ? 4 : 2)
 +            reset_axi_attempt(mode, phase, offsets[position], lead, (lead / 2 + position) % 3);
 +        end
 +      end
@@ -758,6 +814,10 @@ diff -ruN a/tb/intc_tb_tests.svh b/tb/intc_tb_tests.svh
 +    $display("reset-axi: %0d answers kept across edge E, presented up to E + %0d and E + %0d (edge S on a cfg_clk edge and between)",
 +             closing_kept_across, closing_kept_latest[0], closing_kept_latest[1]);
 +    $display("reset-axi: SLVERR answers presented from E + %0d and E + %0d", closing_slverr_earliest[0], closing_slverr_earliest[1]);
++    $display("reset-axi: idle port, one-cycle pulses %0d and %0d, two-cycle pulses %0d and %0d (edge S on a cfg_clk edge and between)",
++             closing_idle_cases[0][0], closing_idle_cases[0][1], closing_idle_cases[1][0], closing_idle_cases[1][1]);
++    $display("reset-axi: idle port, every ready output high on the last allowed edge in %0d and %0d of those cases",
++             closing_idle_ready[0], closing_idle_ready[1]);
 +    $display("reset-axi: both resets released together %0d times, rst_n first %0d, cfg_rst_n first %0d", closing_orders[0],
 +             closing_orders[1], closing_orders[2]);
 +
