@@ -194,15 +194,17 @@ either order, resets during BIST and initialization, and test mode.
      - high
      - The port closes while any of the three flops after the first stage holds the
        reset, then on the core reset and the table initialization.
-     - ``reset_core / reset-axi`` one-sample cases; model test with the port closed on
-       the second stage alone failing
+     - ``reset_core / reset-axi`` one-cycle pulses with the port idle; model test with
+       the port closed on the second stage alone failing; the mutant with that closing
+       fails ``reset_core`` (run record e01)
    * - 2
      - A two-sample pulse with the core reset on a ``cfg_clk`` edge: the second stage is
        high again on that edge, and the documents named nothing that kept the port
        closed before the initialization flag.
      - medium
      - The design already closed on the core reset itself; the interface now says so.
-     - ``reset_core / reset-axi``
+     - ``reset_core / reset-axi`` pulses with the port idle; the mutant without that
+       closing fails ``reset_core`` (run record e01)
    * - 3
      - The phase table was keyed on the cycle in which the pin falls, which a metastable
        first sample can move by one cycle.
