@@ -40,15 +40,14 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS ?= lock,design,bench
 
 ci:
-	$(MAKE) model-test cases
+	$(MAKE) model-test cases eco-sources
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
 cases: route-check-case scan-chains-case handoff-cases bad-clock-tree
 
-ci-function:
+ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
-	$(MAKE) eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci-eco
 
 ci-layout:

@@ -249,3 +249,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,607
      - :doc:`s06-whole-signoff`
+   * - e01
+     - functional ECO of release 1.1 on r12: core reset held two cycles, AXI port closed ahead of it
+     - ECO, routed and filled
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 89,650
+     - :doc:`e01-functional-eco`
