@@ -98,12 +98,13 @@ RELEASE_FINAL_FILES := $(foreach suffix,def v odb spef gds,-o $(FINAL_DIR)/$(TOP
 
 handoff-baseline: final views
 	$(MAKE) --no-print-directory $(RELEASE_FINAL_FILES) handoff-release HANDOFF_DIR=$(BUILD)/handoff-1.0 \
-	    HANDOFF_WORK=$(BUILD)/handoff-1.0-work SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+	    HANDOFF_WORK=$(BUILD)/handoff-1.0-work SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) SIGNOFF_NAME=$(TOP)_eco
 
 handoff: eco-final handoff-baseline
 	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) handoff-release FINAL_DIR=$(ECO_FINAL_DIR) \
 	    VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	    SIGNOFF_NAME=$(TOP)_eco \
 	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.0 HANDOFF_PREVIOUS_LABEL=release_1.0
 
 .PHONY: handoff-baseline handoff

@@ -7,6 +7,7 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 SIGNOFF_DIR ?= build/signoff/$(TOP)
+SIGNOFF_NAME ?= $(TOP)
 SIGNOFF_FIGURES ?= runs/signoff.csv
 HANDOFF_MODES := func shift capture bist tap
 HANDOFF_CORNERS := ss tt ff
@@ -103,6 +104,7 @@ $(HANDOFF_RECORD) $(HANDOFF_WORK)/signoff.json &: $(FINAL_DIR)/$(TOP).gds script
 	@mkdir -p $(HANDOFF_DIR)/signoff $(HANDOFF_WORK)
 	python3 scripts/signoff_record.py --signoff-dir $(SIGNOFF_DIR) --record $(SIGNOFF_FIGURES) --pending $(PENDING) \
 	    --def $(FINAL_DIR)/$(TOP).def --gds $(FINAL_DIR)/$(TOP).gds --synth $(SYNTH_NETLIST) --top $(TOP) \
+	    --name $(SIGNOFF_NAME) \
 	    --out-dir $(HANDOFF_DIR)/signoff --summary $(HANDOFF_WORK)/signoff.json
 
 # Port timing at SS and FF: the abstract and that corner's model read back as
