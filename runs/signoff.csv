@@ -17,3 +17,21 @@ adapazari_intc,setup_slack_ns,0.02424
 adapazari_intc,synth_cells,84435
 adapazari_intc,timed_endpoints,146031
 adapazari_intc,wire_length_um,603606
+adapazari_intc_eco,bench_cycles,19999
+adapazari_intc_eco,bench_events_per_kcycle,2000
+adapazari_intc_eco,bench_latency_max_cycles,136
+adapazari_intc_eco,bench_window_end_ns,22469
+adapazari_intc_eco,bench_window_start_ns,5448
+adapazari_intc_eco,cell_area_um2,12816.5
+adapazari_intc_eco,core_area_um2,20156
+adapazari_intc_eco,die_area_um2,20787
+adapazari_intc_eco,excepted_endpoints,24354
+adapazari_intc_eco,exceptions,20
+adapazari_intc_eco,hold_slack_ns,0.010538
+adapazari_intc_eco,max_delays_ns,12.553
+adapazari_intc_eco,period_ns,0.851
+adapazari_intc_eco,power_mw,98.191
+adapazari_intc_eco,setup_slack_ns,0.024296
+adapazari_intc_eco,synth_cells,83593
+adapazari_intc_eco,timed_endpoints,146043
+adapazari_intc_eco,wire_length_um,604382
