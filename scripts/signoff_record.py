@@ -114,7 +114,8 @@ def main():
         ending = next((ending for ending in built if path.endswith(ending)), None)
         if ending:
             now = sha256(built[ending])
-            if ending.endswith(".def"):
+            # An ECO's run also reads the start layout that [frozen] compares with
+            if ending.endswith(".def") and (run_layout is None or not run_layout[1]):
                 run_layout = (path, digest == now)
         elif Path(path).is_file() and not path.startswith("build/"):
             now = sha256(path)
