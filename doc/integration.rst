@@ -8,19 +8,29 @@ SRAM macros, clocked at 1.175 GHz. Its west edge faces the I/O fabric and its ea
 faces the quadrant's mesh stop. The ports, handshakes and registers are specified in
 :doc:`interface`, and :doc:`spec` explains how the block works.
 
-Release 1.0 is the r12 layout at commit 6683eda, and the whole sign-off s03 ran on it
-from a clean checkout. It ended SIGNOFF OPEN: 28 checks pass, and the static drop at
-sign-off's SRAM count fails on both rails, which the sign-off's pending list holds open
-because the command counts each SRAM at 3.29 mW where the specification counts 0.5 mW.
-The block is therefore not signed off by the command, and the project's own drop analysis
-stands in at the specification's count. Every figure here names the run that made it.
+Release 1.1 is the layout e01: release 1.0's r12 layout with one functional ECO, which
+holds the core reset two more ``clk`` cycles and closes the AXI port ahead of it (Resets).
+The whole sign-off s07 ran on it from a clean checkout of commit a0dadea. It ended SIGNOFF
+OPEN: 28 checks pass, and the static drop at sign-off's SRAM count fails on both rails,
+which the sign-off's pending list holds open because the command counts each SRAM at 3.29
+mW where the specification counts 0.5 mW. The block is therefore not signed off by the
+command, and the project's own drop analysis stands in at the specification's count.
+Release 1.0 is the r12 layout at commit 6683eda, signed by s03 with the same open rows.
+Every figure here names the run that made it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into
+``make handoff`` builds release 1.1's views from the ECO's final layout into
 ``build/adapazari_intc/handoff``, with a manifest that lists every file with its checksum
-and the commit it was built from.
+and the commit it was built from. It builds release 1.0's views beside them
+(``handoff-1.0``), and the manifest says of each file whether it changed since release
+1.0. ``make handoff-release`` builds release 1.0's hand-off alone. After s07, 7 of the 23 files
+of release 1.1's hand-off were byte for byte release 1.0's: the LEF abstract, the scan
+chain order, the TAP map and test-mode settings, and three files of the sign-off record,
+which the baseline takes from the same run. The GDS, netlists, SPEF, timing models, port
+timing tables and the SDC of every mode changed (the SDC with the clocks' arrival at the
+port registers, which the ECO moved by at most 1.9 ps, at TT).
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +80,9 @@ optimistic both ways (up to 16.3 ps in hold at FF).
 
 The models and the abstract were read back as the one macro of a small top, one corner a
 session, and its port timing compared with the routed block's own timing at the same ports
-and the same corner (s06, the hand-off's ``timing/port_timing_ss.txt`` and
-``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic):
+and the same corner (release 1.1's hand-off after s07, ``timing/port_timing_ss.txt`` and
+``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic;
+the optimistic figures are those of release 1.0 in s06):
 
 .. list-table::
    :header-rows: 1
@@ -84,11 +95,11 @@ and the same corner (s06, the hand-off's ``timing/port_timing_ss.txt`` and
    * - SS
      - setup
      - +4.5 ps, ``scan_in[5]``
-     - -29.9 ps, ``axi_bvalid``
+     - -25.9 ps, ``axi_rdata[10]``
    * - SS
      - hold
      - +13.0 ps, ``tms``
-     - -29.9 ps, ``axi_bvalid``
+     - -26.0 ps, ``axi_bresp[1]``
    * - FF
      - setup
      - +1.9 ps, ``tdi``
@@ -96,7 +107,7 @@ and the same corner (s06, the hand-off's ``timing/port_timing_ss.txt`` and
    * - FF
      - hold
      - +5.4 ps, ``scan_out[0]``
-     - -15.1 ps, ``axi_bresp[1]``
+     - -15.0 ps, ``axi_bresp[1]``
 
 Setup binds at SS and hold at FF. Keep 5.4 ps of hold margin at the block's outputs at FF,
 and 4.5 ps of setup margin at SS, when timing the chip with the models. Flat timing of a block inside its top can read hold a

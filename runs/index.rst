@@ -259,3 +259,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,650
      - :doc:`e01-functional-eco`
+   * - s07
+     - whole sign-off of release 1.1 (e01) on its own configuration, with --record
+     - sign-off, finished, SIGNOFF OPEN
+     - +24.3
+     - 0
+     - +10.5
+     -
+     - 0
+     - 89,650
+     - :doc:`s07-release-1.1-signoff`
