@@ -239,8 +239,8 @@ Presenter link
 
 A request is taken when ``link_req_valid`` and ``link_req_ready`` are both high. Each request
 gets exactly one response, in the order of the requests, with ``link_rsp_core`` equal to the
-request's core. ``link_req_ready`` falls only while the response queue is full, which happens
-only when ``link_rsp_ready`` is held low. The queue holds three responses. A request that
+request's core. Outside reset, ``link_req_ready`` falls only while the response queue is
+full, which happens only when ``link_rsp_ready`` is held low. The queue holds three responses. A request that
 has not been answered when ``rst_n`` takes effect is dropped with its response, since the
 link is reset. The link takes one request a cycle and answers it
 in the second cycle after it is taken, unless responses are held back.
