@@ -133,7 +133,8 @@ The bench
 
 The case ``reset_axi`` (``eco/tb.patch``) was written from the interface text by
 engineers other than the patch's author. On release 1.0's RTL it fails
-(``make eco-bench-on-release``, 4,408 errors, the first 40 printed). The bench derives
+(``make eco-bench-on-release`` with the bench of a0dadea, 8,564 errors, the first 40
+printed; 4,408 with the bench of 4e66c9b). The bench derives
 edge E from 1.1's latency, two cycles later than 1.0's, so the ``w`` handshake on its edge
 349 came two ``clk`` cycles after 1.0's own core reset had taken effect::
 
@@ -142,7 +143,7 @@ edge E from 1.1's latency, two cycles later than 1.0's, so the ``w`` handshake o
     BENCH FAIL cycle 126 (107226): read 2af4 taken on edge 111, presented on edge 125 answered 2, expected OKAY (...)
     BENCH FAIL cycle 348 (296148): AXI ready 010 before edge 349 while the port is closed (rst_n fell in cycle 344, edge S 345 is a cfg_clk edge, so edge E is 349, ...)
     BENCH FAIL cycle 348 (296148): AXI handshake on w at edge 349 while the port is closed (...)
-    BENCH FAIL: 4408 errors in test reset_axi
+    BENCH FAIL: 8564 errors in test reset_axi
 
 On the patched RTL every run passes, ``reset_core`` with ``reset_axi`` in it (12 runs,
 14.3 s, bench of a0dadea)::
