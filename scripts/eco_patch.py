@@ -199,10 +199,11 @@ class Simulation:
 
     BITS = 4096
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, bits=BITS):
         self.netlist = netlist
         self.functions = functions
         self.memo = {}
+        self.BITS = bits
         self.mask = (1 << (3 * self.BITS)) - 1
 
     def leaf(self, key):
@@ -269,10 +270,10 @@ class Simulation:
 CLOCK_PINS = {"CLK", "CK", "clk"}
 
 
-def changed_registers(release, patched, functions):
+def changed_registers(release, patched, functions, bits):
     """Registers whose inputs, clocks aside, differ between the netlists on the patterns."""
-    release_values = Simulation(release, functions)
-    patched_values = Simulation(patched, functions)
+    release_values = Simulation(release, functions, bits)
+    patched_values = Simulation(patched, functions, bits)
     release_registers = {name for name in release.cells if release.is_register(name)}
     patched_registers = {name for name in patched.cells if patched.is_register(name)}
     changed = []
@@ -299,8 +300,9 @@ def database_name(name):
 class Patch:
     """Edits on the database, in the order that the layout script applies them."""
 
-    def __init__(self, patched, database, release, release_values, patched_values):
+    def __init__(self, patched, database, release, release_values, patched_values, prefix):
         self.patched = patched
+        self.prefix = prefix
         self.database = database
         self.release = release
         self.release_values = release_values
@@ -349,7 +351,7 @@ class Patch:
 
     def new_net(self):
         self.count += 1
-        name = f"eco_net_{self.count}"
+        name = f"{self.prefix}_net_{self.count}"
         self.new_nets.append(name)
         return name
 
@@ -365,7 +367,7 @@ class Patch:
             return self.database_net(net)
         master, pins = patched.cells[name]
         self.count += 1
-        new_name = f"eco_cell_{self.count}"
+        new_name = f"{self.prefix}_cell_{self.count}"
         output_net = self.new_net()
         self.nets[net] = output_net
         self.instances.append((new_name, master, name))
@@ -419,8 +421,9 @@ def clock_neighbour(name, patched, database):
     return neighbour, database.cells[neighbour][1][clock_pin]
 
 
-def dead_cells(database, disconnected):
-    """Gates of the database that drive nothing once the changed inputs are disconnected."""
+def dead_cells(database, disconnected, removable=None):
+    """Gates of the database that drive nothing once the changed inputs are disconnected.
+    Cells named by the RTL or by layout stages stay, but for those that match removable."""
     loads = {net: list(cells) for net, cells in database.loads.items()}
     for name, pin, net in disconnected:
         loads[net].remove((name, pin))
@@ -432,7 +435,9 @@ def dead_cells(database, disconnected):
         if loads.get(net) or net in database.outputs or net not in database.driver:
             continue
         name, _ = database.driver[net]
-        if name in removed_set or database.is_leaf(name):
+        if name in removed_set or database.is_register(name):
+            continue
+        if database.is_leaf(name) and not (removable and removable.search(name)):
             continue
         master, pins = database.cells[name]
         outputs = [pin_net for pin, pin_net in pins.items() if database.directions[master].get(pin) == "OUTPUT"]
@@ -469,6 +474,17 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="for the cells' functions")
     parser.add_argument("--tcl", required=True, help="edits for the layout script")
     parser.add_argument("--json", required=True, help="summary of the edits")
+    parser.add_argument("--removable", type=re.compile,
+                        help="names of non-synthesized gates that may go when they drive nothing, such as an "
+                             "earlier ECO's cells")
+    parser.add_argument("--patterns", type=int, default=3 * Simulation.BITS,
+                        help="random and biased patterns, a multiple of three; a change behind a wide AND term "
+                             "needs many")
+    parser.add_argument("--changed", action="append", default=[], metavar="REGEX",
+                        help="registers taken as changed even where the patterns show no difference, for a "
+                             "change that they reach only rarely; the equivalence check of the result decides")
+    parser.add_argument("--prefix", default="eco",
+                        help="of new cell and net names, other than an earlier ECO's on the same database")
     args = parser.parse_args()
 
     try:
@@ -478,13 +494,18 @@ def main():
         patched = Netlist(args.patched, directions)
         database = Netlist(args.database, directions)
         changed, added, removed_registers, release_values, patched_values = \
-            changed_registers(release, patched, functions)
+            changed_registers(release, patched, functions, args.patterns // 3)
+        for name in sorted(release.cells):
+            if any(re.fullmatch(pattern, name) for pattern in args.changed) and name not in changed:
+                if not release.is_register(name) or name not in patched.cells:
+                    raise NetlistError(f"--changed {name} is no register of both netlists")
+                changed.append(name)
         if removed_registers:
             raise NetlistError(f"the patch removes registers: {removed_registers}")
         if not changed and not added:
             raise NetlistError("the patched netlist has no changed or added register")
 
-        patch = Patch(patched, database, release, release_values, patched_values)
+        patch = Patch(patched, database, release, release_values, patched_values, args.prefix)
         neighbours = {}
         for name in added:
             neighbour, clock_net = clock_neighbour(name, patched, database)
@@ -495,7 +516,7 @@ def main():
         for name in changed:
             patch.connect_register_inputs(name, new=False)
         disconnected = [(name, pin, old) for name, pin, old, new in patch.reconnections if old != new]
-        dead, dead_nets = dead_cells(database, disconnected)
+        dead, dead_nets = dead_cells(database, disconnected, args.removable)
         reused = {net for _, _, net in patch.connections} | {new for _, _, _, new in patch.reconnections}
         dead_nets = [net for net in dead_nets if net not in reused]
     except (NetlistError, KeyError, OSError) as error:
