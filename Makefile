@@ -18,6 +18,7 @@ include tools/tools.mk
 -include tools/mutant_equiv.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/1.2/eco.mk
 -include tools/eco_equiv.mk
 
 rtl/intc_pkg.sv: model/gen_pkg.py model/regmap.py model/ecc.py

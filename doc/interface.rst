@@ -145,55 +145,70 @@ Clocks and resets
 ``cfg_clk`` is ``clk`` divided by two at its source, so both are timed together and no
 signal between them is synchronized. ``tck`` is asynchronous to both.
 
-Each clock has its own reset. ``cfg_rst_n`` is sampled by two flops on ``cfg_clk``, so
-its assertion and its release take effect on the ``cfg_clk`` edge two to three ``cfg_clk``
-cycles after the pin changes. ``rst_n`` is sampled by two flops on ``clk`` and then passes
-two more, so its assertion and its release take effect on the ``clk`` edge four to five
-``clk`` cycles after the pin changes. A reset takes effect on the edge on which the flops
-behind it first take their reset values, and the clock must run while a reset is asserted.
-``trst_n`` clears the TAP at once, with or without ``tck``. With ``test_mode`` at 1 the two
-functional resets bypass their synchronizers and take effect on the first edge of their
-clock, and the rule below for the AXI port does not hold.
+Each clock has its own reset. ``cfg_rst_n`` is sampled by two flops on ``cfg_clk`` and then
+passes one more, so its assertion and its release take effect on the ``cfg_clk`` edge three to
+four ``cfg_clk`` cycles after the pin changes. ``rst_n`` is sampled by two flops on ``clk`` and
+then passes two more, so its assertion and its release take effect on the ``clk`` edge four to
+five ``clk`` cycles after the pin changes. A reset takes effect on the edge on which the flops
+behind it first take their reset values (edge E of that reset), and the clock must run while a
+reset is asserted. ``trst_n`` clears the TAP at once, with or without ``tck``. With
+``test_mode`` at 1 the two functional resets bypass their synchronizers and take effect on the
+first edge of their clock, and the closing rules below do not hold.
 
-The AXI port sees a core reset two ``clk`` cycles before it takes effect, because its ready
-outputs are registers on ``cfg_clk``, which decide on one ``cfg_clk`` edge what the next
-edge can take. No AXI handshake on any channel then completes on a ``cfg_clk`` edge at or
-after the ``clk`` edge on which the core reset takes effect (edge E below). Edge E comes
-four ``clk`` edges after the first edge that samples ``rst_n`` low (edge S), so it falls on
-a ``cfg_clk`` edge or between two of them as edge S does:
+No port completes a handshake on the edge E of the reset behind it, or on any later edge until
+the port opens again. Each port closes on a flop that sees its reset one or more cycles ahead of
+edge E, so that its ready output is already low on edge E. Edge S is the first edge of the
+reset's own clock that samples the pin low, and edge E comes four ``clk`` edges after it for
+``rst_n`` and three ``cfg_clk`` edges after it for ``cfg_rst_n``. For ``rst_n``, edge S and edge
+E fall on a ``cfg_clk`` edge or between two of them alike. The last edge on which each port can
+complete a handshake is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 22 26 26 26
 
-   * - edge S
-     - edge E
-     - last AXI handshake
-     - ready outputs low from
-   * - a ``cfg_clk`` edge
-     - a ``cfg_clk`` edge
-     - E minus 2 ``clk`` cycles
-     - E minus 2 ``clk`` cycles
-   * - between ``cfg_clk`` edges
-     - between ``cfg_clk`` edges
+   * - port
+     - ``rst_n``, E on a ``cfg_clk`` edge
+     - ``rst_n``, E between ``cfg_clk`` edges
+     - ``cfg_rst_n``
+   * - ``ev0``, ``ev1``
      - E minus 1 ``clk`` cycle
      - E minus 1 ``clk`` cycle
+     - not closed
+   * - link request
+     - E minus 1 ``clk`` cycle
+     - E minus 1 ``clk`` cycle
+     - not closed
+   * - AXI ``aw``, ``w``, ``ar``
+     - E minus 2 ``clk`` cycles
+     - E minus 1 ``clk`` cycle
+     - E minus 1 ``cfg_clk`` cycle
 
-The port closes while any of the three flops after the first synchronizer stage holds the
-reset, and from edge E on while the table is initialized, so it stays closed without a gap
-even for a reset that edge S alone sampled low. ``axi_awready``, ``axi_wready`` and
-``axi_arready`` then stay low until the port opens again as described below.
+Each ready output falls on the edge of its last handshake. With both resets asserted, each
+port closes on whichever of its rows comes first and stays closed while either reset holds it.
+The ready registers of the event ports and the link sample the third flop of the core reset's
+chain (the one whose output the last stage samples), so they fall one edge before E, and from
+edge E on they are held by the reset itself. The AXI port closes while any of the three
+flops after the first synchronizer stage of ``rst_n`` holds the reset, from edge E on while
+the table is initialized, and, for ``cfg_rst_n``, while the second flop of the configuration
+reset's chain (the one whose output its last stage samples) holds it. A reset that edge S alone sampled low therefore still closes every port
+without a gap. A transfer taken on the last handshake or earlier is taken while the logic
+behind the port is not yet in reset, and the reset then drops it, as described below.
 
-An access taken on the last handshake or earlier is answered as follows. The configuration
+An AXI access taken before the core reset's edge E is answered as follows. The configuration
 side takes the core side's answer on a ``cfg_clk`` edge, and ``axi_bvalid`` or
 ``axi_rvalid`` rises on the next ``cfg_clk`` edge, two ``clk`` cycles later. An answer
 taken on a ``cfg_clk`` edge at or before edge E is kept, so it can be presented on the
 first ``cfg_clk`` edge after E. An access whose answer was not taken by edge E gets SLVERR,
 presented at the earliest on the second ``cfg_clk`` edge after E, because the
 configuration side sees the core reset from the first ``cfg_clk`` edge after E until the
-table is initialized. A response already presented on the bus stays as it is. The event ports and the link drop ready on edge E itself, so a
-transfer on them that completes on edge E is lost with the reset, as is one on the AXI
-port that completes on the edge where ``cfg_rst_n`` takes effect.
+table is initialized. A response already presented on the bus stays as it is.
+
+At release the ports open as in release 1.1. The event ports are ready from the second
+``clk`` cycle after the core reset's release takes effect, the link request from the same
+cycle once its queue has room, and the AXI port once both resets are released, the table is
+initialized and the core side is idle. The release of ``cfg_rst_n`` takes effect one
+``cfg_clk`` cycle later than in release 1.1, as its assertion does.
 
 A reset of one domain alone does the following:
 
