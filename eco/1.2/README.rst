@@ -42,3 +42,13 @@ Not yet done: reuse of unchanged logic in the copied cones, the equivalence of t
 with the patched RTL, the release 1.1 against 1.2 register comparison, the port path reading,
 the sign-off configuration with [frozen] and goals, the bench runs on 1.1 and 1.2, the patch
 mutants, the model, sign-off, CI timing and the hand-off.
+
+Design review
+-------------
+
+A review of the interface text alone, by hand, found two points. The text named the flop that
+closes the event ports and the link loosely, so that one reading let a handshake complete on
+edge E; it now names the third flop of the core reset's chain, which the patch uses. A write
+whose address and data straddle the closing leaves its second half waiting until the port
+opens again, as in release 1.1; the text is still silent on it, and it stays open. Neither
+point has a bench case yet.
