@@ -12,10 +12,16 @@ UNPAIRED = re.compile(r"diagnosis: registers without partner \(none found\): (.*
 VERDICT = re.compile(r"Verdict: (\S+)")
 
 
-def names(text, count=None):
-    if re.search(r"and \d+ more", text):
-        raise ValueError(f"list cut short: {text}")
-    items = [item.strip() for item in text.split(",") if item.strip()]
+def names(text, count=None, full=None):
+    """Items of a listed diagnosis. The log cuts a long list short, and the report's JSON then
+    gives it whole, where it must agree with the part that the log shows."""
+    shortened = re.search(r",? and \d+ more$", text)
+    items = [item.strip() for item in text[:shortened.start()].split(",")] if shortened else \
+        [item.strip() for item in text.split(",") if item.strip()]
+    if shortened:
+        if full is None or full[:len(items)] != items:
+            raise ValueError(f"list cut short: {text}")
+        items = full
     if count is not None and len(items) != count:
         raise ValueError(f"{count} points announced, {len(items)} listed")
     return items
@@ -25,13 +31,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="eqcheck's run log")
     parser.add_argument("--edits", required=True, help="edits.json of the ECO")
+    parser.add_argument("--report", help="eqcheck's JSON report, for a list that the log cuts short")
     args = parser.parse_args()
+
+    full = None
+    if args.report:
+        diagnosis = json.loads(Path(args.report).read_text())["diagnosis"]
+        full = [item["golden"] for item in diagnosis["failing"]]
+        if len(full) != diagnosis["failing_found"]:
+            raise ValueError(f"report lists {len(full)} of {diagnosis['failing_found']} differing points")
 
     differ, unpaired, verdict = None, None, None
     for line in Path(args.log).read_text().splitlines():
         match = DIFFER.search(line)
         if match:
-            differ = [name.removesuffix(":data") for name in names(match.group(2), int(match.group(1)))]
+            differ = [name.removesuffix(":data") for name in names(match.group(2), int(match.group(1)), full)]
         match = UNPAIRED.search(line)
         if match:
             unpaired = [name.removeprefix("golden ").strip() for name in names(match.group(1))]

@@ -16,7 +16,7 @@ eco-diff: eco-final
 	    tools/eco_diff.yaml.in > $(ECO_DIFF_DIR)/job.yaml
 	cd "$$(realpath $(ECO_DIFF_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	    echo "equivalence exit $$?"
-	python3 tools/eco_diff.py --log $(ECO_DIFF_DIR)/run.log --edits $(ECO_PATCH_DIR)/edits.json \
+	python3 tools/eco_diff.py --log $(ECO_DIFF_DIR)/run.log --report $(ECO_DIFF_DIR)/report.json --edits $(ECO_PATCH_DIR)/edits.json \
 	    > $(ECO_DIFF_DIR)/diff.txt; status=$$?; cat $(ECO_DIFF_DIR)/diff.txt; test $$status -eq 0
 
 .PHONY: eco-diff
