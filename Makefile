@@ -45,7 +45,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
-cases: route-check-case scan-chains-case handoff-cases bad-clock-tree
+cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case
 
 ci-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci

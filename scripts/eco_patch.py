@@ -300,8 +300,14 @@ def database_name(name):
 class Patch:
     """Edits on the database, in the order that the layout script applies them."""
 
-    def __init__(self, patched, database, release, release_values, patched_values, prefix):
+    def __init__(self, patched, database, release, release_values, patched_values, prefix, reuse=None):
         self.patched = patched
+        self.reuse, self.database_values, self.database_leaves = reuse or ({}, None, {})
+        self.patched_leaves = {}
+        self.near = {}
+        self.leaf_buffer = False
+        self.leaf_buffer_cell = None
+        self.leaf_buffers = {}
         self.prefix = prefix
         self.database = database
         self.release = release
@@ -360,11 +366,22 @@ class Patch:
         patched = self.patched
         if net in self.nets:
             return self.nets[net]
-        if net.startswith("const") or net in patched.inputs or patched.is_register(patched.driver[net][0]):
+        if net.startswith("const") or net in patched.inputs:
+            return self.database_net(net)
+        if patched.is_register(patched.driver[net][0]):
+            if self.leaf_buffer:
+                return self.buffered(self.database_net(net), patched.driver[net][0])
             return self.database_net(net)
         name, output_pin = patched.driver[net]
         if self.unchanged_named_cell(name, output_pin, net):
             return self.database_net(net)
+        existing = None
+        if self.reuse:
+            key = (self.patched_values.value(net), support(patched, net, self.patched_leaves))
+            existing = self.reuse.get(key)
+        if existing is not None:
+            self.nets[net] = existing
+            return existing
         master, pins = patched.cells[name]
         self.count += 1
         new_name = f"{self.prefix}_cell_{self.count}"
@@ -374,6 +391,98 @@ class Patch:
         self.connections.append((new_name, output_pin, output_net))
         for pin in patched.input_pins(name):
             self.connections.append((new_name, pin, self.copy_cone(pins[pin])))
+        return output_net
+
+    def cone_nets(self, net):
+        """Nets of the patched cone of a net, nearest first, down to its leaves."""
+        patched = self.patched
+        order = []
+        seen = set()
+        work = [net]
+        while work:
+            current = work.pop(0)
+            if current in seen or current.startswith("const"):
+                continue
+            seen.add(current)
+            order.append(current)
+            driver = patched.driver.get(current)
+            if driver is None or current in patched.inputs or patched.is_register(driver[0]):
+                continue
+            work.extend(patched.cells[driver[0]][1][pin] for pin in patched.input_pins(driver[0]))
+        return order
+
+    def rectify(self, name, gates):
+        """Keep a changed register's old input and gate it with the new signal alone, where the
+        patterns show the new input as the old one ANDed or ORed with a net that depends on new
+        leaves only. The equivalence check of the result decides."""
+        if not self.reuse:
+            return False
+        patched = self.patched
+        master, pins = patched.cells[name]
+        data_pins = [pin for pin in patched.input_pins(name) if pin not in CLOCK_PINS]
+        if len(data_pins) != 1:
+            return False
+        pin = data_pins[0]
+        old = self.database.cells[name][1][pin]
+        new = pins[pin]
+        old_value = self.database_values.value(old)
+        new_value = self.patched_values.value(new)
+        mask = self.patched_values.mask
+        new_leaves = support(patched, new, self.patched_leaves) - support(self.database, old, self.database_leaves)
+        if not new_leaves:
+            return False
+        for candidate in self.cone_nets(new)[1:]:
+            if not support(patched, candidate, self.patched_leaves) <= new_leaves:
+                continue
+            value = self.patched_values.value(candidate)
+            for gate, inverted in (("and", False), ("and", True), ("or", False), ("or", True)):
+                term = mask ^ value if inverted else value
+                result = old_value & term if gate == "and" else old_value | term
+                if result != new_value:
+                    continue
+                term_net = self.private_copy(candidate, name)
+                if inverted:
+                    term_net = self.add_gate(gates["inverter"], {"A": term_net}, name)
+                output = self.add_gate(gates[gate], {"A": old, "B": term_net}, name)
+                self.reconnections.append((name, pin, old, output))
+                return True
+        return False
+
+    def buffered(self, net, register):
+        """One buffer a register output, placed at the register, for the private copies."""
+        if net not in self.leaf_buffers:
+            self.leaf_buffers[net] = self.add_gate(self.leaf_buffer_cell, {"A": net}, register)
+        return self.leaf_buffers[net]
+
+    def private_copy(self, net, near):
+        """A copy of a cone for one register alone, placed near it, with no database logic
+        reused, so that a signal shared by far registers gets a driver at each. A register
+        that the copies start from gets one buffer, so that its own loads see one pin more."""
+        saved = self.nets, self.reuse
+        first = len(self.instances)
+        patched = self.patched
+        leaves = {net: mapped for net, mapped in self.nets.items()
+                  if net in patched.inputs or (net in patched.driver and patched.is_register(patched.driver[net][0]))}
+        self.nets, self.reuse = leaves, {}
+        self.leaf_buffer = bool(self.leaf_buffer_cell)
+        try:
+            result = self.copy_cone(net)
+        finally:
+            self.nets, self.reuse = saved
+            self.leaf_buffer = False
+        for instance, _, _ in self.instances[first:]:
+            self.near.setdefault(instance, near)
+        return result
+
+    def add_gate(self, master, inputs, near):
+        self.count += 1
+        new_name = f"{self.prefix}_cell_{self.count}"
+        output_net = self.new_net()
+        self.instances.append((new_name, master, None))
+        self.near[new_name] = near
+        self.connections.append((new_name, "Y", output_net))
+        for pin, net in inputs.items():
+            self.connections.append((new_name, pin, net))
         return output_net
 
     def add_register(self, name, clock_net):
@@ -400,6 +509,63 @@ class Patch:
                 self.reconnections.append((name, pin, self.database.cells[name][1][pin], net))
 
 
+def support(netlist, net, memo):
+    """Leaves in the structural cone of a net: ports, registers and macro outputs by name."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        if current.startswith("const"):
+            memo[current] = frozenset()
+        elif current in netlist.inputs or driver is None:
+            memo[current] = frozenset([current])
+        elif MACRO.match(netlist.cells[driver[0]][0]):
+            memo[current] = frozenset([(driver[0], driver[1])])
+        elif netlist.is_register(driver[0]):
+            memo[current] = frozenset([driver[0]])
+        else:
+            inputs = [netlist.cells[driver[0]][1][pin] for pin in netlist.input_pins(driver[0])]
+            pending = [input_net for input_net in inputs if input_net not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            memo[current] = frozenset().union(*(memo[input_net] for input_net in inputs))
+            stack.pop()
+    return memo[net]
+
+
+def database_cone_values(database, registers, functions, bits):
+    """Database nets in the old input cones of the changed registers, by their values on the
+    patterns and the leaves they depend on, so that a copied cone can stop at logic that the
+    database already has. The leaves keep a net that the patterns cannot tell apart, but that
+    takes a new signal, from matching. Where several nets match, the one nearest the register
+    is kept."""
+    values = Simulation(database, functions, bits)
+    leaves = {}
+    found = {}
+    seen = set()
+    work = []
+    for name in registers:
+        for pin in database.input_pins(name):
+            if pin not in CLOCK_PINS:
+                work.append(database.cells[name][1][pin])
+    while work:
+        net = work.pop(0)
+        if net in seen or net.startswith("const"):
+            continue
+        seen.add(net)
+        found.setdefault((values.value(net), support(database, net, leaves)), net)
+        driver = database.driver.get(net)
+        if driver is None or database.is_register(driver[0]) or net in database.inputs:
+            continue
+        for pin in database.input_pins(driver[0]):
+            work.append(database.cells[driver[0]][1][pin])
+    return found, values, leaves
+
+
 def clock_neighbour(name, patched, database):
     """The database register that shares the new register's clock and most of its name."""
     clock = next(net for pin, net in patched.cells[name][1].items() if pin in CLOCK_PINS)
@@ -421,9 +587,10 @@ def clock_neighbour(name, patched, database):
     return neighbour, database.cells[neighbour][1][clock_pin]
 
 
-def dead_cells(database, disconnected, removable=None):
+def dead_cells(database, disconnected, removable=None, kept=()):
     """Gates of the database that drive nothing once the changed inputs are disconnected.
-    Cells named by the RTL or by layout stages stay, but for those that match removable."""
+    Cells named by the RTL or by layout stages stay, but for those that match removable, and
+    so do the drivers of kept nets, which the edits connect to."""
     loads = {net: list(cells) for net, cells in database.loads.items()}
     for name, pin, net in disconnected:
         loads[net].remove((name, pin))
@@ -432,7 +599,7 @@ def dead_cells(database, disconnected, removable=None):
     work = [net for _, _, net in disconnected]
     while work:
         net = work.pop()
-        if loads.get(net) or net in database.outputs or net not in database.driver:
+        if loads.get(net) or net in kept or net in database.outputs or net not in database.driver:
             continue
         name, _ = database.driver[net]
         if name in removed_set or database.is_register(name):
@@ -483,6 +650,14 @@ def main():
     parser.add_argument("--changed", action="append", default=[], metavar="REGEX",
                         help="registers taken as changed even where the patterns show no difference, for a "
                              "change that they reach only rarely; the equivalence check of the result decides")
+    parser.add_argument("--reuse", action="store_true",
+                        help="end a copied cone at a database net, in the old cones of the changed registers, "
+                             "that carries the same values on the patterns; the equivalence check of the result "
+                             "decides")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_R", help="two-input AND for --reuse")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_R", help="two-input OR for --reuse")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="inverter for --reuse")
+    parser.add_argument("--leaf-buffer", help="buffer at a register that the --reuse copies start from")
     parser.add_argument("--prefix", default="eco",
                         help="of new cell and net names, other than an earlier ECO's on the same database")
     args = parser.parse_args()
@@ -505,7 +680,12 @@ def main():
         if not changed and not added:
             raise NetlistError("the patched netlist has no changed or added register")
 
-        patch = Patch(patched, database, release, release_values, patched_values, args.prefix)
+        reuse = None
+        if args.reuse:
+            reuse = database_cone_values(database, [name for name in changed if name in database.cells], functions,
+                                         args.patterns // 3)
+        patch = Patch(patched, database, release, release_values, patched_values, args.prefix, reuse)
+        patch.leaf_buffer_cell = args.leaf_buffer
         neighbours = {}
         for name in added:
             neighbour, clock_net = clock_neighbour(name, patched, database)
@@ -513,11 +693,13 @@ def main():
             patch.add_register(name, clock_net)
         for name in added:
             patch.connect_register_inputs(name, new=True)
+        gates = {"and": args.and_cell, "or": args.or_cell, "inverter": args.inverter}
         for name in changed:
-            patch.connect_register_inputs(name, new=False)
+            if not patch.rectify(name, gates):
+                patch.connect_register_inputs(name, new=False)
         disconnected = [(name, pin, old) for name, pin, old, new in patch.reconnections if old != new]
-        dead, dead_nets = dead_cells(database, disconnected, args.removable)
         reused = {net for _, _, net in patch.connections} | {new for _, _, _, new in patch.reconnections}
+        dead, dead_nets = dead_cells(database, disconnected, args.removable, reused)
         dead_nets = [net for net in dead_nets if net not in reused]
     except (NetlistError, KeyError, OSError) as error:
         print(f"eco_patch: {error}", file=sys.stderr)
@@ -536,7 +718,7 @@ def main():
     lines.append("")
     lines.append("  # New cells: name, master, placed near")
     for name, master, source in patch.instances:
-        near = neighbours.get(name, "")
+        near = neighbours.get(name, "") or patch.near.get(name, "")
         lines.append(f"  eco_cell {tcl_word(database_name(name))} {master} "
                      f"{tcl_word(database_name(near)) if near else '{}'}")
     lines.append("")

@@ -39,7 +39,7 @@ $(ECO2_PATCH_DIR)/edits.tcl: eco2-synth eco-synth $(ECO_SYNTH_NETLIST) $(ECO_FIN
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --release $(ECO_SYNTH_NETLIST) --patched $(ECO2_SYNTH_NETLIST) \
 	    --database $(ECO_FINAL_DIR)/$(TOP).v $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	    --patterns 196608 --changed 'u_axi_slave\.axi_(aw|w|ar)ready.*' --prefix eco2 --removable '^eco_(cell|hold)_' --tcl $@.new --json $(@D)/edits.json
+	    --patterns 196608 --changed 'u_axi_slave\.axi_(aw|w|ar)ready.*' --reuse --leaf-buffer BUFx4_ASAP7_75t_R --prefix eco2 --removable '^eco_(cell|hold)_' --tcl $@.new --json $(@D)/edits.json
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Layout: the edits on release 1.1's final database, with the same stage
@@ -158,3 +158,31 @@ eco2-bench-on-1.1: $(ECO2_DIR)/tb-1.1/obj/$(TB_TOP)
 	else echo "eco2-bench-on-1.1: FAIL: $(ECO2_RELEASE_CASE) passes on release 1.1's RTL"; exit 1; fi
 
 .PHONY: eco2-sim eco2-bench-on-1.1
+
+# Ready outputs at SS and FF, release 1.1's block against the ECO's, each corner
+# in a session of its own; every ready output must keep its output budget
+ECO2_PORTS_DIR := $(ECO2_DIR)/ports
+ECO2_READY_PORTS := ev0_ready=383 ev1_ready=383 link_req_ready=340 axi_awready=851 axi_wready=851 axi_arready=851
+
+$(ECO2_PORTS_DIR)/release_%.txt: $(ECO_FINAL_DIR)/$(TOP).def constraints/$(MODEL_MODE).sdc constraints/common.sdc \
+    flow/port_timing.tcl $(BACK_FILES)
+	$(call port_timing,block,$*,FINAL_DB=$(ECO_FINAL_DIR)/$(TOP).odb SPEF=$(ECO_FINAL_DIR)/$(TOP).spef SDC=constraints/$(MODEL_MODE).sdc)
+
+$(ECO2_PORTS_DIR)/eco_%.txt: $(ECO2_FINAL_DIR)/$(TOP).def constraints/$(MODEL_MODE).sdc constraints/common.sdc \
+    flow/port_timing.tcl $(BACK_FILES)
+	$(call port_timing,block,$*,FINAL_DB=$(ECO2_FINAL_DIR)/$(TOP).odb SPEF=$(ECO2_FINAL_DIR)/$(TOP).spef SDC=constraints/$(MODEL_MODE).sdc)
+
+$(ECO2_PORTS_DIR)/ready_%.txt: $(ECO2_PORTS_DIR)/release_%.txt $(ECO2_PORTS_DIR)/eco_%.txt scripts/ready_ports.py
+	python3 scripts/ready_ports.py --corner $* --before $< --after $(ECO2_PORTS_DIR)/eco_$*.txt \
+	    $(addprefix --port ,$(ECO2_READY_PORTS)) > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+eco2-ports: $(foreach corner,$(PORT_CORNERS),$(ECO2_PORTS_DIR)/ready_$(corner).txt)
+
+# The ready check on a table with a ready output past its budget, which must fail
+eco2-ports-case:
+	! python3 scripts/ready_ports.py --corner ss --before tests/cases/ports_block_case.txt \
+	    --after tests/cases/ports_ready_late.txt --port ev0_ready=383
+
+.PHONY: eco2-ports eco2-ports-case
+
+.SECONDARY: $(foreach corner,$(PORT_CORNERS),$(ECO2_PORTS_DIR)/release_$(corner).txt $(ECO2_PORTS_DIR)/eco_$(corner).txt)
