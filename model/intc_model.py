@@ -762,7 +762,7 @@ class AxiAccess:
 
 
 class AxiPort:
-    """AXI4-Lite slave on cfg_clk; one access at a time, writes ahead of reads."""
+    """AXI4-Lite slave on cfg_clk; one access at a time, write data ahead of its address."""
 
     def __init__(self):
         self.reset()
@@ -773,6 +773,7 @@ class AxiPort:
         self.bvalid = self.bresp = 0
         self.rvalid = self.rresp = self.rdata = 0
         self.access = None
+        self.held_data = None
 
     def respond(self, response, data=0):
         if self.access.write:
@@ -781,7 +782,7 @@ class AxiPort:
             self.rvalid, self.rresp, self.rdata = 1, response, data
         self.access = None
 
-    def edge(self, pins, cfg_reset, core_reset, view, bridge):
+    def edge(self, pins, cfg_reset, cfg_closing, core_reset, view, bridge):
         if cfg_reset:
             self.reset()
             self.wait_core_idle = True
@@ -792,32 +793,45 @@ class AxiPort:
         if self.rvalid and pins.axi_rready:
             self.rvalid = 0
 
-        if self.awready and pins.axi_awvalid and pins.axi_wvalid:
-            self.access = AxiAccess(True, pins.axi_awaddr, pins.axi_wdata, pins.axi_wstrb)
+        taken = None
+        if self.wready and pins.axi_wvalid:
+            self.held_data = (pins.axi_wdata, pins.axi_wstrb)
+        elif self.awready and pins.axi_awvalid:
+            taken = AxiAccess(True, pins.axi_awaddr, *self.held_data)
+            self.held_data = None
         elif self.arready and pins.axi_arvalid:
-            self.access = AxiAccess(False, pins.axi_araddr)
+            taken = AxiAccess(False, pins.axi_araddr)
         self.awready = self.wready = self.arready = 0
 
+        # An access goes to the core side on the edge after its handshake, and never once
+        # the configuration reset is a cycle from taking effect
         if self.access is not None:
             if core_reset:
                 self.respond(SLVERR)
             elif view["response"] is not None:
                 self.respond(*view["response"])
                 bridge.response = None
-            elif not self.access.sent:
+            elif not self.access.sent and not cfg_closing:
                 bridge.request = self.access
                 self.access.sent = True
         elif view["response"] is not None:
             bridge.response = None
+        if taken is not None:
+            self.access = taken
 
         if self.wait_core_idle and not view["busy"] and not core_reset:
             self.wait_core_idle = False
         idle = self.access is None and not self.bvalid and not self.rvalid
-        open_ = idle and not core_reset and not view["closed"] and not self.wait_core_idle
-        if open_ and pins.axi_awvalid and pins.axi_wvalid:
-            self.awready = self.wready = 1
-        elif open_ and pins.axi_arvalid:
-            self.arready = 1
+        open_ = idle and not core_reset and not view["closed"] and not self.wait_core_idle \
+            and not cfg_closing
+
+        # Write data is taken whenever the port is open and holds none, and a read address
+        # only when no write data is offered, so a write that meets a read goes first
+        if open_ and self.held_data is None:
+            self.wready = 1
+            self.arready = int(pins.axi_arvalid and not pins.axi_wvalid)
+        elif open_:
+            self.awready = 1
 
 
 class Intc:
@@ -837,10 +851,10 @@ class Intc:
         self.tap = Tap(self)
         self.bridge = Bridge()
         self.axi = AxiPort()
-        # Core reset: two synchronizer flops, then two more ahead of the core side; the
-        # AXI port reads the last three. Each entry is 1 while that flop holds the reset.
+        # Reset chains, each entry 1 while that flop holds the reset. The core reset passes
+        # two synchronizer flops and two more, the configuration reset two and one more.
         self.core_sync = [1, 1, 1, 1]
-        self.cfg_sync = [1, 1]
+        self.cfg_sync = [1, 1, 1]
         self.bist_sync = [0, 0, 0]
         # The bridge's answer to a core reset: held from the reset until the table is
         # initialized, so the configuration side sees even a reset shorter than its clock
@@ -876,6 +890,27 @@ class Intc:
         return bool(self.core_sync[3])
 
     @property
+    def config_reset(self):
+        return bool(self.cfg_sync[2])
+
+    # Closing flops. The ready registers of the event ports and the link sample the core
+    # chain's third flop, and the AXI ready registers the configuration chain's second, so
+    # every ready output is already low on the edge where its reset takes effect. The AXI
+    # port also closes while any core flop after the first stage holds the reset.
+
+    @property
+    def core_closing(self):
+        return bool(self.core_sync[2])
+
+    @property
+    def core_closing_ahead(self):
+        return any(self.core_sync[1:])
+
+    @property
+    def config_closing(self):
+        return bool(self.cfg_sync[1])
+
+    @property
     def init_busy(self):
         return self.engine.initializing and not self.bist.running
 
@@ -890,7 +925,7 @@ class Intc:
         view = {
             "response": self.bridge.response,
             "busy": self.bridge.busy,
-            "closed": self.engine.initializing or self.bist.running or any(self.core_sync[1:]),
+            "closed": self.engine.initializing or self.bist.running or self.core_closing_ahead,
         }
         answer = self.reset_answer
 
@@ -903,9 +938,9 @@ class Intc:
 
         # cfg_clk rises with the clk edge that ends every odd cycle
         if cycle % 2 == 1:
-            cfg_reset = (not pins.cfg_rst_n) if pins.test_mode else bool(self.cfg_sync[1])
-            self.axi.edge(pins, cfg_reset, answer, view, self.bridge)
-            self.cfg_sync = [int(not pins.cfg_rst_n), self.cfg_sync[0]]
+            cfg_reset = (not pins.cfg_rst_n) if pins.test_mode else self.config_reset
+            self.axi.edge(pins, cfg_reset, self.config_closing, answer, view, self.bridge)
+            self.cfg_sync = [int(not pins.cfg_rst_n)] + self.cfg_sync[:2]
 
         self.core_sync = [int(not pins.rst_n)] + self.core_sync[:3]
         self.cycle += 1
@@ -1002,10 +1037,10 @@ class Intc:
 
         # Registered outputs
         self.irq = irq
-        open_ = int(not self.bist.running)
+        open_ = int(not self.bist.running and not self.core_closing)
         for port in self.ports:
             port.ready = open_
-        link.ready = link.next_ready()
+        link.ready = int(link.next_ready() and not self.core_closing)
 
     def _serve(self, request, cycle):
         core, reg, write, data = request
@@ -1188,7 +1223,7 @@ class Bench:
 
     def axi(self, write, address, data=0, strobe=FULL_STROBE):
         access = {"write": write, "address": address, "data": data, "strobe": strobe,
-                  "phase": "address", "response": None, "rdata": None,
+                  "phase": "address", "data_taken": False, "response": None, "rdata": None,
                   "start": None, "end": None}
         self.axi_queue.append(access)
         return access
@@ -1331,7 +1366,8 @@ class Bench:
         addressing = access is not None and access["phase"] == "address"
         write = addressing and access["write"]
         read = addressing and not access["write"]
-        pins.axi_awvalid = pins.axi_wvalid = int(write)
+        pins.axi_awvalid = int(write)
+        pins.axi_wvalid = int(write and not access["data_taken"])
         pins.axi_arvalid = int(read)
         if write:
             pins.axi_awaddr = access["address"]
@@ -1345,7 +1381,9 @@ class Bench:
         if access is None:
             return
         if access["phase"] == "address":
-            if access["write"] and out.axi_awready and out.axi_wready:
+            if access["write"] and self.pins.axi_wvalid and out.axi_wready:
+                access["data_taken"] = True
+            elif access["write"] and out.axi_awready:
                 access["phase"] = "response"
             elif not access["write"] and out.axi_arready:
                 access["phase"] = "response"

@@ -1,6 +1,7 @@
 """Reference model cases: registers, presentation, the review findings and the workload."""
 
 import copy
+import functools
 import json
 import random
 from collections import defaultdict
@@ -808,6 +809,385 @@ def test_test_mode_bypasses_the_reset_synchronizers(bench):
     assert model.engine.initializing and not model.sweep.running
     bench.pins.rst_n = 1
     bench.pins.test_mode = 0
+
+
+# Release 1.2: no port completes a handshake on the edge where its reset takes effect.
+# Each run holds one channel's valid high, lets a reset fall and rise, and compares every
+# handshake with the last handshake edge that the interface gives for that port and reset.
+
+CHANNELS = ("ev0", "ev1", "link", "aw", "w", "ar")
+AXI_CHANNELS = ("aw", "w", "ar")
+INJECT_VALUE = 0x155
+
+# Fall of rst_n and of cfg_rst_n, in cycles after an even start cycle; None leaves the pin
+# high. cfg_clk rises on the clk edges that end odd cycles, so rst_n falling in an odd cycle
+# puts its edge E on a cfg_clk edge.
+RESET_CASES = {
+    "rst_n_E_on_cfg_edge": (1, None),
+    "rst_n_E_between_cfg_edges": (2, None),
+    "cfg_rst_n_odd": (None, 1),
+    "cfg_rst_n_even": (None, 2),
+    "both_E_on_cfg_edge": (1, 1),
+    "both_E_between_cfg_edges": (2, 2),
+    "cfg_rst_n_first_E_on_cfg_edge": (7, 1),
+    "cfg_rst_n_first_E_between_cfg_edges": (8, 2),
+}
+
+# Cycles that each pin stays low: one sample of its own clock, and a long reset
+RESET_LENGTHS = ((1, 2), (10, 10))
+
+# Back-to-back AXI accesses repeat within twelve cycles, so six even offsets meet every phase
+TRAFFIC_OFFSETS = range(0, 12, 2)
+
+
+class CoreResetClosingModel(im.Intc):
+    """Release 1.1: the event and link ready registers close on the core reset itself."""
+
+    @property
+    def core_closing(self):
+        return False
+
+
+class ConfigResetClosingModel(im.Intc):
+    """Release 1.1: the AXI ready registers close on the configuration reset itself."""
+
+    @property
+    def config_closing(self):
+        return False
+
+
+class TwoFlopConfigResetModel(ConfigResetClosingModel):
+    """Release 1.1's configuration reset, two flops long and closing on itself."""
+
+    @property
+    def config_reset(self):
+        return bool(self.cfg_sync[1])
+
+
+class InitClosingModel(im.Intc):
+    """Release 1.0: the AXI port closes only once the table initialization holds it."""
+
+    @property
+    def core_closing_ahead(self):
+        return False
+
+
+def next_cfg_edge(cycle):
+    return cycle | 1
+
+
+def expected_closing(channel, core_fall, core_low, config_fall, config_low):
+    """Edges E, the last handshake edge and the open edge, from the interface text."""
+    axi = channel in AXI_CHANNELS
+    expected = {"core_effect": None, "config_effect": None, "open": None, "ready": None}
+    rows = []
+    ready_edges = []
+    if core_fall is not None:
+        effect = core_fall + 4
+        expected["core_effect"] = effect
+        release = core_fall + core_low + 4
+
+        # The AXI port's last handshake is on the last cfg_clk edge before E
+        rows.append((effect - 2 if axi and effect % 2 else effect - 1, effect))
+        if axi:
+            # The table initialization ends 64 cycles after edge R
+            ready_edges.append(next_cfg_edge(release + ROWS))
+        else:
+            # Ready rises on edge R, so the first transfer is on R + 1
+            expected["open"] = release + 1
+    if config_fall is not None:
+        effect = next_cfg_edge(config_fall) + 6
+        expected["config_effect"] = effect
+        if axi:
+            rows.append((effect - 2, effect))
+            ready_edges.append(next_cfg_edge(config_fall + config_low) + 6)
+
+    # The row that closes the port first decides its last handshake
+    expected["last"], expected["effect"] = min(rows) if rows else (None, None)
+    if ready_edges:
+        expected["ready"] = max(ready_edges)
+    return expected
+
+
+def drive_channel(pins, channel, cycle):
+    if channel.startswith("ev"):
+        port = int(channel[2])
+        pins.ev_valid[port] = 1
+        pins.ev_source[port] = cycle % SOURCES
+    elif channel == "link":
+        pins.link_req_valid = 1
+        pins.link_req_core = cycle % CORES
+        pins.link_req_reg = MFRR
+    elif channel == "ar":
+        pins.axi_arvalid = 1
+        pins.axi_araddr = REGISTER["STATUS"].address()
+    else:
+        pins.axi_awvalid = pins.axi_wvalid = 1
+        pins.axi_awaddr = REGISTER["ECC_INJECT"].address()
+        pins.axi_wdata = INJECT_VALUE
+
+
+def handshake(out, pins, channel, cycle):
+    if channel.startswith("ev"):
+        port = int(channel[2])
+        return pins.ev_valid[port] and out.ev_ready[port]
+    if channel == "link":
+        return pins.link_req_valid and out.link_req_ready
+    if cycle % 2 == 0:
+        return False
+    if channel == "aw":
+        return pins.axi_awvalid and out.axi_awready
+    if channel == "w":
+        return pins.axi_wvalid and out.axi_wready
+    return pins.axi_arvalid and out.axi_arready
+
+
+def answer(out, channel, cycle):
+    if channel == "link" and out.link_rsp_valid:
+        return (cycle, out.link_rsp_core, out.link_rsp_data)
+    if channel in AXI_CHANNELS and cycle % 2 == 1:
+        if out.axi_bvalid:
+            return (cycle, out.axi_bresp, 0)
+        if out.axi_rvalid:
+            return (cycle, out.axi_rresp, out.axi_rdata)
+    return None
+
+
+def closing_run(base, channel, core_fall, core_low, config_fall, config_low):
+    model = copy.deepcopy(base)
+    pins = im.Pins()
+    expected = expected_closing(channel, core_fall, core_low, config_fall, config_low)
+    run = {"expected": expected, "handshakes": [], "port_handshakes": [], "answers": [],
+           "core_effect": None, "config_effect": None}
+    # The two halves of a write are one transfer of the port
+    port_channels = ("aw", "w") if channel in ("aw", "w") else (channel,)
+    idle_edges = []
+    end = max(expected["open"] or expected["ready"] or 0, model.cycle + 40) + 24
+    while model.cycle < end:
+        cycle = model.cycle
+        pins.rst_n = int(core_fall is None or not core_fall <= cycle < core_fall + core_low)
+        pins.cfg_rst_n = int(config_fall is None or
+                             not config_fall <= cycle < config_fall + config_low)
+        drive_channel(pins, channel, cycle)
+        out = model.outputs()
+        if handshake(out, pins, channel, cycle):
+            run["handshakes"].append(cycle)
+        if any(handshake(out, pins, name, cycle) for name in port_channels):
+            run["port_handshakes"].append(cycle)
+        reply = answer(out, channel, cycle)
+        if reply:
+            run["answers"].append(reply)
+        if run["core_effect"] is None and model.core_reset:
+            run["core_effect"] = cycle
+        if run["config_effect"] is None and cycle % 2 == 1 and model.config_reset:
+            run["config_effect"] = cycle
+        if cycle % 2 == 1 and not model.bridge.busy:
+            idle_edges.append(cycle)
+        model.step(pins)
+    run["model"] = model
+
+    # The AXI ready registers rise on the first cfg_clk edge that finds the core side idle
+    # once the resets are released and the table is initialized
+    if expected["ready"] is not None:
+        expected["open"] = next(e for e in idle_edges if e >= expected["ready"]) + 2
+    return run
+
+
+def closing_faults(channel, run, start):
+    """What a run did against the interface text, as (kind, detail) pairs."""
+    expected = run["expected"]
+    handshakes = run["handshakes"]
+    faults = []
+    for name in ("core_effect", "config_effect"):
+        if run[name] != expected[name]:
+            faults.append(("effect", (name, run[name], expected[name])))
+
+    last = expected["last"]
+    if last is None:
+        gaps = sorted(set(range(start, max(handshakes) + 1)) - set(handshakes))
+        if gaps:
+            faults.append(("gap", gaps[0]))
+        return faults
+
+    effect = expected["effect"]
+    closed = [h for h in handshakes if last < h < expected["open"]]
+    faults += [("late", h - effect) for h in closed]
+    before = [h for h in handshakes if h <= last]
+    if channel not in AXI_CHANNELS and before[-1] != last:
+        faults.append(("last", (before[-1] - effect, last - effect)))
+
+    after = [h for h in run["port_handshakes"] if h >= expected["open"]]
+    if not after or after[0] != expected["open"]:
+        faults.append(("open", (after[0] if after else None, expected["open"])))
+        return faults
+
+    # The transfer taken on the first open edge is served
+    taken = after[0]
+    model = run["model"]
+    if channel.startswith("ev"):
+        if not pending(model, taken % SOURCES):
+            faults.append(("served", taken))
+    else:
+        reply = next((a for a in run["answers"] if a[0] > taken), None)
+        if channel == "link":
+            good = reply is not None and reply[1:] == (taken % CORES, 0xFF)
+        elif channel == "ar":
+            good = reply is not None and reply[1:] == (im.OKAY, 0)
+        else:
+            good = reply is not None and reply[1] == im.OKAY and \
+                model.engine.inject == INJECT_VALUE
+        if not good:
+            faults.append(("served", (taken, reply)))
+    return faults
+
+
+@functools.lru_cache(maxsize=None)
+def started_model(model_class):
+    return Bench(model=model_class()).start().model
+
+
+def closing_runs(channel, case, model_class=im.Intc):
+    """Runs of one channel and reset case over both reset lengths and the traffic phases."""
+    base = started_model(model_class)
+    start = base.cycle + 10 + base.cycle % 2
+    core_delay, config_delay = RESET_CASES[case]
+    results = []
+    for core_low, config_low in RESET_LENGTHS:
+        for offset in TRAFFIC_OFFSETS if channel in AXI_CHANNELS else (0,):
+            origin = start + offset
+            core_fall = None if core_delay is None else origin + core_delay
+            config_fall = None if config_delay is None else origin + config_delay
+            run = closing_run(base, channel, core_fall, core_low, config_fall, config_low)
+            results.append((run, closing_faults(channel, run, base.cycle)))
+    return results
+
+
+@pytest.mark.parametrize("case", RESET_CASES)
+@pytest.mark.parametrize("channel", CHANNELS)
+def test_no_handshake_on_the_reset_edge(channel, case):
+    results = closing_runs(channel, case)
+    assert [faults for _, faults in results if faults] == []
+
+    # The AXI traffic reaches the table's last handshake edge in at least one phase
+    runs = [run for run, _ in results if run["expected"]["last"] is not None]
+    if channel in AXI_CHANNELS:
+        assert any(run["expected"]["last"] in run["handshakes"] for run in runs)
+
+
+def late_handshakes(channel, case, model_class):
+    return [detail for _, faults in closing_runs(channel, case, model_class)
+            for kind, detail in faults if kind == "late" and detail >= 0]
+
+
+@pytest.mark.parametrize("case", ["rst_n_E_on_cfg_edge", "rst_n_E_between_cfg_edges"])
+@pytest.mark.parametrize("channel", ["ev0", "ev1", "link"])
+def test_ready_on_the_core_reset_takes_a_transfer_on_edge_e(channel, case):
+    assert late_handshakes(channel, case, CoreResetClosingModel) == [0, 0]
+
+
+@pytest.mark.parametrize("channel", AXI_CHANNELS)
+def test_axi_ready_on_the_config_reset_takes_a_transfer_on_edge_e(channel):
+    for case in ("cfg_rst_n_odd", "cfg_rst_n_even"):
+        assert 0 in late_handshakes(channel, case, ConfigResetClosingModel)
+
+
+@pytest.mark.parametrize("channel", AXI_CHANNELS)
+def test_two_flop_config_reset_takes_effect_a_cycle_early(channel):
+    results = closing_runs(channel, "cfg_rst_n_odd", TwoFlopConfigResetModel)
+    effects = [detail for _, faults in results for kind, detail in faults if kind == "effect"]
+    assert effects and all(got == wanted - 2 for _, got, wanted in effects)
+
+
+@pytest.mark.parametrize("case", ["rst_n_E_on_cfg_edge", "rst_n_E_between_cfg_edges"])
+@pytest.mark.parametrize("channel", AXI_CHANNELS)
+def test_axi_closing_on_the_table_initialization_takes_a_transfer_late(channel, case):
+    assert late_handshakes(channel, case, InitClosingModel)
+
+
+# A write whose data is taken on or before the last edge and whose address is not. After
+# rst_n its address opens the port and the write is served; cfg_rst_n clears the held data.
+@pytest.mark.parametrize("case", ["rst_n_E_on_cfg_edge", "rst_n_E_between_cfg_edges",
+                                  "cfg_rst_n_odd", "cfg_rst_n_even"])
+def test_write_straddling_the_closing(case):
+    straddled = 0
+    for run, faults in closing_runs("aw", case):
+        assert faults == []
+        addresses = set(run["handshakes"])
+        before = [h for h in run["port_handshakes"] if h <= run["expected"]["last"]]
+        after = [h for h in run["port_handshakes"] if h >= run["expected"]["open"]]
+        if before[-1] in addresses:
+            continue
+        straddled += 1
+        assert (after[0] in addresses) == case.startswith("rst_n")
+    assert straddled
+
+
+# An AXI write taken on E - 1 or E - 2 of cfg_rst_n never reaches the core side; each
+# write carries its own data, so ECC_INJECT shows the last write that the core side served
+@pytest.mark.parametrize("fall", [1, 2])
+def test_axi_write_on_the_last_config_edges_has_no_effect(fall):
+    base = started_model(im.Intc)
+    start = base.cycle + 10 + base.cycle % 2
+    dropped = set()
+    for offset in TRAFFIC_OFFSETS:
+        model = copy.deepcopy(base)
+        pins = im.Pins()
+        pins.axi_awvalid = pins.axi_wvalid = 1
+        pins.axi_awaddr = REGISTER["ECC_INJECT"].address()
+        pins.axi_wdata = 1
+        config_fall = start + offset + fall
+        effect = next_cfg_edge(config_fall) + 6
+        held = None
+        taken = {}
+        answered = []
+        while model.cycle <= effect:
+            cycle = model.cycle
+            pins.cfg_rst_n = int(cycle < config_fall)
+            out = model.outputs()
+            model.step(pins)
+            if cycle % 2 and out.axi_wready:
+                held = pins.axi_wdata
+                pins.axi_wdata += 1
+            if cycle % 2 and out.axi_awready:
+                taken[cycle] = held
+            if cycle % 2 and out.axi_bvalid:
+                answered.append(cycle)
+
+        served = [edge for edge in taken if edge < effect - 4]
+        late = [edge for edge in taken if edge >= effect - 4]
+        assert model.engine.inject == taken[max(served)]
+        for edge in late:
+            assert not [reply for reply in answered if reply > edge]
+            dropped.add(effect - edge)
+    assert dropped == {2, 4}
+
+
+# In test mode the resets bypass their synchronizers but the closing flops do not, so the
+# event ports and the link open three clk cycles late and the AXI port two cfg_clk cycles late
+def test_test_mode_opens_the_ports_after_the_closing_flops(bench):
+    model = bench.model
+    pins = bench.pins
+    pins.test_mode = 1
+    pins.rst_n = 0
+    bench.run(6)
+    pins.rst_n = 1
+    release = bench.cycle
+    ready = []
+    while len(ready) < 8:
+        out = model.outputs()
+        ready.append(out.ev_ready == (1, 1) and out.link_req_ready)
+        bench.step()
+    assert not model.core_reset and ready.index(True) == 4
+
+    bench.run_until(lambda: not model.engine.initializing and bench.cycle % 2 == 0)
+    pins.cfg_rst_n = 0
+    bench.run(4)
+    pins.cfg_rst_n = 1
+    release = next_cfg_edge(bench.cycle)
+    while not model.outputs().axi_wready:
+        bench.step()
+    assert bench.cycle == release + 5
+    pins.test_mode = 0
 
 
 # Review findings 6 and 7: BIST and the TAP
