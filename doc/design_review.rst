@@ -230,3 +230,122 @@ either order, resets during BIST and initialization, and test mode.
      - The interface says that in test mode the resets bypass the synchronizers and the
        AXI rule does not hold.
      - interface text
+
+Review of release 1.2
+---------------------
+
+The reset change of release 1.2 (the event ports and the link close one ``clk`` edge before
+the core reset takes effect, and the configuration reset passes one more flop so that the AXI
+port closes one ``cfg_clk`` edge before it) was reviewed the same way, from the interface,
+the specification, the integration notes and the README alone. The review took ``ev0``,
+``ev1``, the link request and the AXI ``aw``, ``w`` and ``ar`` channels through ``rst_n``
+alone with its edge E on a ``cfg_clk`` edge and between two, ``cfg_rst_n`` alone, both resets
+in either order, pulses sampled once and twice with the ports idle and busy, the release, the
+response channels, test mode and BIST. The RTL patch was read afterwards to settle what the
+text left open. No finding changes the design, and every fix is in the documents. The checks
+of ``reset_ports`` named below had not been run when this table was written, and the split
+write stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A link response presented before the core reset's edge E, with ``link_rsp_ready``
+       high, completes its handshake on E, and a B or R response does so on the
+       configuration reset's edge, against the rule that no port completes a handshake
+       on edge E. Whether such a request counts as answered was not said.
+     - medium
+     - The rule covers the channels that take transfers into the block. The response
+       channels are not closed: a response taken on E or earlier is delivered, and the
+       reset drops the rest.
+     - ``reset_ports / response-on-edge``
+   * - 2
+     - The event ports' text kept ``evN_ready`` high in every cycle outside reset and
+       BIST, so a bench written from it flags the closing on E - 1.
+     - medium
+     - The text gives the fall on E - 1.
+     - ``reset_ports / last-edge``
+   * - 3
+     - The link's text let ``link_req_ready`` fall only while the response queue is full.
+     - medium
+     - The text adds the fall on E - 1.
+     - ``reset_ports / last-edge``
+   * - 4
+     - "The reset then drops it" was said of every transfer taken on the last edge, but an
+       AXI access taken before the core reset's edge is answered (kept or SLVERR).
+     - medium
+     - The outcome is given port by port.
+     - ``reset_core / reset-axi`` answer checks, ``reset_ports / last-edge``
+   * - 5
+     - ``cfg_rst_n``: the outcome of an access taken on the last edges, of a response
+       already presented, and of an answer that the core reset's rule keeps while the
+       configuration reset takes effect first, was not stated.
+     - medium
+     - An access whose address is taken on E - 1 or E - 2 of ``cfg_rst_n`` never reaches
+       the core side (no effect, no response). An earlier one is finished there and its
+       response dropped unless taken by E. A presented response is withdrawn on E.
+     - ``reset_ports / cfg-dropped-access``, ``reset_ports / response-on-edge``,
+       ``reset_core / reset-axi-both``
+   * - 6
+     - A ``cfg_rst_n`` pulse sampled once, with the core side busy: the second flop is high
+       again on edge E, and the text named nothing else that held the AXI port closed, so
+       by the text it could open while the core side still served the old access (first
+       review, finding 8).
+     - medium
+     - None in the design: the ready registers are cleared by the configuration reset from
+       E on, and the port stays closed while the core side is busy. The text names both.
+     - ``reset_ports / cfg-pulse-busy``
+   * - 7
+     - "E minus 1 ``clk`` cycle" read as a cycle or as an edge.
+     - low
+     - Edges are counted in the reset's own clock, with an example.
+     - interface text
+   * - 8
+     - The release edge was not defined, and "ready from the second cycle after release"
+       did not say from which edge. By the stated registers ready rises on the release
+       edge R and the first transfer falls on R + 1.
+     - low
+     - Edge R is defined like E, and each port's first edge is given.
+     - ``reset_ports / first-after-release``
+   * - 9
+     - The reset table said that the AXI port "stops taking accesses before the reset takes
+       effect", without the edge.
+     - low
+     - The table gives each port's last edge.
+     - interface text
+   * - 10
+     - A write whose data is taken on or before the last edge has its address held off. After
+       ``rst_n`` it is served once the port opens, so it takes effect after the reset. After
+       ``cfg_rst_n`` the held data is cleared, and a master that kept the write waits for ever
+       with its address or pairs it with later data.
+     - medium
+     - Stated in the interface, and the integration notes require the AXI master to be reset
+       with ``cfg_rst_n``. The design is unchanged. Open: whether such a write should be
+       refused instead.
+     - open: ``reset_ports / split-write``; the 1.1 bench accepts OKAY or SLVERR for it
+   * - 11
+     - The integration notes and the specification still gave release 1.1's resets: two
+       flops and two to three ``cfg_clk`` cycles for ``cfg_rst_n``, the event ports and the
+       link closing on E, the AXI port "two ``clk`` cycles before".
+     - medium
+     - Rewritten for release 1.2, with a table of what a top sees change.
+     - ``reset_ports / cfg-last-edge`` (E three ``cfg_clk`` edges after S)
+   * - 12
+     - A BIST start that reaches the core side between the pin's fall and edge E is not
+       ignored: it begins a BIST that the reset stops on E.
+     - low
+     - Stated.
+     - interface text; ``bist / bist-start-before-reset`` not written
+   * - 13
+     - Test mode: the flops that close the ports ahead of the reset are not bypassed and
+       are outside the scan chains, so after a reset the ports open later than the logic
+       behind them.
+     - low
+     - Stated in the interface and the integration notes (Test).
+     - interface text; no bench run in test mode

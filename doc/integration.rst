@@ -16,7 +16,9 @@ which the sign-off's pending list holds open because the command counts each SRA
 mW where the specification counts 0.5 mW. The block is therefore not signed off by the
 command, and the project's own drop analysis stands in at the specification's count.
 Release 1.0 is the r12 layout at commit 6683eda, signed by s03 with the same open rows.
-Every figure here names the run that made it.
+Every figure here names the run that made it. Release 1.2, a second functional ECO that
+changes the reset behaviour at the ports alone, is in progress. Resets below describes its
+behaviour and what it changes.
 
 Hand-off views
 --------------
@@ -362,7 +364,8 @@ falling edge. The block allows 5 ns of each 10 ns half period outside it.
 Resets
 ------
 
-Each clock has its own active-low reset, and each can be asserted alone.
+Each clock has its own active-low reset, and each can be asserted alone. This section gives
+the reset behaviour of release 1.2, whose changes from release 1.1 are listed at its end.
 
 .. list-table::
    :header-rows: 1
@@ -376,54 +379,109 @@ Each clock has its own active-low reset, and each can be asserted alone.
      - north, M5, x 89.29
      - two flops on ``clk``, for assertion and release, then two more ahead of the core
        side; straight through when ``test_mode`` is 1
-     - event ports and presenter link not ready; AXI port not ready from two ``clk``
-       cycles before the reset takes effect until the table initialization after
-       release has ended
+     - event ports and presenter link request not ready from one ``clk`` edge before the
+       reset takes effect; AXI port not ready from the last ``cfg_clk`` edge before it
+       until the table initialization after release has ended
    * - ``cfg_rst_n``
      - west, M6, y 59.73
-     - two flops on ``cfg_clk``, as ``rst_n``
-     - AXI port not ready
+     - two flops on ``cfg_clk``, for assertion and release, then one more; straight through
+       when ``test_mode`` is 1
+     - AXI port not ready from one ``cfg_clk`` edge before the reset takes effect until the
+       core side is idle after release
    * - ``trst_n``
      - south, M5, x 69.56
      - asynchronous clear of every TAP flop
      - TAP held in Test-Logic-Reset, ``tdo`` low
 
 ``rst_n`` alone clears the whole core side: the pending, active and trigger bits of every
-source, the presenters, the sweep, the link, the error registers and the BIST status. After
-release the table is initialized to its reset values in 64 cycles. ``cfg_rst_n`` alone
-clears the AXI slave and the configuration side of the bridge, and nothing on the core
-side. ``trst_n`` alone resets the TAP to IDCODE, and a BIST that is running goes on.
-:doc:`interface` (Clocks and resets) gives the outcome of each reset for an access in
-flight.
+source, the presenters, the sweep, the link with its queued responses, the error registers,
+a running BIST and the BIST status. After release the table is initialized to its reset
+values in 64 cycles. ``cfg_rst_n`` alone clears the AXI slave and the configuration side of
+the bridge, and nothing on the core side. ``trst_n`` alone resets the TAP to IDCODE, and a
+BIST that is running goes on.
 
 Because both edges pass the synchronizers, ``clk`` and ``cfg_clk`` must run while their
 resets are asserted. Hold ``rst_n`` low for at least two ``clk`` cycles and ``cfg_rst_n``
 for at least two ``cfg_clk`` cycles, so that each is sampled cleanly at least once.
-``cfg_rst_n`` takes effect on the ``cfg_clk`` edge two to three ``cfg_clk`` cycles after
-its pin falls. ``rst_n`` takes effect on the ``clk`` edge four to five ``clk`` cycles
-after its pin falls, and from that edge on the event ports and the link are not ready. A
-transfer on them completed between the pin's fall and that edge is lost with the reset,
-which drops an event or a link request with its response. The AXI port sees the
-synchronized core reset two ``clk`` cycles before it takes effect, and no AXI handshake
-completes on a ``cfg_clk`` edge at or after the edge where the core reset takes effect, at
-either phase of ``rst_n`` against ``cfg_clk`` (:doc:`interface`, Clocks and resets). An
-access that it took before, and that is still open, never reaches the core and is
-answered with SLVERR. After ``cfg_rst_n`` an access in flight gets no response, and a
-handshake on the edge where ``cfg_rst_n`` takes effect is lost with it.
+``rst_n`` takes effect on the ``clk`` edge four to five ``clk`` cycles after its pin falls,
+and ``cfg_rst_n`` on the ``cfg_clk`` edge three to four ``cfg_clk`` cycles after its pin
+falls. Each release takes as long. No event, link request or AXI access is taken on the edge
+where the reset behind the port takes effect, or later until the port opens again.
+:doc:`interface` (Clocks and resets) gives the last handshake edge of each port at either
+phase of ``rst_n`` against ``cfg_clk``, and the first edge after release. For a top this
+means:
 
-Release 1.1 changed this. In release 1.0 the core reset took effect two to three ``clk``
-cycles after its pin, and the AXI port could take one access on the first ``cfg_clk``
+* An event or a link request taken between the fall of the ``rst_n`` pin and the port's last
+  edge is dropped by the reset, the link request with its response. A link response that is
+  already presented can still be taken on the reset's edge.
+* An AXI access taken before the core reset takes effect is always answered: with its own
+  answer if that reached the configuration side by the reset's edge, and with SLVERR
+  otherwise. A response already presented stays until it is taken.
+* An AXI access whose address is taken on one of the last two ``cfg_clk`` edges before
+  ``cfg_rst_n`` takes effect has no effect and gets no response. An earlier access is
+  finished on the core side and its response dropped, unless the master took it by the
+  reset's edge. A response presented on the bus is withdrawn on that edge.
+* The slave takes write data before the write address, and ``cfg_rst_n`` clears data that
+  it holds. The AXI master must therefore be reset with ``cfg_rst_n``, or a write whose data
+  was taken would leave it waiting for ever with the address. A write whose data was taken
+  before the port closed for ``rst_n`` has its address taken after the port opens again,
+  and takes effect on the initialized table.
+
+After ``rst_n`` the event ports and the link can take a transfer from the ``clk`` edge
+after the one on which the core side leaves reset, and the AXI port opens once both
+functional resets are released, the table initialization has ended and the core side has no
+access outstanding. A BIST start from the TAP is ignored while the core
+is in reset, a start that arrives in the cycles just before the reset takes effect is
+stopped by it, and a start that rises during reset is not acted on after release. The three
+resets can be released in any order. The TAP flops power up unknown. Assert ``trst_n`` at
+power-on (five ``tck`` cycles with ``tms`` high do the same) and hold it low whenever the TAP
+is not in use.
+
+Release 1.1 changed the core reset. In release 1.0 the core reset took effect two to three
+``clk`` cycles after its pin, and the AXI port could take one access on the first ``cfg_clk``
 edge of a core reset, which it answered with SLVERR. A top that counted on the shorter
-latency of ``rst_n`` must allow two more ``clk`` cycles before the event ports and the
-link drop ready, and two more before the table initialization ends.
+latency of ``rst_n`` must allow two more ``clk`` cycles before the event ports and the link
+drop ready, and two more before the table initialization ends.
 
-The three resets can be released in any order. After ``rst_n`` the event ports and the link
-are ready two cycles after the internal release, and the AXI port opens once both
-functional resets are released, the table initialization has ended and the core side has
-no access outstanding. A BIST start from the TAP is ignored while the core is in reset, and
-a start that rises during reset is not acted on after release. The TAP flops power up
-unknown. Assert ``trst_n`` at power-on (five ``tck`` cycles with ``tms`` high do the same)
-and hold it low whenever the TAP is not in use.
+Release 1.2 is in progress and not yet built as a release: its ECO's first trial misses
+setup, and no views, sign-off run or port timing of it exist yet. Every figure on this page is
+release 1.1's. What a top sees change at the ports is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - latency of ``cfg_rst_n``, assertion and release
+     - two to three ``cfg_clk`` cycles
+     - three to four ``cfg_clk`` cycles
+   * - last handshake of ``ev0``, ``ev1`` and the link request under ``rst_n``
+     - on the edge where the core reset takes effect, and that transfer is lost
+     - one ``clk`` edge earlier
+   * - last handshake of AXI ``aw``, ``w`` and ``ar`` under ``cfg_rst_n``
+     - on the edge where the configuration reset takes effect, and that access is lost
+     - one ``cfg_clk`` edge earlier
+   * - first AXI handshake after ``cfg_rst_n`` is released, counted from the pin
+     - with release 1.1's latency
+     - one ``cfg_clk`` cycle later
+   * - event ports and link after the ``rst_n`` pin rises in test mode
+     - open with the core side
+     - open three ``clk`` cycles after the core side
+   * - AXI port after the ``cfg_rst_n`` pin rises in test mode
+     - opens with the configuration side
+     - opens two ``cfg_clk`` cycles after the configuration side
+   * - AXI port under ``rst_n``, the response channels, the answers to accesses in flight,
+       the opening of the event ports and the link after ``rst_n``, ``trst_n``
+     - as described above
+     - unchanged
+
+Counted from the pins, the edges where the resets take effect move only for ``cfg_rst_n``.
+The last AXI handshake before a configuration reset falls on the same edge as in release
+1.1, while the configuration side is reset one ``cfg_clk`` cycle later, and the port opens
+one ``cfg_clk`` cycle later after release. The event ports and the link take their last
+transfer one ``clk`` edge earlier than in release 1.1.
 
 Power
 -----
@@ -539,7 +597,10 @@ together, and capture with ``scan_en`` at 0 at speed. The scan pins have 40% of 
 from the mean arrival like the other ports. The TAP, the synchronizer that carries the BIST
 status into ``tck`` and the reset synchronizers are not in the chains. The two flops that
 carry the BIST start into ``clk`` are in the chains (chains 1 and 2 in r12), and the first
-of them samples the TAP's start pulse. Hold ``trst_n`` low during scan test so that the TAP and its
+of them samples the TAP's start pulse. The AXI ready registers, and from release 1.2 those
+of the event ports and the link, also take flops of the reset synchronizers. These flops
+are outside the chains and read 1 a few cycles after the reset pins go high. Hold
+``trst_n`` low during scan test so that the TAP and its
 BIST start stay cleared. In test mode ``cfg_rst_n`` must also stay asserted for at least one whole
 ``cfg_clk`` cycle. A shorter pulse, which the bypass lets in between two ``cfg_clk`` edges,
 clears the core side's copy of the request toggle but not the toggle itself, so the access
@@ -705,8 +766,11 @@ Known weaknesses
   verify them.
 - In test mode a ``cfg_rst_n`` pulse shorter than one ``cfg_clk`` cycle can repeat the
   access in flight (Test).
-- A transfer taken between a reset's pin and the edge where it takes effect is lost: on
-  the event ports and the link for ``rst_n``, and on the AXI port for ``cfg_rst_n``.
+- A transfer taken between a reset's pin and the port's last handshake edge is lost: an
+  event or a link request for ``rst_n``, and for ``cfg_rst_n`` the response of an AXI
+  access, which has no effect either if its address was taken on one of the last two
+  ``cfg_clk`` edges (Resets). From release 1.2 no transfer is taken on the reset's own
+  edge.
 - The TAP has no boundary register, and its IDCODE carries manufacturer code 0.
 
 .. list-table:: Figures that are estimates

@@ -150,50 +150,70 @@ passes one more, so its assertion and its release take effect on the ``cfg_clk``
 four ``cfg_clk`` cycles after the pin changes. ``rst_n`` is sampled by two flops on ``clk`` and
 then passes two more, so its assertion and its release take effect on the ``clk`` edge four to
 five ``clk`` cycles after the pin changes. A reset takes effect on the edge on which the flops
-behind it first take their reset values (edge E of that reset), and the clock must run while a
-reset is asserted. ``trst_n`` clears the TAP at once, with or without ``tck``. With
-``test_mode`` at 1 the two functional resets bypass their synchronizers and take effect on the
-first edge of their clock, and the closing rules below do not hold.
+behind it first take their reset values (edge E of that reset), and its release on the first
+edge on which they leave them (edge R). The clock must run while a reset is asserted.
+``trst_n`` clears the TAP at once, with or without ``tck``.
 
-No port completes a handshake on the edge E of the reset behind it, or on any later edge until
-the port opens again. Each port closes on a flop that sees its reset one or more cycles ahead of
-edge E, so that its ready output is already low on edge E. Edge S is the first edge of the
-reset's own clock that samples the pin low, and edge E comes four ``clk`` edges after it for
-``rst_n`` and three ``cfg_clk`` edges after it for ``cfg_rst_n``. For ``rst_n``, edge S and edge
-E fall on a ``cfg_clk`` edge or between two of them alike. The last edge on which each port can
-complete a handshake is:
+Edge S is the first edge of the reset's own clock that samples the pin low. Edge E comes four
+``clk`` edges after it for ``rst_n`` and three ``cfg_clk`` edges after it for ``cfg_rst_n``.
+Edges are counted in periods of the reset's own clock: for ``rst_n``, E - 1 is the ``clk`` edge
+one ``clk`` period before E, and for ``cfg_rst_n`` it is the ``cfg_clk`` edge one ``cfg_clk``
+period before E. For ``rst_n``, edges S and E fall on a ``cfg_clk`` edge or between two of
+them alike.
+
+The ports that take transfers into the block are ``ev0``, ``ev1``, the link request and the
+AXI ``aw``, ``w`` and ``ar`` channels. None of them completes a handshake on edge E of the reset
+behind it, or on any later edge until it opens again. Each closes on a flop that sees its
+reset at least one cycle ahead of E, so that its ready output is already low on edge E. The
+last edge on which each can complete a handshake is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 50 28
 
    * - port
-     - ``rst_n``, E on a ``cfg_clk`` edge
-     - ``rst_n``, E between ``cfg_clk`` edges
+     - ``rst_n``
      - ``cfg_rst_n``
    * - ``ev0``, ``ev1``
-     - E minus 1 ``clk`` cycle
-     - E minus 1 ``clk`` cycle
+     - E - 1
      - not closed
    * - link request
-     - E minus 1 ``clk`` cycle
-     - E minus 1 ``clk`` cycle
+     - E - 1
      - not closed
    * - AXI ``aw``, ``w``, ``ar``
-     - E minus 2 ``clk`` cycles
-     - E minus 1 ``clk`` cycle
-     - E minus 1 ``cfg_clk`` cycle
+     - the last ``cfg_clk`` edge before E: E - 2 when E falls on a ``cfg_clk`` edge, E - 1
+       when it falls between two
+     - E - 1
 
-Each ready output falls on the edge of its last handshake. With both resets asserted, each
-port closes on whichever of its rows comes first and stays closed while either reset holds it.
-The ready registers of the event ports and the link sample the third flop of the core reset's
-chain (the one whose output the last stage samples), so they fall one edge before E, and from
-edge E on they are held by the reset itself. The AXI port closes while any of the three
-flops after the first synchronizer stage of ``rst_n`` holds the reset, from edge E on while
-the table is initialized, and, for ``cfg_rst_n``, while the second flop of the configuration
-reset's chain (the one whose output its last stage samples) holds it. A reset that edge S alone sampled low therefore still closes every port
-without a gap. A transfer taken on the last handshake or earlier is taken while the logic
-behind the port is not yet in reset, and the reset then drops it, as described below.
+Each ready output falls on the edge of its last handshake. For example, when ``rst_n`` is
+first sampled low on ``clk`` edge 10 and ``cfg_clk`` rises on the even ``clk`` edges, E is
+edge 14. The event ports and the link take their last transfers on edge 13 and the AXI port
+on edge 12. With both resets asserted, each port closes on whichever of its rows comes first
+and stays closed while either reset holds it.
+
+The ready registers of the event ports and the link sample the third flop of the core
+reset's chain (the one whose output the last stage samples), so they fall on E - 1, and from
+edge E on they are held by the core reset itself. The AXI ready registers close while any of
+the three flops after the first stage of the core reset's chain holds the reset, then while
+the core reset holds and the table is initialized. For ``cfg_rst_n`` they close while the
+second flop of the configuration reset's chain (the one whose output its last stage samples)
+holds it, and from edge E on they are held by the configuration reset itself. After either
+reset the AXI port also stays closed until the core side has finished any access that it was
+serving. A reset that edge S alone sampled low therefore still closes every port without a
+gap.
+
+A transfer taken on the last edge or earlier is taken by logic that is not yet in reset.
+What becomes of it depends on the port:
+
+* An event or a link request taken after the ``rst_n`` pin fell, up to E - 1, is cleared by
+  the core reset, the link request with its response. The reset clears every pending bit
+  anyway.
+* An AXI access taken before the core reset's edge E is never dropped. It is answered by
+  the rule in the next paragraph.
+* An AXI access whose address handshake (``aw`` or ``ar``) falls on E - 1 or E - 2 of
+  ``cfg_rst_n`` never reaches the core side. A write there has no effect, and neither access
+  gets a response. An earlier access is carried out by the core side, and its response is
+  dropped unless the master takes it by edge E.
 
 An AXI access taken before the core reset's edge E is answered as follows. The configuration
 side takes the core side's answer on a ``cfg_clk`` edge, and ``axi_bvalid`` or
@@ -202,13 +222,42 @@ taken on a ``cfg_clk`` edge at or before edge E is kept, so it can be presented 
 first ``cfg_clk`` edge after E. An access whose answer was not taken by edge E gets SLVERR,
 presented at the earliest on the second ``cfg_clk`` edge after E, because the
 configuration side sees the core reset from the first ``cfg_clk`` edge after E until the
-table is initialized. A response already presented on the bus stays as it is.
+table is initialized. A response already presented on the bus stays as it is, unless
+``cfg_rst_n`` takes effect before the master takes it.
 
-At release the ports open as in release 1.1. The event ports are ready from the second
-``clk`` cycle after the core reset's release takes effect, the link request from the same
-cycle once its queue has room, and the AXI port once both resets are released, the table is
-initialized and the core side is idle. The release of ``cfg_rst_n`` takes effect one
-``cfg_clk`` cycle later than in release 1.1, as its assertion does.
+The response channels (AXI ``b`` and ``r``, link response) are not closed. ``link_rsp_valid``
+is a register of the core side, and ``axi_bvalid`` and ``axi_rvalid`` are registers of the
+configuration side. Each is cleared on edge E of its own side's reset. A response presented
+before edge E can still be taken on edge E, and is then delivered. From edge E on the valid
+output is low and every response not yet taken is dropped: the link's queued responses with
+the core reset, and the AXI response presented or on its way with the configuration reset.
+
+The slave takes write data before the write address. A write whose halves straddle the
+closing therefore has its data taken on or before the last edge, and its address waits until
+the port opens again. After ``rst_n`` the write is then served on the initialized table and
+answered like any other access, so it takes effect after the reset, as in release 1.1. After
+``cfg_rst_n`` the held data is cleared on edge E, and the port takes write data first again
+when it opens. A master that kept such a write across ``cfg_rst_n`` would wait for ever with
+its address, or pair the address with the data of a later write, so the AXI master must be
+reset together with ``cfg_rst_n``.
+
+The ports open on release as in release 1.1. The event ports and the link request raise ready
+on edge R of the core reset, so each can take a transfer from edge R + 1 on (the link request
+once its queue has room, which it has after a reset). The AXI port opens once both resets are
+released, the table is initialized and the core side is idle. Its ready registers rise on the
+first ``cfg_clk`` edge on which that holds, and the first handshake can complete on the next.
+After ``cfg_rst_n`` alone with the core side idle, that is edge R of ``cfg_rst_n`` and the
+``cfg_clk`` edge after it. The release of ``cfg_rst_n`` takes effect one ``cfg_clk`` cycle
+later than in release 1.1, as its assertion does.
+
+With ``test_mode`` at 1 the two functional resets bypass their synchronizers and take effect
+on the first edge of their clock, and the closing rules above do not hold: a ready register
+is cleared on the same edge as the logic behind it, so a handshake can complete on that edge.
+The flops that close the ports ahead of the reset are not bypassed. After the pin rises in
+test mode, the event ports and the link therefore open three ``clk`` cycles after the logic
+behind them, and after ``cfg_rst_n`` the AXI port opens two ``cfg_clk`` cycles later than it
+would without them. These flops are outside the scan chains and read 1 while the reset pins
+are held high.
 
 A reset of one domain alone does the following:
 
@@ -220,16 +269,21 @@ A reset of one domain alone does the following:
      - effect
    * - ``rst_n``
      - Clears the pending, active and trigger bits of every source, every presenter (CPPR
-       0x00, MFRR 0xFF, no candidate, ``irq`` low), the sweep, the link and the error
-       registers. The event ports and the link are not ready. The AXI port stops taking
-       accesses before the reset takes effect, and an access already taken is answered
-       with SLVERR. After release the table is initialized (every entry masked, priority
-       0xFF) in 64 cycles, and the AXI port takes accesses again once that ends. The event ports are ready from the second
-       cycle after release. BIST status is cleared.
+       0x00, MFRR 0xFF, no candidate, ``irq`` low), the sweep, the link with its queued
+       responses, and the error registers. A running BIST is stopped and its status is
+       cleared. The event ports and the link request take their last transfers on E - 1
+       and raise ready again on edge R. The AXI port takes its last access on the last
+       ``cfg_clk`` edge before E, and an access whose answer had not reached the
+       configuration side by edge E gets SLVERR.
+       After release the table is initialized (every entry masked, priority 0xFF) in 64
+       cycles, and the AXI port takes accesses again once that ends.
    * - ``cfg_rst_n``
-     - Clears the AXI port. An access that the core side was serving is finished there and
-       its response is dropped. After release the AXI port stays not ready until the core
-       side is idle. Nothing on the core side is cleared.
+     - Clears the AXI slave and the configuration side of the bridge. The AXI port takes its
+       last access on E - 1 (of ``cfg_clk``). An access taken on E - 1 or E - 2 is dropped
+       with no effect and no response. An access that the core side was serving is finished
+       there, and its response is dropped unless the master took it by edge E. After release
+       the AXI port stays not ready until the core side is idle. Nothing on the core side is
+       cleared.
    * - ``trst_n``
      - Clears the TAP to Test-Logic-Reset with IDCODE in the instruction register. A BIST
        that is running continues.
@@ -238,8 +292,9 @@ Event ports
 -----------
 
 An event is taken in a cycle where ``evN_valid`` and ``evN_ready`` are both high.
-``evN_ready`` is high in every cycle outside reset and BIST, so each port takes one event a
-cycle. An event with ``evN_assert`` at 1 sets the source's pending bit P. One with
+Outside reset and BIST ``evN_ready`` is high in every cycle, so each port takes one event a
+cycle. It falls on edge E - 1 of a core reset, one ``clk`` edge before the reset takes effect
+(Clocks and resets). An event with ``evN_assert`` at 1 sets the source's pending bit P. One with
 ``evN_assert`` at 0 clears P of a level-triggered source and is ignored for an
 edge-triggered one. A source number of 1536 or more is dropped and sets
 ``ERRORS.event_range``. Events never touch the source table, so they are taken during
@@ -254,11 +309,12 @@ Presenter link
 
 A request is taken when ``link_req_valid`` and ``link_req_ready`` are both high. Each request
 gets exactly one response, in the order of the requests, with ``link_rsp_core`` equal to the
-request's core. Outside reset, ``link_req_ready`` falls only while the response queue is
-full, which happens only when ``link_rsp_ready`` is held low. The queue holds three responses. A request that
-has not been answered when ``rst_n`` takes effect is dropped with its response, since the
-link is reset. The link takes one request a cycle and answers it
-in the second cycle after it is taken, unless responses are held back.
+request's core. The link takes one request a cycle and answers it in the second cycle after
+it is taken, unless responses are held back. The queue holds three responses.
+``link_req_ready`` falls while the response queue is full, which happens only when
+``link_rsp_ready`` is held low, and on edge E - 1 of a core reset (Clocks and resets). A
+request is answered when its response handshake completes. A request whose response has not
+been taken by edge E of ``rst_n`` is dropped with its response, since the link is reset.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +544,10 @@ least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
      - 1
      - captures 0
 
-A BIST start is ignored while the core side is in reset or a BIST runs. A BIST holds the event
-ports and the AXI port not ready, lets the table access in progress finish, stops the
-sweep, drops every presenter's candidate, runs March C- on all 24 banks at once at the core
+A BIST start is ignored while the core side is in reset or a BIST runs. A start that reaches
+the core side between the pin's fall and edge E begins a BIST, which the core reset stops on
+edge E, so it is lost as well. A BIST holds the event ports and the AXI port not ready, lets
+the table access in progress finish, stops the sweep, drops every presenter's candidate, runs March C- on all 24 banks at once at the core
 clock, and then writes every entry to its reset value before the ports open again. P and A
 keep their values, and the trigger copies return to edge with the entries. The March begins
 once the table has been idle for 16 core cycles, and a table write that waits for the sweep

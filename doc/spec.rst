@@ -375,28 +375,47 @@ Resets
 ------
 
 Each clock has its own reset port. ``rst_n`` and ``cfg_rst_n`` pass two plain flops in
-their own domain (``intc_reset_sync``), and ``rst_n`` two more after them (see below), so
-both their assertion and their release are synchronous, and every flop of the domain is
-reset by a timed path from the last flop.
+their own domain (``intc_reset_sync``), then ``rst_n`` two more and ``cfg_rst_n`` one more
+(see below), so both their assertion and their release are synchronous, and every flop of
+the domain is reset by a timed path from the last flop.
 An asynchronous assertion would reach the flops of a domain at different times, and a
 request flop could miss the reset while its address and data flops took it (second review,
 case 3). The synchronizers have no asynchronous clear, so the clock must run while a reset
-is asserted. In scan test (``test_mode`` = 1) the port drives the reset directly.
+is asserted. In scan test (``test_mode`` = 1) the port drives the reset directly, while the
+early copies that close the ports (below) still come from the synchronizer's flops.
 
 The TAP is built from flops with an asynchronous clear from ``trst_n``, as IEEE 1149.1
 requires, so it resets with ``tck`` stopped (finding 7). These flops are not scanned.
 
-No transfer reaches logic that is in reset. Every ready output is a register, and the
-event ports and the link drop ready on the edge where the core reset takes effect. The AXI
-port runs on ``cfg_clk``, so its ready flops decide on one ``cfg_clk`` edge what the next
-edge takes, two ``clk`` cycles ahead. The core reset synchronizer therefore holds the
-synchronized reset for two more ``clk`` cycles before the core side takes it, and the
-bridge closes the AXI port on the early copy (``rst_n_ahead``). No AXI handshake then
-completes on a ``cfg_clk`` edge at or after the edge where the core reset takes effect,
-whichever ``clk`` cycle of a ``cfg_clk`` period the pin falls in. This came in release 1.1;
-release 1.0 closed the port up to one ``cfg_clk`` cycle after the core reset, and answered
-an access taken in that cycle with SLVERR. The behaviour of each reset alone is tabled in
-:doc:`interface` (finding 8).
+No transfer reaches logic that is in reset. Every ready output is a register, so a ready
+output that must be low on the edge where a reset takes effect has to be cleared one edge
+earlier, from a flop that sees the reset ahead of the domain. The synchronizer gives that
+flop as ``rst_n_early``, the domain's reset one cycle ahead. The ready registers of the
+event ports and the link sample the core reset's ``rst_n_early`` and fall one ``clk`` edge
+before the core reset takes effect. The AXI ready registers sample the configuration reset's
+``rst_n_early`` and fall one ``cfg_clk`` edge before it, which is why the configuration reset
+passes one flop more than it needs for synchronization. From the reset's own edge on, each
+ready register is held by the reset itself.
+
+The AXI port has a harder case with the core reset, because its ready flops decide on one
+``cfg_clk`` edge what the next edge takes, two ``clk`` cycles ahead. The core reset
+synchronizer therefore holds the synchronized reset for two more ``clk`` cycles before the
+core side takes it, and the bridge closes the AXI port while either of those two flops holds
+it (``rst_n_ahead``), then on the core reset and until the table is initialized. No AXI
+handshake then completes on a ``cfg_clk`` edge at or after the edge where the core reset
+takes effect, whichever ``clk`` cycle of a ``cfg_clk`` period the pin falls in, even for a
+reset that the first stage sampled on one edge alone. After a configuration reset the port
+also stays closed until the core side has finished the access that it was serving, so that
+the late answer to that access cannot be taken for the next one.
+
+These rules came in steps. Release 1.0 closed the AXI port up to one ``cfg_clk`` cycle after
+the core reset, and answered an access taken in that cycle with SLVERR. Release 1.1 added the
+two hold flops and ``rst_n_ahead``. In release 1.1 the event ports, the link and, for the
+configuration reset, the AXI port still dropped ready on the reset's own edge, so a transfer
+could complete on the edge where the logic behind it was cleared. Release 1.2 closes them one
+edge earlier. A transfer taken on the last edge is still cleared by the reset one cycle
+later, or for AXI answered, as :doc:`interface` describes. The behaviour of each reset alone
+is tabled in :doc:`interface` (finding 8).
 
 Memory BIST and TAP
 -------------------
@@ -405,9 +424,10 @@ The BIST is started by the TAP instruction MBIST_START. The TAP raises its start
 for one ``tck`` period from the falling edge in Update-DR, and a two-flop synchronizer
 carries it into ``clk``, where its rising edge starts the BIST. The start is a pulse rather
 than a toggle, because ``trst_n`` clears the TAP, and a toggle cleared by ``trst_n`` would
-look like a start. It is ignored while the core is in reset or a BIST runs. The register
-that finds the rising edge has no reset, so a start that rises during reset is never acted
-on after release.
+look like a start. It is ignored while the core is in reset or a BIST runs, and a start
+that arrives in the cycles before the core reset takes effect begins a BIST that the reset
+then stops. The register that finds the rising edge has no reset, so a start that rises
+during reset is never acted on after release.
 
 The BIST holds the event and AXI ports not ready, stops the sweep and drops every
 presenter's candidate for the whole run, so a result still in the tree pipeline when the
