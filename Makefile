@@ -29,27 +29,29 @@ rtl: rtl/intc_pkg.sv
 clean:
 	rm -rf $(BUILD)
 
-# Continuous integration: function checks on the RTL beside the flow through
-# detailed routing, early sign-off on the placed design, floorplan targets and
-# equivalence
+# Continuous integration. The function checks with coverage and mutants run on the
+# shipping configuration (release 1.2, rtl/ and tb/ with every patch applied), beside
+# the layout leg: the flow through detailed routing, early sign-off on the placed
+# design, floorplan targets, equivalence, both ECOs and their comparisons. The frozen
+# releases then get lock, design and bench, each on its own configuration.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, after a change that moves its figures
 SIGNOFF_FLAGS ?=
 CI_SIGNOFF_THREADS ?= 8
+CI_RELEASE_THREADS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design,bench
+CI_RELEASE_CHECKS ?= lock,design,bench
 
 ci:
-	$(MAKE) model-test cases eco-sources
+	$(MAKE) model-test cases eco-sources eco2-sources
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
 cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case
 
-ci-function: eco-sources
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci-eco
+ci-function: eco2-sources
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
 
 ci-layout:
 	$(MAKE) place
@@ -58,15 +60,32 @@ ci-layout:
 	$(MAKE) route-check
 	$(MAKE) equiv
 	$(MAKE) eco-final eco-equiv eco-diff
+	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
+	$(MAKE) -j 2 ci-release-1.0 ci-release-1.1
 
-# The whole sign-off of the current release, 1.1: the release's stages to GDS and
-# views, then the ECO on that database, the sign-off command on the ECO's
-# configuration, and the project's own checks on the ECO's netlist and layout. The
+ci-release-1.0:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.0
+
+ci-release-1.1: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.1
+
+# The whole sign-off of the current release, 1.2: release 1.0's stages to GDS and
+# views, the 1.1 ECO on that database, the 1.2 ECO on 1.1's, the sign-off command on
+# 1.2's configuration, and the project's own checks on 1.2's netlist and layout. The
 # own checks run even when the command fails, and the target fails when either does.
 signoff:
 	$(MAKE) final views equiv
 	$(MAKE) eco-final eco-equiv eco-diff
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
+	status=0; signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco2-checks || status=1; \
+	test $$status -eq 0
+
+# Release 1.1 as it was signed, on its own configuration
+signoff-1.1:
+	$(MAKE) final views equiv
+	$(MAKE) eco-final eco-equiv eco-diff
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
 	$(MAKE) eco-checks || status=1; \
 	test $$status -eq 0
 
@@ -77,4 +96,4 @@ signoff-release:
 	$(MAKE) checks || status=1; \
 	test $$status -eq 0
 
-.PHONY: ci-function ci-layout cases
+.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 cases signoff-1.1

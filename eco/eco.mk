@@ -88,7 +88,7 @@ eco-equiv: eco-final
 
 .PHONY: eco-equiv
 
-# Hand-off of release 1.1 from the ECO's database, beside release 1.0's views as a
+# Hand-off of release 1.1 (make handoff-1.1) from the ECO's database, beside release 1.0's views as a
 # baseline, so that the manifest says which files the ECO left as they were. The
 # baseline carries the 1.1 sign-off record, since release 1.0's run is not redone.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
@@ -100,14 +100,14 @@ handoff-baseline: final views
 	$(MAKE) --no-print-directory $(RELEASE_FINAL_FILES) handoff-release HANDOFF_DIR=$(BUILD)/handoff-1.0 \
 	    HANDOFF_WORK=$(BUILD)/handoff-1.0-work SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) SIGNOFF_NAME=$(TOP)_eco
 
-handoff: eco-final handoff-baseline
+handoff-1.1: eco-final handoff-baseline
 	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) handoff-release FINAL_DIR=$(ECO_FINAL_DIR) \
-	    VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
+	    VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_WORK=$(BUILD)/handoff-1.1-work \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(TOP)_eco \
 	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.0 HANDOFF_PREVIOUS_LABEL=release_1.0
 
-.PHONY: handoff-baseline handoff
+.PHONY: handoff-baseline handoff-1.1
 
 # The project's own checks on the ECO's final netlist and layout, with the patched RTL
 ECO_CHECK_SETTINGS = CHECKS_DIR=build/checks-eco RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \

@@ -186,3 +186,23 @@ eco2-ports-case:
 .PHONY: eco2-ports eco2-ports-case
 
 .SECONDARY: $(foreach corner,$(PORT_CORNERS),$(ECO2_PORTS_DIR)/release_$(corner).txt $(ECO2_PORTS_DIR)/eco_$(corner).txt)
+
+# Hand-off of release 1.2 from the ECO's database, beside release 1.1's views as a
+# baseline, so that the manifest says which files the ECO left as they were. Both
+# carry the 1.2 sign-off record, since release 1.1's run is not redone.
+ECO2_SIGNOFF_NAME := $(TOP)_eco2
+
+handoff-1.1-baseline: eco-final
+	$(MAKE) --no-print-directory $(ECO_FINAL_FILES) handoff-release FINAL_DIR=$(ECO_FINAL_DIR) \
+	    VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(BUILD)/handoff-1.1-base HANDOFF_WORK=$(BUILD)/handoff-1.1-base-work \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+	    SIGNOFF_NAME=$(ECO2_SIGNOFF_NAME)
+
+handoff: eco2-final handoff-1.1-baseline
+	$(MAKE) --no-print-directory $(ECO2_FINAL_FILES) handoff-release FINAL_DIR=$(ECO2_FINAL_DIR) \
+	    VIEWS_DIR=$(ECO2_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
+	    SYNTH_DIR=$(ECO2_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
+	    SIGNOFF_NAME=$(ECO2_SIGNOFF_NAME) \
+	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.1-base HANDOFF_PREVIOUS_LABEL=release_1.1
+
+.PHONY: handoff-1.1-baseline handoff
