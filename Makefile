@@ -48,7 +48,14 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
-cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case
+cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case excerpt-paths excerpt-paths-case
+
+# Committed report excerpts name no machine folder
+excerpt-paths:
+	python3 scripts/excerpt_paths.py --check runs/*.txt
+
+excerpt-paths-case:
+	! python3 scripts/excerpt_paths.py --check tests/cases/excerpt_machine_path.txt
 
 ci-function: eco2-sources
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
@@ -96,4 +103,4 @@ signoff-release:
 	$(MAKE) checks || status=1; \
 	test $$status -eq 0
 
-.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 cases signoff-1.1
+.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 cases signoff-1.1 excerpt-paths excerpt-paths-case
