@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include eco/1.2/eco.mk
+-include eco/1.2/mutants.mk
 -include tools/eco_equiv.mk
 
 rtl/intc_pkg.sv: model/gen_pkg.py model/regmap.py model/ecc.py

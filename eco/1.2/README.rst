@@ -1,54 +1,70 @@
 Release 1.2 ECO: no port takes a transfer on its reset's first edge
 ===================================================================
 
-Work in progress: this folder does not yet make a release. Release 1.1 remains the current
-release.
-
 In release 1.1 the event ports and the link dropped ready on the ``clk`` edge where the core
 reset takes effect, and the AXI port on the ``cfg_clk`` edge where the configuration reset
-takes effect, so a transfer completing on that edge was taken by logic already in reset and
-lost. The patches here apply on top of release 1.1's (``eco/*.patch``), to copies of ``rtl/``
-and ``tb/``, and the ECO runs on release 1.1's final database.
+takes effect. A transfer that completed on that edge was taken by logic that was already in
+reset, and it was lost. The patches here apply on top of release 1.1's (``eco/*.patch``), to
+copies of ``rtl/`` and ``tb/``, and the ECO runs on release 1.1's final database. The sources,
+scripts and patches of releases 1.0 and 1.1 are unchanged, so ``make`` still rebuilds both.
+
+Finding
+-------
+
+Each ready output is a register, so the value that decides a handshake on edge E is set on
+the edge before it. In release 1.1 the ready registers of the event ports and the link were
+cleared by the core reset itself, so they were still high on E. The AXI ready registers were
+cleared by the configuration reset and closed on nothing earlier. They too were still high on
+that reset's own edge. A ready register can only be low on edge E if it samples its reset one
+flop ahead of the flops that the reset clears.
 
 Change
 ------
 
-``rtl.patch`` gives ``intc_reset_sync`` an output ``rst_n_early``, the domain's reset one
-cycle ahead of it. The ready registers of both event ports and of the link request sample
-the core reset's third flop, so they fall one edge before the reset takes effect. The
-configuration reset passes one more flop (three to four ``cfg_clk`` cycles from the pin, one
-more than in release 1.1), and the AXI ready registers close on that flop. The interface
-(Clocks and resets) gives the last handshake edge of every port under each reset.
+``rtl.patch`` gives ``intc_reset_sync`` an output ``rst_n_early``, which is the domain's reset
+one cycle ahead of it. The ready registers of both event ports and of the link request sample
+the core reset's third flop (``hold_stage[1]``, added in release 1.1), so they fall one edge
+before E. The configuration reset passes one more flop (``HOLD_CYCLES`` = 1). It now takes
+effect three to four ``cfg_clk`` cycles after its pin, one cycle later than in release 1.1.
+The AXI ready registers close on that chain's second flop. Release is unchanged apart from
+that one cycle. The interface (Clocks and resets) gives the last handshake edge of every
+port under each reset.
 
-``tb.patch`` adds the bench case ``reset_ports``, written from the interface text and also
-dispatched from the ``reset_core`` run. It has not yet been run on either RTL.
+``tb.patch`` adds the bench case ``reset_ports``, which the ``reset_core`` run also runs.
+``make eco2-bench-on-1.1`` runs it on release 1.1's RTL, where it must fail.
+``mutants/`` holds hand mutants of the patch, one or more per port's closing, and ``make
+eco2-mutants`` runs the case on each of them. All of them must be caught.
 
-First ECO trial
----------------
-
-``make eco2-final`` on release 1.1's database (the first trial, not a release run):
-
-- the functional comparison (``scripts/eco_patch.py``, 196,608 patterns) found six changed
-  registers and one added flop; ``axi_arready`` showed no difference on the patterns, since
-  its change sits behind a wide AND term, and is named with ``--changed``;
-- 67 cells added, 44 removed (release 1.1's own cones of the AXI ready registers among them),
-  106 nets rerouted, no unrouted net;
-- setup at SS fails at ``u_link.link_req_ready`` by 203.4 ps: the comparison copies the whole
-  input cone of a changed register, so the link's queue-room logic was rebuilt from new cells
-  placed away from the queue, where one gate with the existing cone would serve. Hold at FF
-  is +11.0 ps.
-
-Not yet done: reuse of unchanged logic in the copied cones, the equivalence of the result
-with the patched RTL, the release 1.1 against 1.2 register comparison, the port path reading,
-the sign-off configuration with [frozen] and goals, the bench runs on 1.1 and 1.2, the patch
-mutants, the model, sign-off, CI timing and the hand-off.
-
-Design review
+Cells touched
 -------------
 
-A review of the interface text alone, by hand, found two points. The text named the flop that
-closes the event ports and the link loosely, so that one reading let a handshake complete on
-edge E; it now names the third flop of the core reset's chain, which the patch uses. A write
-whose address and data straddle the closing leaves its second half waiting until the port
-opens again, as in release 1.1; the text is still silent on it, and it stays open. Neither
-point has a bench case yet.
+``scripts/eco_patch.py`` finds the registers whose inputs differ between release 1.1's and
+the patched synthesized netlists. With ``--reuse`` it keeps each changed register's old
+input net in the database and gates it with the new term alone, where the patterns show the
+new input to be the old one ANDed with a net of the new leaves. The first trial copied whole
+input cones instead, and the link's copy missed setup by 203 ps. The equivalence check of the
+result decides whether the gating is right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - cells
+     - change
+   * - ``u_config_reset.g_hold.hold_stage``
+     - added flop, on the ``cfg_clk`` leaf of the synchronizer
+   * - ``u_config_reset.second_stage``
+     - input from the new flop in place of ``first_stage``
+   * - ``u_event_port0.ev_ready``, ``u_event_port1.ev_ready``, ``u_link.link_req_ready``
+     - old input ANDed with ``hold_stage[1]`` of the core reset, through an inverter at
+       each register and one buffer (BUFx4) at the flop
+   * - ``u_axi_slave.axi_awready``, ``axi_wready``, ``axi_arready``
+     - old input ANDed with the new flop, through its own inverters at each register
+   * - none
+     - removed, moved or resized
+
+The edits add 24 cells and remove none. ``make eco2-final`` runs the ECO stage of release 1.1
+on its final database, ``make eco2-equiv`` proves the result equal to the patched RTL, ``make
+eco2-diff`` shows that release 1.1's netlist differs from it at the seven changed registers
+alone and lacks the added flop, and ``make eco2-ports`` compares the ready outputs' slack
+with release 1.1's at SS and FF. Run record e02 gives the figures.

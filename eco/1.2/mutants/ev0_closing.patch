@@ -1,0 +1,12 @@
+diff -ruN a/rtl/adapazari_intc.sv b/rtl/adapazari_intc.sv
+--- a/rtl/adapazari_intc.sv
++++ b/rtl/adapazari_intc.sv
+@@ -117,7 +117,7 @@
+   intc_event_port u_event_port0 (
+     .clk           (clk),
+     .rst_n         (core_rst_n),
+-    .rst_n_early   (core_rst_n_early),
++    .rst_n_early   (1'b1),
+     .hold          (bist_active),
+     .ev_valid      (ev0_valid),
+     .ev_ready      (ev0_ready),
