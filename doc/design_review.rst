@@ -243,8 +243,9 @@ alone with its edge E on a ``cfg_clk`` edge and between two, ``cfg_rst_n`` alone
 in either order, pulses sampled once and twice with the ports idle and busy, the release, the
 response channels, test mode and BIST. The RTL patch was read afterwards to settle what the
 text left open. No finding changes the design, and every fix is in the documents. The checks
-of ``reset_ports`` named below had not been run when this table was written, and the split
-write stays open.
+named below are those of the bench case ``reset_ports``, which passes on the patched RTL and
+fails on release 1.1's (run record e02). Where the case checks only part of a fix, the row
+says which part is left to the interface text. The split write stays open.
 
 .. list-table::
    :header-rows: 1
@@ -264,24 +265,27 @@ write stays open.
      - The rule covers the channels that take transfers into the block. The response
        channels are not closed: a response taken on E or earlier is delivered, and the
        reset drops the rest.
-     - ``reset_ports / response-on-edge``
+     - not checked by the bench: ``reset_ports`` fails on a response without an access and
+       on B or R valid during ``cfg_rst_n``, but not on the delivery of a response taken
+       on E
    * - 2
      - The event ports' text kept ``evN_ready`` high in every cycle outside reset and
        BIST, so a bench written from it flags the closing on E - 1.
      - medium
      - The text gives the fall on E - 1.
-     - ``reset_ports / last-edge``
+     - ``reset_ports``: every edge is offered, and a handshake is required up to E - 1 and
+       refused from E until the port opens
    * - 3
      - The link's text let ``link_req_ready`` fall only while the response queue is full.
      - medium
      - The text adds the fall on E - 1.
-     - ``reset_ports / last-edge``
+     - ``reset_ports``, as for finding 2
    * - 4
      - "The reset then drops it" was said of every transfer taken on the last edge, but an
        AXI access taken before the core reset's edge is answered (kept or SLVERR).
      - medium
      - The outcome is given port by port.
-     - ``reset_core / reset-axi`` answer checks, ``reset_ports / last-edge``
+     - ``reset_core / reset-axi`` answer checks
    * - 5
      - ``cfg_rst_n``: the outcome of an access taken on the last edges, of a response
        already presented, and of an answer that the core reset's rule keeps while the
@@ -290,8 +294,10 @@ write stays open.
      - An access whose address is taken on E - 1 or E - 2 of ``cfg_rst_n`` never reaches
        the core side (no effect, no response). An earlier one is finished there and its
        response dropped unless taken by E. A presented response is withdrawn on E.
-     - ``reset_ports / cfg-dropped-access``, ``reset_ports / response-on-edge``,
-       ``reset_core / reset-axi-both``
+     - in part: ``reset_ports`` fails on any response to an access taken on E - 1 or
+       E - 2 of ``cfg_rst_n``; that such a write has no effect is a model test
+       (``test_axi_write_on_the_last_config_edges_has_no_effect``), and the case of an
+       answer kept by the ``rst_n`` rule is not checked
    * - 6
      - A ``cfg_rst_n`` pulse sampled once, with the core side busy: the second flop is high
        again on edge E, and the text named nothing else that held the AXI port closed, so
@@ -300,7 +306,9 @@ write stays open.
      - medium
      - None in the design: the ready registers are cleared by the configuration reset from
        E on, and the port stays closed while the core side is busy. The text names both.
-     - ``reset_ports / cfg-pulse-busy``
+     - in part: ``reset_ports`` one- and two-cycle ``cfg_rst_n`` pulses with the port busy
+       refuse every handshake while the port is closed, and bound its opening to 300
+       cycles rather than to the core side's idle edge
    * - 7
      - "E minus 1 ``clk`` cycle" read as a cycle or as an edge.
      - low
@@ -312,7 +320,8 @@ write stays open.
        edge R and the first transfer falls on R + 1.
      - low
      - Edge R is defined like E, and each port's first edge is given.
-     - ``reset_ports / first-after-release``
+     - ``reset_ports``: a transfer on R + 1 on both event ports and the link, and on the
+       AXI port's opening edge
    * - 9
      - The reset table said that the AXI port "stops taking accesses before the reset takes
        effect", without the edge.
@@ -328,20 +337,22 @@ write stays open.
      - Stated in the interface, and the integration notes require the AXI master to be reset
        with ``cfg_rst_n``. The design is unchanged. Open: whether such a write should be
        refused instead.
-     - open: ``reset_ports / split-write``; the 1.1 bench accepts OKAY or SLVERR for it
+     - open: model test ``test_write_straddling_the_closing``; no bench check, since
+       ``reset_ports`` restarts such a write and ``reset_axi`` accepts OKAY or SLVERR for it
    * - 11
      - The integration notes and the specification still gave release 1.1's resets: two
        flops and two to three ``cfg_clk`` cycles for ``cfg_rst_n``, the event ports and the
        link closing on E, the AXI port "two ``clk`` cycles before".
      - medium
      - Rewritten for release 1.2, with a table of what a top sees change.
-     - ``reset_ports / cfg-last-edge`` (E three ``cfg_clk`` edges after S)
+     - ``reset_ports``: ``cfg_rst_n``'s edge E three ``cfg_clk`` edges after S, and the
+       port's last handshake before it
    * - 12
      - A BIST start that reaches the core side between the pin's fall and edge E is not
        ignored: it begins a BIST that the reset stops on E.
      - low
      - Stated.
-     - interface text; ``bist / bist-start-before-reset`` not written
+     - interface text only; no bench case
    * - 13
      - Test mode: the flops that close the ports ahead of the reset are not bypassed and
        are outside the scan chains, so after a reset the ports open later than the logic
