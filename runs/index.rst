@@ -269,3 +269,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,650
      - :doc:`s07-release-1.1-signoff`
+   * - e02
+     - functional ECO of release 1.2 on e01: every ready register closes one edge before its reset
+     - ECO, routed and filled
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 89,674
+     - :doc:`e02-functional-eco`
