@@ -279,3 +279,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,674
      - :doc:`e02-functional-eco`
+   * - s08
+     - whole sign-off of release 1.2 (e02) on its own configuration, with --record
+     - sign-off, finished, SIGNOFF OPEN
+     - +24.4
+     - 0
+     - +10.5
+     -
+     - 0
+     - 89,674
+     - :doc:`s08-release-1.2-signoff`

@@ -35,3 +35,21 @@ adapazari_intc_eco,setup_slack_ns,0.024296
 adapazari_intc_eco,synth_cells,83593
 adapazari_intc_eco,timed_endpoints,146043
 adapazari_intc_eco,wire_length_um,604382
+adapazari_intc_eco2,bench_cycles,19999
+adapazari_intc_eco2,bench_events_per_kcycle,2000
+adapazari_intc_eco2,bench_latency_max_cycles,136
+adapazari_intc_eco2,bench_window_end_ns,22469
+adapazari_intc_eco2,bench_window_start_ns,5448
+adapazari_intc_eco2,cell_area_um2,12818.2
+adapazari_intc_eco2,core_area_um2,20156
+adapazari_intc_eco2,die_area_um2,20787
+adapazari_intc_eco2,excepted_endpoints,24354
+adapazari_intc_eco2,exceptions,20
+adapazari_intc_eco2,hold_slack_ns,0.010538
+adapazari_intc_eco2,max_delays_ns,12.553
+adapazari_intc_eco2,period_ns,0.851
+adapazari_intc_eco2,power_mw,98.1922
+adapazari_intc_eco2,setup_slack_ns,0.024395
+adapazari_intc_eco2,synth_cells,83562
+adapazari_intc_eco2,timed_endpoints,146048
+adapazari_intc_eco2,wire_length_um,604749
