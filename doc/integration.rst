@@ -8,31 +8,30 @@ SRAM macros, clocked at 1.175 GHz. Its west edge faces the I/O fabric and its ea
 faces the quadrant's mesh stop. The ports, handshakes and registers are specified in
 :doc:`interface`, and :doc:`spec` explains how the block works.
 
-Release 1.1 is the layout e01: release 1.0's r12 layout with one functional ECO, which
-holds the core reset two more ``clk`` cycles and closes the AXI port ahead of it (Resets).
-The whole sign-off s07 ran on it from a clean checkout of commit a0dadea. It ended SIGNOFF
-OPEN: 28 checks pass, and the static drop at sign-off's SRAM count fails on both rails,
-which the sign-off's pending list holds open because the command counts each SRAM at 3.29
-mW where the specification counts 0.5 mW. The block is therefore not signed off by the
-command, and the project's own drop analysis stands in at the specification's count.
-Release 1.0 is the r12 layout at commit 6683eda, signed by s03 with the same open rows.
-Every figure here names the run that made it. Release 1.2, a second functional ECO that
-changes the reset behaviour at the ports alone, is in progress. Resets below describes its
-behaviour and what it changes.
+Release 1.2 is the layout e02: release 1.1's layout with a second functional ECO, which
+closes every port one edge before the reset behind it takes effect and gives the
+configuration reset one more flop (Resets). The whole sign-off s08 ran on it from a clean
+checkout of commit eafb6ea. It ended SIGNOFF OPEN: 28 checks pass, and the static drop at
+sign-off's SRAM count fails on both rails, which the sign-off's pending list holds open
+because the command counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The
+block is therefore not signed off by the command, and the project's own drop analysis stands
+in at the specification's count. Release 1.1 is the layout e01, signed by s07, and release
+1.0 the r12 layout at commit 6683eda, signed by s03, both with the same open rows. Every
+figure here names the run that made it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.1's views from the ECO's final layout into
+``make handoff`` builds release 1.2's views from the final layout of its ECO into
 ``build/adapazari_intc/handoff``, with a manifest that lists every file with its checksum
-and the commit it was built from. It builds release 1.0's views beside them
-(``handoff-1.0``), and the manifest says of each file whether it changed since release
-1.0. ``make handoff-release`` builds release 1.0's hand-off alone. After s07, 7 of the 23 files
-of release 1.1's hand-off were byte for byte release 1.0's: the LEF abstract, the scan
-chain order, the TAP map and test-mode settings, and three files of the sign-off record,
-which the baseline takes from the same run. The GDS, netlists, SPEF, timing models, port
-timing tables and the SDC of every mode changed (the SDC with the clocks' arrival at the
-port registers, which the ECO moved by at most 1.9 ps, at TT).
+and the commit it was built from. It builds release 1.1's views beside them
+(``handoff-1.1-base``), and the manifest says of each file whether it changed since release
+1.1. ``make handoff-1.1`` builds release 1.1's hand-off against release 1.0's, and ``make
+handoff-release`` release 1.0's alone. After s08, 7 of the 23 files of release 1.2's
+hand-off were byte for byte release 1.1's: the LEF abstract, the scan chain order, the TAP
+map and test-mode settings, and three files of the sign-off record, which the baseline takes
+from the same run. The GDS, netlists, SPEF, timing models, port timing tables and the SDC of
+every mode changed (the SDC with the clocks' arrival at the port registers).
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +442,8 @@ edge of a core reset, which it answered with SLVERR. A top that counted on the s
 latency of ``rst_n`` must allow two more ``clk`` cycles before the event ports and the link
 drop ready, and two more before the table initialization ends.
 
-Release 1.2 is in progress and not yet built as a release: its ECO's first trial misses
-setup, and no views, sign-off run or port timing of it exist yet. Every figure on this page is
-release 1.1's. What a top sees change at the ports is this:
+Release 1.2 changes what a top sees at the ports as follows. Its ready outputs keep their
+output budgets at SS and FF, within 13.1 ps of release 1.1's slack (run record e02).
 
 .. list-table::
    :header-rows: 1
@@ -766,11 +764,6 @@ Known weaknesses
   verify them.
 - In test mode a ``cfg_rst_n`` pulse shorter than one ``cfg_clk`` cycle can repeat the
   access in flight (Test).
-- A transfer taken between a reset's pin and the port's last handshake edge is lost: an
-  event or a link request for ``rst_n``, and for ``cfg_rst_n`` the response of an AXI
-  access, which has no effect either if its address was taken on one of the last two
-  ``cfg_clk`` edges (Resets). From release 1.2 no transfer is taken on the reset's own
-  edge.
 - The TAP has no boundary register, and its IDCODE carries manufacturer code 0.
 
 .. list-table:: Figures that are estimates

@@ -68,3 +68,12 @@ on its final database, ``make eco2-equiv`` proves the result equal to the patche
 eco2-diff`` shows that release 1.1's netlist differs from it at the seven changed registers
 alone and lacks the added flop, and ``make eco2-ports`` compares the ready outputs' slack
 with release 1.1's at SS and FF. Run record e02 gives the figures.
+
+Design review
+-------------
+
+The change was reviewed from the documents alone, at each phase of both resets and with
+pulses of one and two cycles (Design review, Review of release 1.2). Its 13 findings were all
+in the documents, which now state each port's last and first handshake, the response
+channels and the reset latencies. A write whose data and address straddle the AXI port's
+closing stays open, as in release 1.1. Run record s08 is the sign-off of the result.
