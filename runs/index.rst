@@ -289,3 +289,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,674
      - :doc:`s08-release-1.2-signoff`
+   * - c04
+     - CI from a fresh clone with release 1.2 in (2,158 s): function checks on the shipping configuration
+     - routed, both ECOs, equivalence
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 89,674
+     - :doc:`c04-ci-release-1.2`
