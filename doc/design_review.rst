@@ -358,5 +358,138 @@ says which part is left to the interface text. The split write stays open.
        are outside the scan chains, so after a reset the ports open later than the logic
        behind them.
      - low
-     - Stated in the interface and the integration notes (Test).
-     - interface text; no bench run in test mode
+     - Stated in the interface and the integration notes (Test). Closed by release 1.4, which
+       bypasses those flops in test mode too (Review of release 1.4).
+     - interface text; no bench run in test mode. From release 1.4 ``reset_test_mode /
+       open-edge``
+
+Review of release 1.4
+---------------------
+
+Release 1.4 bypasses, in test mode, the copies of each reset that close the ports ahead of it,
+so that the ports open with the logic behind them and no ready register reads a synchronizer
+flop (finding 13 of the review of release 1.2). It was reviewed the same way, from the
+interface, the specification and the integration notes alone, with ``test_mode`` at 1,
+``scan_en`` at 0 and both functional clocks running. The review took every port through
+``rst_n``, ``cfg_rst_n`` and both, at either phase of the pin against ``cfg_clk``, with pulses
+of one and two cycles and long ones, idle and busy, and checked each statement against the
+rules of functional mode, the integration notes and the Test sections. The RTL patch, the
+reset synchronizer, the AXI slave and the bridge were read afterwards to settle what the text
+left open. The release changes no behaviour in functional mode. The checks named below belong
+to the bench case ``reset_test_mode``, and no run of it is recorded yet. Findings 5 and 10
+stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A ``rst_n`` pulse of one ``clk`` cycle sampled between two ``cfg_clk`` edges: no
+       ``cfg_clk`` edge samples the pin low, so the AXI row of the test-mode table, keyed on
+       "the first ``cfg_clk`` edge that samples ``rst_n`` low", gives no edge. The table
+       initialization closes the port on E + 1.
+     - medium
+     - The AXI port's last handshake under ``rst_n`` is the first ``cfg_clk`` edge at or
+       after E, for every pulse length, with an example.
+     - ``reset_test_mode / axi-core-close``: both phases, pulses of one and two cycles and
+       long ones
+   * - 2
+     - The test-mode table gave the edge "ready low from" (E + 1), while the functional
+       table gives the last handshake edge, so a bench written from both reads E + 1 as a
+       transfer edge.
+     - medium
+     - The test-mode table gives the last handshake and the first handshake after release,
+       as the functional one does.
+     - ``reset_test_mode / close-edge``: every edge offered, a handshake required up to the
+       last edge and refused from the next edge until the port opens
+   * - 3
+     - "The closing rules above do not hold" left open which of the other rules still hold
+       in test mode: the answers to AXI accesses in flight under ``rst_n``, the accesses on
+       E - 1 and E - 2 of ``cfg_rst_n``, the response channels and the split write.
+     - medium
+     - Each outcome is stated for test mode. An event or link request taken on E leaves no
+       trace, an AXI access on the last edge under ``rst_n`` has no effect and gets SLVERR,
+       earlier ones follow the functional rule with E as defined for test mode.
+     - ``reset_test_mode / edge-lost`` and ``reset_test_mode / axi-answers``
+   * - 4
+     - ``cfg_rst_n`` in test mode: the core side's copy of the request toggle samples the pin
+       on every ``clk`` edge, so an access whose address is taken on E - 2 is carried out when
+       the pin falls in the last ``clk`` cycle before E and dropped when it falls a cycle
+       earlier. The functional text says that such an access never reaches the core side.
+     - medium
+     - None in the design. The interface gives the outcome for test mode: no response on
+       E - 2, E - 1 or E, no effect on E - 1 and E, and an effect on E - 2 that depends on the
+       phase.
+     - ``reset_test_mode / cfg-last-edges`` (no response on E - 2 to E, no effect on E - 1 and
+       E); the effect on E - 2 is left to the interface text
+   * - 5
+     - A core reset of one ``clk`` cycle whose edge E falls on a ``cfg_clk`` edge (a one-cycle
+       ``rst_n`` pulse in test mode, or a pulse that the synchronizer samples once in
+       functional mode): an AXI access taken on E - 2 flips the request toggle on E, and the
+       core side, out of reset on E + 1, carries it out during the table initialization while
+       the configuration side answers SLVERR. The documents said nothing of the effect of an
+       access answered SLVERR by a reset.
+     - medium
+     - None in the design in release 1.4. The interface states that an access answered SLVERR
+       by a core reset leaves no lasting effect except in this case, and the integration notes
+       list it as a known weakness. Open: a change to the bridge.
+     - open: ``reset_test_mode / short-reset-answer`` checks the SLVERR and reports whether
+       the write took effect; no check in functional mode
+   * - 6
+     - In test mode every port completes a handshake on the edge where its reset takes
+       effect, against the requirement that no port accepts a transfer while the logic behind
+       it is in reset, and the documents did not say so as an exception with its reason.
+     - low
+     - The specification and the interface state the exception for test mode alone: a
+       registered ready output cannot fall ahead of a pin that no flop samples earlier.
+     - interface text; the outcome on E by ``reset_test_mode / edge-lost``
+   * - 7
+     - A ``cfg_rst_n`` pulse that no ``cfg_clk`` edge samples low has no edge E in the
+       test-mode table. Only the integration notes gave the minimum pulse, and they said that
+       such a pulse repeats the access in flight, while the core side repeats the last access
+       whenever the toggle stands at 1, even one answered long before.
+     - low
+     - The interface requires a ``cfg_clk`` edge to sample the pulse low and refers to the
+       integration notes, which now describe the repeat of the last access.
+     - interface text; no bench check, since the pulse is not allowed
+   * - 8
+     - The specification (Resets) still had the early copies come from the synchronizer's
+       flops in test mode, the integration notes (Test) had the ready registers read
+       synchronizer flops, and the event port and link sections gave the fall on E - 1
+       without the test-mode exception.
+     - low
+     - Rewritten for release 1.4.
+     - interface text
+   * - 9
+     - The integration notes listed no change for release 1.4, and the test-mode rows of
+       release 1.2's change table no longer hold.
+     - low
+     - A table of what a top sees change in release 1.4, in test mode alone, with nothing
+       changed in functional mode.
+     - ``reset_test_mode / open-edge``: a transfer on R + 1 on both event ports and the link
+       and, after ``cfg_rst_n`` alone with the core side idle, on R + 1 of ``cfg_clk`` on the
+       AXI port; the case fails on release 1.3's RTL
+   * - 10
+     - In test mode the reset pins are synchronous resets of every flop behind them and now
+       of the ready registers, so edge E exists only if the pin reaches all of them on one
+       edge. The constraints bound each pin by a maximum delay of one period of its own clock
+       (1,702 ps for ``cfg_rst_n``, which also reaches flops on ``clk``) and check no hold
+       from it, and the documents gave the tester no window.
+     - medium
+     - The integration notes (Test) ask the tester to set the pins with the clocks stopped
+       or far from the rising edges of ``clk``, and say that the margin is not verified.
+       Open: constraints for the reset pins in test mode.
+     - open: no timing check
+   * - 11
+     - With both resets asserted the text said that each port "follows whichever pin holds
+       it", without the closing edge.
+     - low
+     - The test-mode text refers to the functional rule: each port closes on whichever of its
+       rows comes first and stays closed while either reset holds it.
+     - ``reset_test_mode / both-resets``: both orders, the AXI port's last edge and its
+       opening after the later release

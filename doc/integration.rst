@@ -364,7 +364,8 @@ Resets
 ------
 
 Each clock has its own active-low reset, and each can be asserted alone. This section gives
-the reset behaviour of release 1.2, whose changes from release 1.1 are listed at its end.
+the reset behaviour of release 1.4. In functional mode it is that of release 1.2, and the
+changes of each release are listed at the end of the section.
 
 .. list-table::
    :header-rows: 1
@@ -377,14 +378,14 @@ the reset behaviour of release 1.2, whose changes from release 1.1 are listed at
    * - ``rst_n``
      - north, M5, x 89.29
      - two flops on ``clk``, for assertion and release, then two more ahead of the core
-       side; straight through when ``test_mode`` is 1
+       side; straight through when ``test_mode`` is 1, with the copies that close the ports
      - event ports and presenter link request not ready from one ``clk`` edge before the
        reset takes effect; AXI port not ready from the last ``cfg_clk`` edge before it
        until the table initialization after release has ended
    * - ``cfg_rst_n``
      - west, M6, y 59.73
      - two flops on ``cfg_clk``, for assertion and release, then one more; straight through
-       when ``test_mode`` is 1
+       when ``test_mode`` is 1, with the copies that close the ports
      - AXI port not ready from one ``cfg_clk`` edge before the reset takes effect until the
        core side is idle after release
    * - ``trst_n``
@@ -480,6 +481,38 @@ The last AXI handshake before a configuration reset falls on the same edge as in
 1.1, while the configuration side is reset one ``cfg_clk`` cycle later, and the port opens
 one ``cfg_clk`` cycle later after release. The event ports and the link take their last
 transfer one ``clk`` edge earlier than in release 1.1.
+
+Release 1.3 adds spare cells and changes no function. Release 1.4 changes test mode alone
+(``test_mode`` at 1). The copies of each reset that close the ports ahead of it are bypassed
+there too, so every port opens with the logic behind it. With ``test_mode`` at 0 every port,
+reset and response behaves as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item, in test mode
+     - release 1.3
+     - release 1.4
+   * - first handshake of ``ev0``, ``ev1`` and the link request after the ``rst_n`` pin rises
+     - R + 4 of ``clk``, three cycles after the core side leaves reset on R
+     - R + 1 of ``clk``
+   * - first AXI handshake after the ``cfg_rst_n`` pin rises, core side idle
+     - R + 3 of ``cfg_clk``, two cycles after the configuration side leaves reset on R
+     - R + 1 of ``cfg_clk``
+   * - what the ready registers read
+     - flops of the reset synchronizers, outside the scan chains
+     - the reset pins, through the bypass
+   * - last handshake of each port, the outcome of transfers around a reset, the AXI port
+       after ``rst_n``
+     - as described in :doc:`interface` (Clocks and resets)
+     - unchanged
+
+In test mode R is the first edge of the reset's own clock that samples its pin high, and
+every port takes its last transfer on the edge where its reset takes effect, or for the AXI
+port under ``rst_n`` on the first ``cfg_clk`` edge at or after it. A transfer taken there has
+no effect: an AXI access under ``rst_n`` is answered with SLVERR, and the others get no
+response. A pattern that must not lose a transfer holds the valid inputs low on that edge.
 
 Power
 -----
@@ -595,15 +628,22 @@ together, and capture with ``scan_en`` at 0 at speed. The scan pins have 40% of 
 from the mean arrival like the other ports. The TAP, the synchronizer that carries the BIST
 status into ``tck`` and the reset synchronizers are not in the chains. The two flops that
 carry the BIST start into ``clk`` are in the chains (chains 1 and 2 in r12), and the first
-of them samples the TAP's start pulse. The AXI ready registers, and from release 1.2 those
-of the event ports and the link, also take flops of the reset synchronizers. These flops
-are outside the chains and read 1 a few cycles after the reset pins go high. Hold
-``trst_n`` low during scan test so that the TAP and its
-BIST start stay cleared. In test mode ``cfg_rst_n`` must also stay asserted for at least one whole
-``cfg_clk`` cycle. A shorter pulse, which the bypass lets in between two ``cfg_clk`` edges,
-clears the core side's copy of the request toggle but not the toggle itself, so the access
-in flight can be taken a second time. The unit proofs of run record m02 show this at the
-boundary of the configuration logic. It was not reproduced at the block's ports.
+of them samples the TAP's start pulse. From release 1.4 the copies of the resets that close
+the ports are bypassed in test mode as well, so no scanned flop reads a synchronizer flop.
+Hold ``trst_n`` low during scan test so that the TAP and its BIST start stay cleared.
+
+In test mode ``rst_n`` and ``cfg_rst_n`` are synchronous resets of every flop behind them,
+the ready registers included, so each must reach all of them on the same rising edge. Set
+them while the clocks are stopped, as a scan load does, or change them as far from the rising
+edges of ``clk`` as the tester allows. The block's constraints bound each pin by a maximum
+delay of one period of its own clock and check no hold from it, so the margin around the
+edges is not verified. ``cfg_rst_n`` must also stay asserted for at least one whole
+``cfg_clk`` cycle, so that a ``cfg_clk`` edge samples it low. A shorter pulse, which the
+bypass lets in between two ``cfg_clk`` edges, clears the core side's copy of the request
+toggle but not the toggle itself. The core side then carries out the last access a second
+time, whether it is in flight or was answered long before, whenever the toggle stands at 1.
+The unit proofs of run record m02 show this at the boundary of the configuration logic. It
+was not reproduced at the block's ports.
 
 .. list-table:: Scan chains of r12
    :header-rows: 1
@@ -763,7 +803,14 @@ Known weaknesses
   crossings check lists the ``rst_n`` and ``trst_n`` schemes with a reason and does not
   verify them.
 - In test mode a ``cfg_rst_n`` pulse shorter than one ``cfg_clk`` cycle can repeat the
-  access in flight (Test).
+  last access (Test).
+- A core reset that lasts one ``clk`` cycle with its edge on a ``cfg_clk`` edge lets an AXI
+  access taken on the ``cfg_clk`` edge before it reach the core side after the reset. The
+  access is carried out and answered with SLVERR (:doc:`interface`, Clocks and resets). Such
+  a reset comes from a pulse that the synchronizer samples once, or in test mode from a
+  one-cycle pulse. It was found by reading the RTL, and no bench case checks it.
+- The constraints check no hold from ``rst_n`` and ``cfg_rst_n``, which in test mode are
+  synchronous resets (Test).
 - The TAP has no boundary register, and its IDCODE carries manufacturer code 0.
 
 .. list-table:: Figures that are estimates

@@ -162,10 +162,10 @@ period before E. For ``rst_n``, edges S and E fall on a ``cfg_clk`` edge or betw
 them alike.
 
 The ports that take transfers into the block are ``ev0``, ``ev1``, the link request and the
-AXI ``aw``, ``w`` and ``ar`` channels. None of them completes a handshake on edge E of the reset
-behind it, or on any later edge until it opens again. Each closes on a flop that sees its
-reset at least one cycle ahead of E, so that its ready output is already low on edge E. The
-last edge on which each can complete a handshake is:
+AXI ``aw``, ``w`` and ``ar`` channels. Outside test mode none of them completes a handshake on
+edge E of the reset behind it, or on any later edge until it opens again. Each closes on a
+flop that sees its reset at least one cycle ahead of E, so that its ready output is already
+low on edge E. The last edge on which each can complete a handshake is:
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +225,16 @@ configuration side sees the core reset from the first ``cfg_clk`` edge after E u
 table is initialized. A response already presented on the bus stays as it is, unless
 ``cfg_rst_n`` takes effect before the master takes it.
 
+An access answered with SLVERR this way leaves no lasting effect, because the core reset
+clears every register that it could have written and the initialization rewrites every table
+entry. There is one exception, a known weakness of the bridge. When the core reset lasts a
+single ``clk`` cycle and its edge E falls on a ``cfg_clk`` edge, an access whose address was
+taken on the ``cfg_clk`` edge before E (E - 2) reaches the core side on E + 1, after the reset.
+It is carried out during the table initialization, a table write once the initialization has
+ended, and is still answered with SLVERR. A core reset of one cycle comes from a pulse that the
+synchronizer's first stage samples low on one edge alone, or in test mode from a pulse of one
+``clk`` cycle.
+
 The response channels (AXI ``b`` and ``r``, link response) are not closed. ``link_rsp_valid``
 is a register of the core side, and ``axi_bvalid`` and ``axi_rvalid`` are registers of the
 configuration side. Each is cleared on edge E of its own side's reset. A response presented
@@ -250,16 +260,81 @@ After ``cfg_rst_n`` alone with the core side idle, that is edge R of ``cfg_rst_n
 ``cfg_clk`` edge after it. The release of ``cfg_rst_n`` takes effect one ``cfg_clk`` cycle
 later than in release 1.1, as its assertion does.
 
-With ``test_mode`` at 1 the two functional resets bypass their synchronizers and take effect
-on the first edge of their clock, and the closing rules above do not hold: a ready register
-is cleared on the same edge as the logic behind it, so a handshake can complete on that edge.
-The flops that close the ports ahead of the reset are not bypassed. After the pin rises in
-test mode, the event ports and the link therefore open three ``clk`` cycles after the logic
-behind them, and after ``cfg_rst_n`` the AXI port opens two ``cfg_clk`` cycles later than it
-would without them. These flops are outside the scan chains and read 1 while the reset pins
-are held high.
+With ``test_mode`` at 1 the two functional resets bypass their synchronizers, and from release
+1.4 so do the copies that close the ports ahead of them. Every flop behind a reset, the ready
+registers included, then samples the pin itself. In test mode edge E is the first edge of the
+reset's own clock that samples the pin low, and edge R the first that samples it high again.
+A ready register is cleared on edge E together with the logic behind it, so in test mode each
+port takes its last transfer on edge E, or for the AXI port under ``rst_n`` on the first
+``cfg_clk`` edge at or after it. This is the one exception to the rule that no port completes
+a handshake on edge E or later until it opens again, because a registered ready output cannot
+fall ahead of a pin that no flop samples earlier. The first
+handshake after release falls on the edge after the ready registers rise, as in functional
+mode.
 
-A reset of one domain alone does the following:
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - port
+     - last handshake, ``rst_n``
+     - last handshake, ``cfg_rst_n``
+     - first handshake after release
+   * - ``ev0``, ``ev1``
+     - E
+     - not closed
+     - R + 1 of ``clk``
+   * - link request
+     - E
+     - not closed
+     - R + 1 of ``clk`` (the queue is empty after a reset)
+   * - AXI ``aw``, ``w``, ``ar``
+     - the first ``cfg_clk`` edge at or after E: E when E falls on a ``cfg_clk`` edge, E + 1
+       when it falls between two
+     - E (of ``cfg_clk``)
+     - the ``cfg_clk`` edge after the ready registers rise
+
+The AXI port reads the core reset through the bridge, so it closes on a ``cfg_clk`` edge. This
+holds for a ``rst_n`` pulse that only one ``clk`` edge between two ``cfg_clk`` edges samples
+low, too. No ``cfg_clk`` edge sees the pin low then, but the table initialization that the
+reset starts closes the port on E + 1. For example, with ``cfg_clk`` rising on the even
+``clk`` edges and ``rst_n`` first sampled low on ``clk`` edge 11, E is edge 11. The event
+ports and the link take their last transfers on edge 11 and the AXI port on edge 12, whether
+the pin is low for one ``clk`` cycle or for many.
+
+In test mode the transfers around a reset end as follows:
+
+* An event or a link request taken on edge E of ``rst_n`` is lost and leaves no trace (no
+  pending bit, no response). Earlier ones are cleared by the reset as in functional mode.
+* An AXI access taken on the port's last edge under ``rst_n`` reaches a core side in reset. It
+  has no effect and is answered with SLVERR. An access taken earlier is answered by the rule
+  for accesses taken before the core reset's edge E (kept or SLVERR), with E as defined here.
+* An AXI access whose address is taken on edge E or E - 1 of ``cfg_rst_n`` has no effect and
+  gets no response, and write data taken on E is cleared. One taken on E - 2 gets no
+  response, and whether it takes effect depends on the phase of the pin. The core side's copy
+  of the request toggle samples ``cfg_rst_n`` on every ``clk`` edge, so the access is carried
+  out when the pin is still high on the ``clk`` edge between E - 1 and E, and dropped when it
+  is already low there. An earlier access is finished on the core side, and its response is
+  dropped unless the master takes it by edge E.
+* The response channels, the split write and both resets together behave as in functional
+  mode, with E and R as defined here.
+
+The ready registers of the event ports and the link rise on edge R. Those of the AXI port rise
+on the first ``cfg_clk`` edge on which both pins are high, the table is initialized and the
+core side is idle, which after ``cfg_rst_n`` alone with the core side idle is edge R. A
+pattern that must not lose a transfer holds every valid low on the port's last edge.
+
+In test mode ``cfg_rst_n`` must be sampled low by at least one ``cfg_clk`` edge. A shorter
+pulse reaches only the core side's copy of the request toggle and can repeat an access
+(:doc:`integration`, Test).
+
+In release 1.3 and earlier the copies that close the ports were not bypassed. In test mode
+the event ports and the link then opened three ``clk`` cycles after the logic behind them, the
+AXI port two ``cfg_clk`` cycles after the configuration side following ``cfg_rst_n``, and the
+next value of every ready register depended on synchronizer flops that no scan chain loads.
+From release 1.4 no ready register reads a synchronizer flop in test mode.
+
+A reset of one domain alone does the following, with the last edges of functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +368,12 @@ Event ports
 
 An event is taken in a cycle where ``evN_valid`` and ``evN_ready`` are both high.
 Outside reset and BIST ``evN_ready`` is high in every cycle, so each port takes one event a
-cycle. It falls on edge E - 1 of a core reset, one ``clk`` edge before the reset takes effect
-(Clocks and resets). An event with ``evN_assert`` at 1 sets the source's pending bit P. One with
-``evN_assert`` at 0 clears P of a level-triggered source and is ignored for an
-edge-triggered one. A source number of 1536 or more is dropped and sets
-``ERRORS.event_range``. Events never touch the source table, so they are taken during
-table initialization too.
+cycle. It falls on edge E - 1 of a core reset, one ``clk`` edge before the reset takes effect,
+and in test mode on edge E itself (Clocks and resets). An event with ``evN_assert`` at 1 sets
+the source's pending bit P. One with ``evN_assert`` at 0 clears P of a level-triggered source
+and is ignored for an edge-triggered one. A source number of 1536 or more is dropped and sets
+``ERRORS.event_range``. Events never touch the source table, so they are taken during table
+initialization too.
 
 An event taken in cycle t and a link request taken in the same cycle t reach the source
 state together, in cycle t+2, and then act in the order given under `Where requests
@@ -312,9 +387,10 @@ gets exactly one response, in the order of the requests, with ``link_rsp_core`` 
 request's core. The link takes one request a cycle and answers it in the second cycle after
 it is taken, unless responses are held back. The queue holds three responses.
 ``link_req_ready`` falls while the response queue is full, which happens only when
-``link_rsp_ready`` is held low, and on edge E - 1 of a core reset (Clocks and resets). A
-request is answered when its response handshake completes. A request whose response has not
-been taken by edge E of ``rst_n`` is dropped with its response, since the link is reset.
+``link_rsp_ready`` is held low, and on edge E - 1 of a core reset (on E in test mode, see
+Clocks and resets). A request is answered when its response handshake completes. A request
+whose response has not been taken by edge E of ``rst_n`` is dropped with its response, since
+the link is reset.
 
 .. list-table::
    :header-rows: 1

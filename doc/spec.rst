@@ -381,8 +381,9 @@ the domain is reset by a timed path from the last flop.
 An asynchronous assertion would reach the flops of a domain at different times, and a
 request flop could miss the reset while its address and data flops took it (second review,
 case 3). The synchronizers have no asynchronous clear, so the clock must run while a reset
-is asserted. In scan test (``test_mode`` = 1) the port drives the reset directly, while the
-early copies that close the ports (below) still come from the synchronizer's flops.
+is asserted. In scan test (``test_mode`` = 1) the port drives the reset directly. From release
+1.4 it also drives the early copies that close the ports (below), so no scan flop reads a
+synchronizer flop and the ports open with the logic behind them.
 
 The TAP is built from flops with an asynchronous clear from ``trst_n``, as IEEE 1149.1
 requires, so it resets with ``tck`` stopped (finding 7). These flops are not scanned.
@@ -395,7 +396,11 @@ event ports and the link sample the core reset's ``rst_n_early`` and fall one ``
 before the core reset takes effect. The AXI ready registers sample the configuration reset's
 ``rst_n_early`` and fall one ``cfg_clk`` edge before it, which is why the configuration reset
 passes one flop more than it needs for synchronization. From the reset's own edge on, each
-ready register is held by the reset itself.
+ready register is held by the reset itself. In test mode nothing samples the pin ahead of the
+domain, so every ready register falls on the reset's own edge and a transfer taken on that
+edge is lost. We accept this exception in test mode alone, because closing earlier would need
+the domain's reset to pass a flop again, which is what the bypass removes. :doc:`interface`
+gives each port's edges.
 
 The AXI port has a harder case with the core reset, because its ready flops decide on one
 ``cfg_clk`` edge what the next edge takes, two ``clk`` cycles ahead. The core reset
@@ -688,7 +693,8 @@ lockup latch of the block (r12; r08's stitch by location alone crossed 88 times)
 
 The reset synchronizers and the TAP are left out of the chains, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test enable, and with
-``test_mode`` at 1 the functional resets come straight from their pins. The ``cfg_clk``
+``test_mode`` at 1 the functional resets and their early copies come straight from their
+pins, so no scan flop depends on a synchronizer flop (release 1.4). The ``cfg_clk``
 tree is balanced to the insertion of the ``clk`` tree, so the crossings between them need
 no hold padding (finding 13). The scan shift through every chain and the BIST through the
 TAP are simulated on the final netlist by the project's own checks, run on r12 in s03.
