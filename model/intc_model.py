@@ -744,12 +744,15 @@ class Bridge:
 
     def reset(self):
         self.request = None
+        self.fresh = False
         self.response = None
         self.op = None
 
+    # The core side is done once it has answered, so an answer that a configuration reset
+    # left untaken does not keep the AXI port closed
     @property
     def busy(self):
-        return self.request is not None or self.response is not None or self.op is not None
+        return self.request is not None or self.op is not None
 
 
 @dataclass
@@ -773,14 +776,21 @@ class AxiPort:
         self.bvalid = self.bresp = 0
         self.rvalid = self.rresp = self.rdata = 0
         self.access = None
+        self.answer = None
         self.held_data = None
 
-    def respond(self, response, data=0):
-        if self.access.write:
+    def take(self, response, data=0):
+        """The configuration side takes the answer; bvalid or rvalid rises on the next edge."""
+        self.answer = (self.access.write, response, data)
+        self.access = None
+
+    def present(self):
+        write, response, data = self.answer
+        if write:
             self.bvalid, self.bresp = 1, response
         else:
             self.rvalid, self.rresp, self.rdata = 1, response, data
-        self.access = None
+        self.answer = None
 
     def edge(self, pins, cfg_reset, cfg_closing, core_reset, view, bridge):
         if cfg_reset:
@@ -792,6 +802,8 @@ class AxiPort:
             self.bvalid = 0
         if self.rvalid and pins.axi_rready:
             self.rvalid = 0
+        if self.answer is not None:
+            self.present()
 
         taken = None
         if self.wready and pins.axi_wvalid:
@@ -807,12 +819,13 @@ class AxiPort:
         # the configuration reset is a cycle from taking effect
         if self.access is not None:
             if core_reset:
-                self.respond(SLVERR)
+                self.take(SLVERR)
             elif view["response"] is not None:
-                self.respond(*view["response"])
+                self.take(*view["response"])
                 bridge.response = None
             elif not self.access.sent and not cfg_closing:
                 bridge.request = self.access
+                bridge.fresh = True
                 self.access.sent = True
         elif view["response"] is not None:
             bridge.response = None
@@ -821,7 +834,8 @@ class AxiPort:
 
         if self.wait_core_idle and not view["busy"] and not core_reset:
             self.wait_core_idle = False
-        idle = self.access is None and not self.bvalid and not self.rvalid
+        idle = self.access is None and self.answer is None and not self.bvalid \
+            and not self.rvalid
         open_ = idle and not core_reset and not view["closed"] and not self.wait_core_idle \
             and not cfg_closing
 
@@ -897,6 +911,8 @@ class Intc:
     # chain's third flop, and the AXI ready registers the configuration chain's second, so
     # every ready output is already low on the edge where its reset takes effect. The AXI
     # port also closes while any core flop after the first stage holds the reset.
+    # In test mode these copies are bypassed like the resets, so step() reads them
+    # through closings().
 
     @property
     def core_closing(self):
@@ -910,6 +926,12 @@ class Intc:
     def config_closing(self):
         return bool(self.cfg_sync[1])
 
+    def closings(self, pins):
+        """Core closing, the AXI port's core closing and configuration closing on this edge."""
+        if pins.test_mode:
+            return not pins.rst_n, not pins.rst_n, not pins.cfg_rst_n
+        return self.core_closing, self.core_closing_ahead, self.config_closing
+
     @property
     def init_busy(self):
         return self.engine.initializing and not self.bist.running
@@ -917,6 +939,7 @@ class Intc:
     def step(self, pins):
         cycle = self.cycle
         core_reset = (not pins.rst_n) if pins.test_mode else bool(self.core_sync[3])
+        core_closing, core_closing_ahead, config_closing = self.closings(pins)
 
         # The cfg_clk edge samples the core-side registers as they stand in this cycle.
         # The port closes on the synchronized reset, two cycles before the core side resets,
@@ -925,21 +948,28 @@ class Intc:
         view = {
             "response": self.bridge.response,
             "busy": self.bridge.busy,
-            "closed": self.engine.initializing or self.bist.running or self.core_closing_ahead,
+            "closed": self.engine.initializing or self.bist.running or core_closing_ahead,
         }
         answer = self.reset_answer
+
+        # The core side samples cfg_rst_n on the clk edge after a request is sent. In test
+        # mode that is the pin, which can fall between two cfg_clk edges and drop the request.
+        if self.bridge.fresh:
+            self.bridge.fresh = False
+            if pins.test_mode and not pins.cfg_rst_n:
+                self.bridge.request = None
 
         if core_reset:
             self._reset_core()
         else:
-            self._core_cycle(pins, cycle)
+            self._core_cycle(pins, cycle, core_closing)
             if not self.engine.initializing:
                 self.reset_answer = False
 
         # cfg_clk rises with the clk edge that ends every odd cycle
         if cycle % 2 == 1:
             cfg_reset = (not pins.cfg_rst_n) if pins.test_mode else self.config_reset
-            self.axi.edge(pins, cfg_reset, self.config_closing, answer, view, self.bridge)
+            self.axi.edge(pins, cfg_reset, config_closing, answer, view, self.bridge)
             self.cfg_sync = [int(not pins.cfg_rst_n)] + self.cfg_sync[:2]
 
         self.core_sync = [int(not pins.rst_n)] + self.core_sync[:3]
@@ -968,7 +998,7 @@ class Intc:
 
     # One core cycle
 
-    def _core_cycle(self, pins, cycle):
+    def _core_cycle(self, pins, cycle, closing):
         timing = self.timing
         irq = 0
         for core, presenter in enumerate(self.presenters):
@@ -1037,10 +1067,10 @@ class Intc:
 
         # Registered outputs
         self.irq = irq
-        open_ = int(not self.bist.running and not self.core_closing)
+        open_ = int(not self.bist.running and not closing)
         for port in self.ports:
             port.ready = open_
-        link.ready = int(link.next_ready() and not self.core_closing)
+        link.ready = int(link.next_ready() and not closing)
 
     def _serve(self, request, cycle):
         core, reg, write, data = request

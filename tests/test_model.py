@@ -953,10 +953,12 @@ def answer(out, channel, cycle):
     return None
 
 
-def closing_run(base, channel, core_fall, core_low, config_fall, config_low):
+def closing_run(base, channel, core_fall, core_low, config_fall, config_low, test_mode=0):
     model = copy.deepcopy(base)
     pins = im.Pins()
-    expected = expected_closing(channel, core_fall, core_low, config_fall, config_low)
+    pins.test_mode = test_mode
+    rule = expected_test_mode if test_mode else expected_closing
+    expected = rule(channel, core_fall, core_low, config_fall, config_low)
     run = {"expected": expected, "handshakes": [], "port_handshakes": [], "answers": [],
            "core_effect": None, "config_effect": None}
     # The two halves of a write are one transfer of the port
@@ -1162,16 +1164,184 @@ def test_axi_write_on_the_last_config_edges_has_no_effect(fall):
     assert dropped == {2, 4}
 
 
-# In test mode the resets bypass their synchronizers but the closing flops do not, so the
-# event ports and the link open three clk cycles late and the AXI port two cfg_clk cycles late
-def test_test_mode_opens_the_ports_after_the_closing_flops(bench):
+# Release 1.4: in test mode every port closes and opens with the bypassed reset. Edge E is
+# the first edge of the reset's own clock that samples the pin low and edge R the first that
+# samples it high again. Falls are in cycles after the even start cycle, so a fall in an odd
+# cycle is sampled first by a cfg_clk edge.
+TEST_MODE_CASES = {
+    "rst_n_on_cfg_edge": (1, None),
+    "rst_n_between_cfg_edges": (2, None),
+    "cfg_rst_n_on_cfg_edge": (None, 1),
+    "cfg_rst_n_between_cfg_edges": (None, 2),
+    "both_on_cfg_edge": (1, 1),
+    "both_between_cfg_edges": (2, 2),
+    "rst_n_first": (1, 4),
+    "cfg_rst_n_first": (4, 2),
+}
+
+
+class UnbypassedClosingModel(im.Intc):
+    """Before release 1.4: in test mode the ready registers still read the closing flops."""
+
+    def closings(self, pins):
+        return self.core_closing, self.core_closing_ahead, self.config_closing
+
+
+class FlopAxiClosingModel(im.Intc):
+    """The earlier model: in test mode the AXI port saw the core reset through the flops
+    alone, and missed the bypassed reset on the first cfg_clk edge that sampled the pin."""
+
+    def closings(self, pins):
+        core, _, config = super().closings(pins)
+        return core, self.core_closing_ahead, config
+
+
+def expected_test_mode(channel, core_fall, core_low, config_fall, config_low):
+    """The last edge with ready high and the port's open edge, from the test-mode table."""
+    axi = channel in AXI_CHANNELS
+    expected = {"core_effect": None, "config_effect": None, "open": None, "ready": None,
+                "config_last": None}
+    last_edges = []
+    ready_edges = []
+    if core_fall is not None:
+        release = core_fall + core_low
+        if axi:
+            # Ready falls on the first cfg_clk edge that samples the pin low
+            last_edges.append(next_cfg_edge(core_fall))
+            ready_edges.append(next_cfg_edge(release + ROWS))
+        else:
+            last_edges.append(core_fall)
+            expected["open"] = release + 1
+    if config_fall is not None and axi:
+        expected["config_last"] = next_cfg_edge(config_fall)
+        last_edges.append(expected["config_last"])
+        ready_edges.append(next_cfg_edge(config_fall + config_low))
+    expected["last"] = min(last_edges) if last_edges else None
+    if ready_edges:
+        expected["ready"] = max(ready_edges)
+    return expected
+
+
+def faults_in_test_mode(channel, run, start):
+    """What a test-mode run did against the interface's test-mode table."""
+    expected = run["expected"]
+    handshakes = run["handshakes"]
+    faults = []
+    last = expected["last"]
+    if last is None:
+        gaps = sorted(set(range(start, max(handshakes) + 1)) - set(handshakes))
+        if gaps:
+            faults.append(("gap", gaps[0]))
+        return faults
+
+    faults += [("late", h - last) for h in handshakes if last < h < expected["open"]]
+    before = [h for h in handshakes if h <= last]
+    if channel not in AXI_CHANNELS and before[-1] != last:
+        faults.append(("last", before[-1] - last))
+
+    # A transfer taken on the closing edge is lost, or under rst_n alone answered with SLVERR
+    model = run["model"]
+    replies = [a for a in run["answers"] if last < a[0] <= expected["open"]]
+    if channel.startswith("ev") and pending(model, last % SOURCES):
+        faults.append(("lost", last))
+    elif channel == "link" and replies:
+        faults.append(("lost", replies[0]))
+    elif channel in ("aw", "ar") and last in handshakes:
+        if expected["config_last"] == last and replies:
+            faults.append(("lost", replies[0]))
+        elif expected["config_last"] is None and [r[1] for r in replies[:1]] != [im.SLVERR]:
+            faults.append(("slverr", replies[:1]))
+
+    after = [h for h in run["port_handshakes"] if h >= expected["open"]]
+    if not after or after[0] != expected["open"]:
+        faults.append(("open", (after[0] if after else None, expected["open"])))
+        return faults
+
+    # The transfer taken on the first open edge is served
+    taken = after[0]
+    if channel.startswith("ev"):
+        if not pending(model, taken % SOURCES):
+            faults.append(("served", taken))
+    else:
+        reply = next((a for a in run["answers"] if a[0] > taken), None)
+        if channel == "link":
+            good = reply is not None and reply[1:] == (taken % CORES, 0xFF)
+        elif channel == "ar":
+            good = reply is not None and reply[1:] == (im.OKAY, 0)
+        else:
+            good = reply is not None and reply[1] == im.OKAY and \
+                model.engine.inject == INJECT_VALUE
+        if not good:
+            faults.append(("served", (taken, reply)))
+    return faults
+
+
+def runs_in_test_mode(channel, case, model_class=im.Intc):
+    base = started_model(model_class)
+    start = base.cycle + 10 + base.cycle % 2
+    core_delay, config_delay = TEST_MODE_CASES[case]
+    results = []
+    for core_low, config_low in RESET_LENGTHS:
+        for offset in TRAFFIC_OFFSETS if channel in AXI_CHANNELS else (0,):
+            origin = start + offset
+            core_fall = None if core_delay is None else origin + core_delay
+            config_fall = None if config_delay is None else origin + config_delay
+            run = closing_run(base, channel, core_fall, core_low, config_fall, config_low,
+                              test_mode=1)
+            results.append((run, faults_in_test_mode(channel, run, base.cycle)))
+    return results
+
+
+@pytest.mark.parametrize("case", TEST_MODE_CASES)
+@pytest.mark.parametrize("channel", CHANNELS)
+def test_test_mode_ports_follow_the_bypassed_reset(channel, case):
+    results = runs_in_test_mode(channel, case)
+    assert [faults for _, faults in results if faults] == []
+
+    # The AXI traffic reaches the last ready edge in at least one phase
+    runs = [run for run, _ in results if run["expected"]["last"] is not None]
+    if channel in AXI_CHANNELS:
+        assert any(run["expected"]["last"] in run["handshakes"] for run in runs)
+
+
+def fault_kinds_in_test_mode(channel, case, model_class):
+    results = runs_in_test_mode(channel, case, model_class)
+    return {(kind, detail if kind == "late" else None)
+            for _, faults in results for kind, detail in faults}
+
+
+# Before release 1.4 the event ports and the link opened three clk cycles after the logic
+# behind them, and the AXI port two cfg_clk cycles late after cfg_rst_n
+@pytest.mark.parametrize("case", ["rst_n_on_cfg_edge", "rst_n_between_cfg_edges"])
+@pytest.mark.parametrize("channel", ["ev0", "ev1", "link"])
+def test_unbypassed_closing_opens_the_core_ports_late(channel, case):
+    assert ("open", None) in fault_kinds_in_test_mode(channel, case, UnbypassedClosingModel)
+
+
+@pytest.mark.parametrize("channel", AXI_CHANNELS)
+def test_unbypassed_closing_opens_the_axi_port_late(channel):
+    for case in ("cfg_rst_n_on_cfg_edge", "cfg_rst_n_between_cfg_edges"):
+        assert ("open", None) in fault_kinds_in_test_mode(channel, case, UnbypassedClosingModel)
+
+
+# The AXI port under rst_n in test mode. When the first cfg_clk edge that samples the pin is
+# edge E itself, a port that sees the reset through the flops takes one more transfer, on the
+# next cfg_clk edge.
+@pytest.mark.parametrize("model_class", [FlopAxiClosingModel, UnbypassedClosingModel])
+@pytest.mark.parametrize("channel", AXI_CHANNELS)
+def test_axi_closing_from_the_flops_takes_a_transfer_late_in_test_mode(channel, model_class):
+    assert ("late", 2) in fault_kinds_in_test_mode(channel, "rst_n_on_cfg_edge", model_class)
+    assert fault_kinds_in_test_mode(channel, "rst_n_between_cfg_edges", model_class) == set()
+
+
+def test_unbypassed_closing_flops_open_the_ports_late_in_test_mode():
+    bench = Bench(model=UnbypassedClosingModel()).start()
     model = bench.model
     pins = bench.pins
     pins.test_mode = 1
     pins.rst_n = 0
     bench.run(6)
     pins.rst_n = 1
-    release = bench.cycle
     ready = []
     while len(ready) < 8:
         out = model.outputs()
@@ -1187,7 +1357,202 @@ def test_test_mode_opens_the_ports_after_the_closing_flops(bench):
     while not model.outputs().axi_wready:
         bench.step()
     assert bench.cycle == release + 5
-    pins.test_mode = 0
+
+
+# The same reset lengths on the release 1.4 model: ready is visible in the cycle after edge R
+def test_test_mode_opens_the_ports_on_edge_r(bench):
+    model = bench.model
+    pins = bench.pins
+    pins.test_mode = 1
+    pins.rst_n = 0
+    bench.run(6)
+    pins.rst_n = 1
+    ready = []
+    while len(ready) < 8:
+        out = model.outputs()
+        ready.append(out.ev_ready == (1, 1) and out.link_req_ready)
+        bench.step()
+    assert ready.index(True) == 1
+
+    bench.run_until(lambda: not model.engine.initializing and bench.cycle % 2 == 0)
+    pins.cfg_rst_n = 0
+    bench.run(4)
+    pins.cfg_rst_n = 1
+    release = next_cfg_edge(bench.cycle)
+    while not model.outputs().axi_wready:
+        bench.step()
+    assert bench.cycle == release + 1
+
+
+# An AXI write in test mode whose address handshake falls just before cfg_rst_n: on edge E it
+# is lost, on E - 1 (of cfg_clk) the slave is reset before it is passed on, and on E - 2 the
+# core side samples the pin on the clk edge after the request is sent, so the write is
+# dropped when the pin fell between two cfg_clk edges and carried out when it fell on one.
+# No response reaches the bus in either case.
+def write_outcomes_in_test_mode(between, bridge_class=None):
+    base = started_model(im.Intc)
+    start = base.cycle + 10 + base.cycle % 2
+    outcome = {}
+    for offset in TRAFFIC_OFFSETS:
+        model = copy.deepcopy(base)
+        if bridge_class:
+            model.bridge.__class__ = bridge_class
+        pins = im.Pins()
+        pins.test_mode = 1
+        pins.axi_awvalid = pins.axi_wvalid = 1
+        pins.axi_awaddr = REGISTER["ECC_INJECT"].address()
+        pins.axi_wdata = 1
+        config_fall = start + offset + 1 + between
+        effect = next_cfg_edge(config_fall)
+        held = None
+        taken = {}
+        answered = []
+        while model.cycle <= effect + 4:
+            cycle = model.cycle
+            pins.cfg_rst_n = int(not config_fall <= cycle < config_fall + 4)
+            out = model.outputs()
+            model.step(pins)
+            if cycle % 2 and out.axi_wready:
+                held = pins.axi_wdata
+                pins.axi_wdata += 1
+            if cycle % 2 and out.axi_awready:
+                taken[cycle] = held
+            if cycle % 2 and out.axi_bvalid:
+                answered.append(cycle)
+
+        edge = max(taken)
+        assert edge <= effect and not [reply for reply in answered if reply > effect]
+        outcome[effect - edge] = model.engine.inject == taken[edge]
+    return outcome
+
+
+@pytest.mark.parametrize("between", [0, 1])
+def test_test_mode_axi_write_on_the_last_config_edges(between):
+    outcome = write_outcomes_in_test_mode(between)
+    assert {distance: outcome[distance] for distance in (0, 2, 4)} == \
+        {0: False, 2: False, 4: not between}
+    assert all(outcome[distance] for distance in outcome if distance > 4)
+
+
+class UnsampledRequestBridge(im.Bridge):
+    """A core side that never samples the cfg_rst_n pin on the edge after a request."""
+
+    @property
+    def fresh(self):
+        return False
+
+    @fresh.setter
+    def fresh(self, value):
+        pass
+
+
+def test_test_mode_request_unsampled_by_the_core_side_is_carried_out():
+    outcome = write_outcomes_in_test_mode(1, UnsampledRequestBridge)
+    assert outcome[4]
+
+
+# A one-cycle rst_n pulse in test mode whose edge E falls on a cfg_clk edge: a write whose
+# address was taken on E - 2 reaches the core side after the reset, is carried out during the
+# table initialization and is still answered with SLVERR. No other write taken before E
+# outlasts the reset.
+def test_test_mode_one_cycle_core_reset_lets_one_write_through():
+    base = started_model(im.Intc)
+    start = base.cycle + 10 + base.cycle % 2
+    through = {}
+    for core_low in (1, 2):
+        for offset in range(1, 13):
+            model = copy.deepcopy(base)
+            pins = im.Pins()
+            pins.test_mode = 1
+            pins.axi_awaddr = REGISTER["ECC_INJECT"].address()
+            pins.axi_wdata = INJECT_VALUE
+            core_fall = start + offset
+            address = None
+            response = None
+            while model.cycle < core_fall + ROWS + 20:
+                cycle = model.cycle
+                pins.rst_n = int(not core_fall <= cycle < core_fall + core_low)
+                pins.axi_awvalid = pins.axi_wvalid = int(start <= cycle and address is None)
+                out = model.outputs()
+                model.step(pins)
+                if cycle % 2 and address is None and pins.axi_awvalid and out.axi_awready:
+                    address = cycle
+                if cycle % 2 and response is None and out.axi_bvalid:
+                    response = out.axi_bresp
+            if address is not None and address < core_fall:
+                outcome = (model.engine.inject == INJECT_VALUE, response)
+                through[(core_low, core_fall % 2, core_fall - address)] = outcome
+    kept = {key: response for key, (effect, response) in through.items() if effect}
+    assert kept == {(1, 1, 2): im.SLVERR}
+    assert len(through) > len(kept)
+
+
+# The configuration side takes the core side's answer on a cfg_clk edge and presents it on the
+# next one. rst_n falls at every phase of one access: an answer taken by edge E is presented at
+# the latest on the first cfg_clk edge after E, and the SLVERR of one that was not taken, at
+# the earliest on the second.
+
+class EarlyResponseAxiPort(im.AxiPort):
+    """The earlier model: the answer is presented on the edge that takes it."""
+
+    def take(self, response, data=0):
+        super().take(response, data)
+        self.present()
+
+
+def response_edges(channel, port_class=None):
+    base = started_model(im.Intc)
+    start = base.cycle + 10 + base.cycle % 2
+    outcomes = []
+    for offset in range(-4, 20):
+        model = copy.deepcopy(base)
+        if port_class:
+            model.axi.__class__ = port_class
+        pins = im.Pins()
+        core_fall = start + offset
+        effect = core_fall + 4
+        address = None
+        rise = None
+        while rise is None and model.cycle < start + 200:
+            cycle = model.cycle
+            pins.rst_n = int(not core_fall <= cycle < core_fall + 2)
+            if cycle == start:
+                drive_channel(pins, channel, cycle)
+            out = model.outputs()
+            taken = address is None and handshake(out, pins, channel, cycle)
+            reply = answer(out, channel, cycle)
+            model.step(pins)
+            if taken:
+                address = cycle
+                pins.axi_awvalid = pins.axi_wvalid = pins.axi_arvalid = 0
+            if reply:
+                # Seen on the cfg_clk edge after the one that raised it
+                rise = (cycle - 2, reply[1])
+        if address is not None and address < effect:
+            assert rise is not None, f"no answer to the access taken on {address}"
+            outcomes.append((rise[0], rise[1], effect))
+    return outcomes
+
+
+@pytest.mark.parametrize("channel", ["aw", "ar"])
+def test_answer_is_presented_on_the_cfg_edge_after_it_is_taken(channel):
+    outcomes = response_edges(channel)
+    first_after = {effect: next_cfg_edge(effect + 1) for _, _, effect in outcomes}
+    kept = [rise - first_after[effect] for rise, response, effect in outcomes
+            if response == im.OKAY]
+    failed = [rise - first_after[effect] for rise, response, effect in outcomes
+              if response == im.SLVERR]
+    assert len(kept) + len(failed) == len(outcomes)
+    assert kept and max(kept) == 0
+    assert failed and min(failed) == 2
+
+
+@pytest.mark.parametrize("channel", ["aw", "ar"])
+def test_answer_presented_on_the_taking_edge_is_a_cycle_early(channel):
+    outcomes = response_edges(channel, EarlyResponseAxiPort)
+    failed = [rise - next_cfg_edge(effect + 1) for rise, response, effect in outcomes
+              if response == im.SLVERR]
+    assert failed and min(failed) == 0
 
 
 # Review findings 6 and 7: BIST and the TAP
@@ -1405,3 +1770,66 @@ def test_bist_start_against_a_write_step():
         bench.run(3 * ROWS)
         assert model.engine.op is None and model.engine.parked is None
     assert outcomes == {"before", "held", "after"}, outcomes
+
+
+# After cfg_rst_n alone the AXI port opens on edge R once the core side has finished what it
+# was serving, also when the answer came while the port was in reset and was dropped. Reads
+# run up to the fall. A two-phase table write outlasts a functional reset's closing, so a
+# long reset lets its answer arrive in the reset.
+def release_ready_edges(test_mode, write, bridge_class=None):
+    base = started_model(im.Intc)
+    start = base.cycle + 10 + base.cycle % 2
+    edges = {}
+    for offset in range(12):
+        model = copy.deepcopy(base)
+        if bridge_class:
+            model.bridge.__class__ = bridge_class
+        pins = im.Pins()
+        pins.test_mode = test_mode
+        pins.axi_araddr = REGISTER["STATUS"].address()
+        pins.axi_awaddr = table(7)
+        pins.axi_wdata = entry(priority=9, target=1, mask=0)
+        config_fall = start + offset + (10 if write else 0)
+        config_low = 4 * ROWS if write else 10
+        delay = 0 if test_mode else 6
+        effect = next_cfg_edge(config_fall) + delay
+        release = next_cfg_edge(config_fall + config_low) + delay
+        dropped = False
+        ready_edge = None
+        while ready_edge is None and model.cycle < release + 40:
+            cycle = model.cycle
+            pins.cfg_rst_n = int(not config_fall <= cycle < config_fall + config_low)
+            if write:
+                pins.axi_awvalid = pins.axi_wvalid = int(cycle <= start + 4)
+            else:
+                pins.axi_arvalid = int(cycle < config_fall)
+            if cycle == release:
+                dropped = model.bridge.response is not None
+            model.step(pins)
+            if cycle >= effect and cycle % 2 and model.outputs().axi_wready:
+                ready_edge = cycle
+        edges[offset] = (ready_edge - release, dropped)
+    return edges
+
+
+@pytest.mark.parametrize("write", [0, 1])
+@pytest.mark.parametrize("test_mode", [0, 1])
+def test_axi_port_opens_on_edge_r_after_a_dropped_answer(test_mode, write):
+    edges = release_ready_edges(test_mode, write)
+    assert {edge for edge, _ in edges.values()} == {0}
+    if test_mode or write:
+        assert any(dropped for _, dropped in edges.values())
+
+
+class AnswerHoldsBusyBridge(im.Bridge):
+    """The earlier model: an answer not yet taken kept the core side busy."""
+
+    @property
+    def busy(self):
+        return super().busy or self.response is not None
+
+
+@pytest.mark.parametrize("test_mode", [0, 1])
+def test_untaken_answer_as_busy_opens_a_cfg_cycle_late(test_mode):
+    edges = release_ready_edges(test_mode, 1, AnswerHoldsBusyBridge)
+    assert {edge for edge, _ in edges.values()} == {2}
