@@ -20,6 +20,9 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/1.2/eco.mk
 -include eco/1.2/mutants.mk
+-include eco/1.3/eco.mk
+-include eco/1.4/eco.mk
+-include eco/1.4/mutants.mk
 -include tools/eco_equiv.mk
 
 rtl/intc_pkg.sv: model/gen_pkg.py model/regmap.py model/ecc.py
@@ -31,10 +34,12 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration. The function checks with coverage and mutants run on the
-# shipping configuration (release 1.2, rtl/ and tb/ with every patch applied), beside
-# the layout leg: the flow through detailed routing, early sign-off on the placed
-# design, floorplan targets, equivalence, both ECOs and their comparisons. The frozen
-# releases then get lock, design and bench, each on its own configuration.
+# shipping configuration (release 1.3, whose RTL and bench are release 1.2's patched
+# rtl/ and tb/), beside the layout leg: the flow through detailed routing, early
+# sign-off on the placed design, floorplan targets, equivalence, the ECOs and the
+# spare stage with their comparisons. The frozen releases then get lock and design,
+# and bench where their RTL differs from the shipping one: release 1.2 shares it, so
+# the shipping bench run serves it too.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, after a change that moves its figures
@@ -43,13 +48,15 @@ CI_SIGNOFF_THREADS ?= 8
 CI_RELEASE_THREADS ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_RELEASE_CHECKS ?= lock,design,bench
+CI_SHARED_CHECKS ?= lock,design
 
 ci:
 	$(MAKE) model-test cases eco-sources eco2-sources
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
-cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case excerpt-paths excerpt-paths-case
+cases: route-check-case scan-chains-case handoff-cases bad-clock-tree eco2-ports-case excerpt-paths excerpt-paths-case \
+    spare-table-case
 
 # Committed report excerpts name no machine folder
 excerpt-paths:
@@ -58,8 +65,12 @@ excerpt-paths:
 excerpt-paths-case:
 	! python3 scripts/excerpt_paths.py --check tests/cases/excerpt_machine_path.txt
 
+# A spare table with a cluster spread wider than the plan allows, which must fail
+spare-table-case:
+	! python3 scripts/spare_table.py --spread 10 tests/cases/spares_spread.csv
+
 ci-function: eco2-sources
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
 
 ci-layout:
 	$(MAKE) place
@@ -69,7 +80,8 @@ ci-layout:
 	$(MAKE) equiv
 	$(MAKE) eco-final eco-equiv eco-diff
 	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
-	$(MAKE) -j 2 ci-release-1.0 ci-release-1.1
+	$(MAKE) eco3-final eco3-equiv eco3-ports eco3-gds-layers-case
+	$(MAKE) -j 3 ci-release-1.0 ci-release-1.1 ci-release-1.2
 
 ci-release-1.0:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.0
@@ -77,15 +89,29 @@ ci-release-1.0:
 ci-release-1.1: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.1
 
-# The whole sign-off of the current release, 1.2: release 1.0's stages to GDS and
-# views, the 1.1 ECO on that database, the 1.2 ECO on 1.1's, the sign-off command on
-# 1.2's configuration, and the project's own checks on 1.2's netlist and layout. The
-# own checks run even when the command fails, and the target fails when either does.
+ci-release-1.2: eco2-sources
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_SHARED_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.2
+
+# The whole sign-off of the current release, 1.3: release 1.0's stages to GDS and
+# views, the 1.1 ECO on that database, the 1.2 ECO on 1.1's, the spare stage on 1.2's,
+# the sign-off command on 1.3's configuration, and the project's own checks on 1.3's
+# netlist and layout. The own checks run even when the command fails, and the target
+# fails when either does.
 signoff:
 	$(MAKE) final views equiv
 	$(MAKE) eco-final eco-equiv eco-diff
 	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
-	status=0; signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco3-final eco3-equiv eco3-ports
+	status=0; signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco3-checks || status=1; \
+	test $$status -eq 0
+
+# Release 1.2 as it was signed, on its own configuration
+signoff-1.2:
+	$(MAKE) final views equiv
+	$(MAKE) eco-final eco-equiv eco-diff
+	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
+	status=0; signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
 	$(MAKE) eco2-checks || status=1; \
 	test $$status -eq 0
 
@@ -104,4 +130,5 @@ signoff-release:
 	$(MAKE) checks || status=1; \
 	test $$status -eq 0
 
-.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 cases signoff-1.1 excerpt-paths excerpt-paths-case
+.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 ci-release-1.2 cases signoff-1.1 signoff-1.2 excerpt-paths \
+    excerpt-paths-case spare-table-case

@@ -654,6 +654,85 @@ common to the rows and the M4 tracks, so every bank pin lies on a track.
    * - north, centre
      - ``clk``, ``rst_n``
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare gates, so that a small fix can be made in metal
+alone. They are planned here and inserted by a scripted stage on release 1.2's final
+database (``flow/spares.tcl``, plan ``eco/1.3/spares.tcl``), which places them on free sites
+and moves no cell of release 1.2.
+
+Every spare is RVT. A cluster holds the gates from which the fixes seen so far could have
+been built. Releases 1.1 and 1.2 gated a register's old input with an AND of a new term,
+through inverters at the scan flops' inverted outputs, with a buffer where a term fans out,
+and every reset synchronizer's bypass is an AO22. A cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - for
+   * - ``INVx1``
+     - 3
+     - polarity, mostly at the scan flops' QN outputs
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - general logic
+   * - ``AND2x2``, ``OR2x2``
+     - 2, 1
+     - gating a register's old input with a new term
+   * - ``AO22x1``, ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - multiplexers, such as a test-mode bypass
+   * - ``XOR2xp5``
+     - 1
+     - parity and compare
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - fan-out and long wires
+   * - ``HB2xp67``
+     - 1
+     - hold delay
+   * - ``DFFHQNx1``
+     - 1
+     - a register
+   * - ``TIELOx1``
+     - 2
+     - ties for the cluster's inputs
+
+That is 19 spares and 2 tie cells, 21 cells a cluster.
+
+The clusters are spaced so that every standard cell lies within 20 um of one, so a fix
+that uses a spare adds at most about 20 um of wire to each net it touches. Six columns of five cover the standard-cell area:
+one in the channel between the bank columns (x = 23.8 um, its middle) and five east of the
+banks, 27.5 um apart from x = 55 um to x = 165 um. The last one stands in the presenters'
+strip, 10.5 um from the east edge. The rows are 23.11 um apart, the core's height over five,
+from y = 12.64 um. The farthest point of a grid cell is then at most
+sqrt(13.75^2 + 11.56^2) = 18.0 um from a cluster, and 19.4 um between the channel column
+and the first column east of the banks. The rows in the gaps of the west bank column get
+five clusters of their own at x = 8.4 um, below, above and in three gaps of the column, which
+also serve the AXI slave and the event ports on the west edge. Two more stand beside the
+core reset's synchronizer and beside the TAP and the BIST controller. The configuration
+reset's synchronizer lies in a gap of the west bank column, and one of the five west
+clusters is planned at it. The 37 clusters hold 703 spares and 74 tie cells, 777 cells,
+0.87% of release 1.2's 89,674 placed cells.
+
+The stage takes for each cluster the free sites nearest its planned point, found by a query
+of the rows, the placed cells and the placement blockages, with fill counted as free. The
+cells of a cluster must lie within 10 um of its centre, half the reach. Each spare's inputs
+go to one of the cluster's two tie cells in turn and its outputs stay open. Spares and ties
+are fixed in place and marked dont_touch, and they are on no scan chain and no clock tree.
+Every cell of release 1.2 is locked during the stage, fill is taken out only under a new
+cell and made again beside it, and only the 74 tie nets are routed. Each of the 37 inputs of
+a cluster, 1,369 in all, needs a via and an M2 stub at its pin, where the router may move a
+neighbouring wire, so the plan allows one moved neighbouring net for each, 1,443 rerouted
+nets at most. The stage fails when a standard cell lies more than 20 um from every
+cluster's centre.
+
+The table of clusters with their planned and placed centres and cells by function is written
+by the stage (``make eco3-final``, ``spares.txt``) and kept with run record e03.
+
 Power grid
 ----------
 

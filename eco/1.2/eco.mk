@@ -198,11 +198,11 @@ handoff-1.1-baseline: eco-final
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(ECO2_SIGNOFF_NAME)
 
-handoff: eco2-final handoff-1.1-baseline
+handoff-1.2: eco2-final handoff-1.1-baseline
 	$(MAKE) --no-print-directory $(ECO2_FINAL_FILES) handoff-release FINAL_DIR=$(ECO2_FINAL_DIR) \
 	    VIEWS_DIR=$(ECO2_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
 	    SYNTH_DIR=$(ECO2_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO2_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(ECO2_SIGNOFF_NAME) \
 	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.1-base HANDOFF_PREVIOUS_LABEL=release_1.1
 
-.PHONY: handoff-1.1-baseline handoff
+.PHONY: handoff-1.1-baseline handoff-1.2
