@@ -34,12 +34,12 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration. The function checks with coverage and mutants run on the
-# shipping configuration (release 1.3, whose RTL and bench are release 1.2's patched
-# rtl/ and tb/), beside the layout leg: the flow through detailed routing, early
-# sign-off on the placed design, floorplan targets, equivalence, the ECOs and the
-# spare stage with their comparisons. The frozen releases then get lock and design,
-# and bench where their RTL differs from the shipping one: release 1.2 shares it, so
-# the shipping bench run serves it too.
+# shipping configuration (release 1.4, rtl/ and tb/ with every patch applied), beside the
+# layout leg: the flow through detailed routing, early sign-off on the placed design,
+# floorplan targets, equivalence, the ECOs, the spare stage and the metal fix with their
+# comparisons. The frozen releases then get lock, design and bench, each on its own
+# configuration. Releases 1.2 and 1.3 share RTL and bench, so 1.3's bench run serves both
+# and 1.2 gets lock and design.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, after a change that moves its figures
@@ -51,7 +51,7 @@ CI_RELEASE_CHECKS ?= lock,design,bench
 CI_SHARED_CHECKS ?= lock,design
 
 ci:
-	$(MAKE) model-test cases eco-sources eco2-sources
+	$(MAKE) model-test cases eco-sources eco2-sources eco4-sources
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail
@@ -69,8 +69,8 @@ excerpt-paths-case:
 spare-table-case:
 	! python3 scripts/spare_table.py --spread 10 tests/cases/spares_spread.csv
 
-ci-function: eco2-sources
-	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
+ci-function: eco4-sources
+	signoff run $(ECO4_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_THREADS) --out build/signoff-ci
 
 ci-layout:
 	$(MAKE) place
@@ -80,8 +80,16 @@ ci-layout:
 	$(MAKE) equiv
 	$(MAKE) eco-final eco-equiv eco-diff
 	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
+	$(MAKE) -j 2 ci-layout-late ci-releases
+
+# The spare stage and the metal fix run beside the frozen releases' checks, which need
+# no layout
+ci-layout-late:
 	$(MAKE) eco3-final eco3-equiv eco3-ports eco3-gds-layers-case
-	$(MAKE) -j 3 ci-release-1.0 ci-release-1.1 ci-release-1.2
+	$(MAKE) eco4-final eco4-equiv eco4-diff eco4-ports
+
+ci-releases:
+	$(MAKE) -j 4 ci-release-1.0 ci-release-1.1 ci-release-1.2 ci-release-1.3
 
 ci-release-1.0:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.0
@@ -92,17 +100,31 @@ ci-release-1.1: eco-sources
 ci-release-1.2: eco2-sources
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_SHARED_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.2
 
-# The whole sign-off of the current release, 1.3: release 1.0's stages to GDS and
+ci-release-1.3: eco2-sources
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.3
+
+# The whole sign-off of the current release, 1.4: release 1.0's stages to GDS and
 # views, the 1.1 ECO on that database, the 1.2 ECO on 1.1's, the spare stage on 1.2's,
-# the sign-off command on 1.3's configuration, and the project's own checks on 1.3's
-# netlist and layout. The own checks run even when the command fails, and the target
-# fails when either does.
+# the metal fix on 1.3's, the sign-off command on 1.4's configuration, and the project's
+# own checks on 1.4's netlist and layout. The own checks run even when the command
+# fails, and the target fails when either does.
 signoff:
 	$(MAKE) final views equiv
 	$(MAKE) eco-final eco-equiv eco-diff
 	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
 	$(MAKE) eco3-final eco3-equiv eco3-ports
-	status=0; signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco4-final eco4-equiv eco4-diff eco4-ports
+	status=0; signoff run $(ECO4_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) eco4-checks || status=1; \
+	test $$status -eq 0
+
+# Release 1.3 as it was signed, on its own configuration
+signoff-1.3:
+	$(MAKE) final views equiv
+	$(MAKE) eco-final eco-equiv eco-diff
+	$(MAKE) eco2-final eco2-equiv eco2-diff eco2-ports
+	$(MAKE) eco3-final eco3-equiv eco3-ports
+	status=0; signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=$$?; \
 	$(MAKE) eco3-checks || status=1; \
 	test $$status -eq 0
 
@@ -130,5 +152,6 @@ signoff-release:
 	$(MAKE) checks || status=1; \
 	test $$status -eq 0
 
-.PHONY: ci-function ci-layout ci-release-1.0 ci-release-1.1 ci-release-1.2 cases signoff-1.1 signoff-1.2 excerpt-paths \
+.PHONY: ci-function ci-layout ci-layout-late ci-releases ci-release-1.0 ci-release-1.1 ci-release-1.2 ci-release-1.3 cases signoff-1.1 signoff-1.2 \
+    signoff-1.3 excerpt-paths \
     excerpt-paths-case spare-table-case

@@ -117,11 +117,11 @@ handoff-1.2-baseline: eco2-final
 	    SYNTH_DIR=$(ECO2_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO3_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(ECO3_SIGNOFF_NAME)
 
-handoff: eco3-final handoff-1.2-baseline
+handoff-1.3: eco3-final handoff-1.2-baseline
 	$(MAKE) --no-print-directory $(ECO3_FINAL_FILES) handoff-release FINAL_DIR=$(ECO3_FINAL_DIR) \
 	    VIEWS_DIR=$(ECO3_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
 	    SYNTH_DIR=$(ECO2_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO3_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO3_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(ECO3_SIGNOFF_NAME) \
 	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.2-base HANDOFF_PREVIOUS_LABEL=release_1.2
 
-.PHONY: handoff-1.2-baseline handoff
+.PHONY: handoff-1.2-baseline handoff-1.3
