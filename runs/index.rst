@@ -299,3 +299,23 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,674
      - :doc:`c04-ci-release-1.2`
+   * - e03
+     - spare cells of release 1.3 on e02: 37 clusters, 777 cells, only tie nets routed
+     - spare stage, routed and filled
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 90,451
+     - :doc:`e03-spare-cells`
+   * - s09
+     - whole sign-off of release 1.3 (e03) on its own configuration, with --record
+     - sign-off, finished, SIGNOFF OPEN
+     - +24.4
+     - 0
+     - +10.5
+     -
+     - 0
+     - 90,451
+     - :doc:`s09-release-1.3-signoff`

@@ -53,3 +53,21 @@ adapazari_intc_eco2,setup_slack_ns,0.024395
 adapazari_intc_eco2,synth_cells,83562
 adapazari_intc_eco2,timed_endpoints,146048
 adapazari_intc_eco2,wire_length_um,604749
+adapazari_intc_eco3,bench_cycles,19999
+adapazari_intc_eco3,bench_events_per_kcycle,2000
+adapazari_intc_eco3,bench_latency_max_cycles,136
+adapazari_intc_eco3,bench_window_end_ns,22469
+adapazari_intc_eco3,bench_window_start_ns,5448
+adapazari_intc_eco3,cell_area_um2,12883.5
+adapazari_intc_eco3,core_area_um2,20156
+adapazari_intc_eco3,die_area_um2,20787
+adapazari_intc_eco3,excepted_endpoints,24354
+adapazari_intc_eco3,exceptions,20
+adapazari_intc_eco3,hold_slack_ns,0.010537
+adapazari_intc_eco3,max_delays_ns,12.553
+adapazari_intc_eco3,period_ns,0.851
+adapazari_intc_eco3,power_mw,98.1929
+adapazari_intc_eco3,setup_slack_ns,0.024396
+adapazari_intc_eco3,synth_cells,83562
+adapazari_intc_eco3,timed_endpoints,146048
+adapazari_intc_eco3,wire_length_um,605579
