@@ -51,7 +51,7 @@ CI_RELEASE_CHECKS ?= lock,design,bench
 CI_SHARED_CHECKS ?= lock,design
 
 ci:
-	$(MAKE) model-test cases eco-sources eco2-sources eco4-sources
+	$(MAKE) model-test cases eco-sources eco2-sources eco4-sources eco4-unit
 	$(MAKE) -j 2 ci-function ci-layout
 
 # The project's checks on damaged inputs that need no layout, each of which must fail

@@ -196,3 +196,32 @@ handoff: eco4-final eco4-synth handoff-1.3-baseline
 	    HANDOFF_PREVIOUS=$(BUILD)/handoff-1.3-base HANDOFF_PREVIOUS_LABEL=release_1.3
 
 .PHONY: handoff-1.3-baseline handoff
+
+# Unit bench of the reset synchronizer, which sees the ahead copy that no port shows
+# (make eco4-unit; the hand mutants run it beside the bench case)
+# $(call eco4_unit_binary,FOLDER,SYNCHRONIZER_RTL)
+define eco4_unit_binary
+	@mkdir -p $(1)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module reset_sync_tb \
+	    --Mdir $(1)/unit -o reset_sync_tb $(ECO4_SOURCES)/tb/kit_cell_models.sv $(2) eco/1.4/reset_sync_tb.sv \
+	    > $(1)/unit_build.log 2>&1 || { tail -n 40 $(1)/unit_build.log; exit 1; }
+endef
+
+$(ECO4_DIR)/unit/unit/reset_sync_tb: $(ECO4_SOURCES)/applied eco/1.4/reset_sync_tb.sv
+	$(call eco4_unit_binary,$(ECO4_DIR)/unit,$(ECO4_SOURCES)/rtl/intc_reset_sync.sv)
+
+eco4-unit: $(ECO4_DIR)/unit/unit/reset_sync_tb
+	@$< > $(ECO4_DIR)/unit/unit.log 2>&1; tail -n 1 $(ECO4_DIR)/unit/unit.log; \
+	grep -q "^BENCH PASS" $(ECO4_DIR)/unit/unit.log && ! grep -q "^BENCH FAIL" $(ECO4_DIR)/unit/unit.log
+
+# The unit bench on release 1.3's synchronizer, where test mode must fail it
+$(ECO4_DIR)/unit-1.3/unit/reset_sync_tb: $(ECO4_SOURCES)/applied $(ECO2_SOURCES)/applied eco/1.4/reset_sync_tb.sv
+	$(call eco4_unit_binary,$(ECO4_DIR)/unit-1.3,$(ECO2_SOURCES)/rtl/intc_reset_sync.sv)
+
+eco4-unit-on-1.3: $(ECO4_DIR)/unit-1.3/unit/reset_sync_tb
+	@$< > $(ECO4_DIR)/unit-1.3/unit.log 2>&1; \
+	if grep -q "^BENCH FAIL" $(ECO4_DIR)/unit-1.3/unit.log; then echo "the unit bench fails on release 1.3's synchronizer, as it must:"; \
+	grep -m 4 "^BENCH FAIL" $(ECO4_DIR)/unit-1.3/unit.log; \
+	else echo "eco4-unit-on-1.3: FAIL: the unit bench passes on release 1.3"; exit 1; fi
+
+.PHONY: eco4-unit eco4-unit-on-1.3

@@ -8,16 +8,20 @@ ECO4_MUTANT_DIR := $(ECO4_DIR)/mutants
 ECO4_MUTANT_NAMES := $(basename $(notdir $(ECO4_MUTANT_PATCHES)))
 ECO4_MUTANT_RESULTS := $(foreach name,$(ECO4_MUTANT_NAMES),$(ECO4_MUTANT_DIR)/$(name)/result)
 
-# A run that ends without BENCH FAIL counts as a survivor, a crash included
+# Each mutant runs the bench case and the synchronizer's unit bench (eco4-unit), which
+# sees the ahead copy that no port shows. A run that ends without BENCH FAIL counts as
+# a survivor, a crash included
 define eco4_mutant_rule
-$(ECO4_MUTANT_DIR)/$(1)/result: $(2) $(ECO4_SOURCES)/applied
+$(ECO4_MUTANT_DIR)/$(1)/result: $(2) $(ECO4_SOURCES)/applied eco/1.4/reset_sync_tb.sv
 	rm -rf $(ECO4_MUTANT_DIR)/$(1)
 	mkdir -p $(ECO4_MUTANT_DIR)/$(1)/sources
 	cp -r $(ECO4_SOURCES)/rtl $(ECO4_MUTANT_DIR)/$(1)/sources/
 	patch -d $(ECO4_MUTANT_DIR)/$(1)/sources -p1 --no-backup-if-mismatch --quiet < $(2)
 	$$(call eco4_bench_binary,$(ECO4_MUTANT_DIR)/$(1),$(patsubst $(ECO4_SOURCES)/%,$(ECO4_MUTANT_DIR)/$(1)/sources/%,$(ECO4_RTL_FILES)))
+	$$(call eco4_unit_binary,$(ECO4_MUTANT_DIR)/$(1),$(ECO4_MUTANT_DIR)/$(1)/sources/rtl/intc_reset_sync.sv)
 	@log=$(ECO4_MUTANT_DIR)/$(1)/case.log; \
 	$(ECO4_MUTANT_DIR)/$(1)/obj/$(TB_TOP) +$(subst :, +,$(ECO4_MUTANT_CASE)) +period_ns=$(TB_PERIOD_NS) > $$$$log 2>&1; \
+	$(ECO4_MUTANT_DIR)/$(1)/unit/reset_sync_tb >> $$$$log 2>&1; \
 	if grep -q "^BENCH FAIL" $$$$log; then printf '%-24s caught    %s\n' $(1) "$$$$(grep -m 1 '^BENCH FAIL' $$$$log)"; \
 	else printf '%-24s SURVIVED  %s\n' $(1) "$$$$(grep -v '^- ' $$$$log | tail -n 1)"; fi > $$@.new
 	mv $$@.new $$@
