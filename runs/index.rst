@@ -319,3 +319,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 90,451
      - :doc:`s09-release-1.3-signoff`
+   * - e04
+     - metal-only fix of release 1.4 on e03: test-mode bypass of the ports' early reset copies on three spares
+     - ECO, metal only, routed
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 90,451
+     - :doc:`e04-metal-fix`
