@@ -88,19 +88,22 @@ ci-layout-late:
 	$(MAKE) eco3-final eco3-equiv eco3-ports eco3-gds-layers-case
 	$(MAKE) eco4-final eco4-equiv eco4-diff eco4-ports
 
+# The patched sources are made once ahead of the legs: two legs that both made release
+# 1.2's copies raced on its stamp file (c05)
 ci-releases:
-	$(MAKE) -j 4 ci-release-1.0 ci-release-1.1 ci-release-1.2 ci-release-1.3
+	$(MAKE) eco-sources eco2-sources
+	$(MAKE) -j 4 CI_SOURCES_MADE=1 ci-release-1.0 ci-release-1.1 ci-release-1.2 ci-release-1.3
 
 ci-release-1.0:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.0
 
-ci-release-1.1: eco-sources
+ci-release-1.1: $(if $(CI_SOURCES_MADE),,eco-sources)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.1
 
-ci-release-1.2: eco2-sources
+ci-release-1.2: $(if $(CI_SOURCES_MADE),,eco2-sources)
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_SHARED_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.2
 
-ci-release-1.3: eco2-sources
+ci-release-1.3: $(if $(CI_SOURCES_MADE),,eco2-sources)
 	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_RELEASE_CHECKS) -j $(CI_RELEASE_THREADS) --out build/signoff-ci-1.3
 
 # The whole sign-off of the current release, 1.4: release 1.0's stages to GDS and
