@@ -8,30 +8,34 @@ SRAM macros, clocked at 1.175 GHz. Its west edge faces the I/O fabric and its ea
 faces the quadrant's mesh stop. The ports, handshakes and registers are specified in
 :doc:`interface`, and :doc:`spec` explains how the block works.
 
-Release 1.2 is the layout e02: release 1.1's layout with a second functional ECO, which
-closes every port one edge before the reset behind it takes effect and gives the
-configuration reset one more flop (Resets). The whole sign-off s08 ran on it from a clean
-checkout of commit eafb6ea. It ended SIGNOFF OPEN: 28 checks pass, and the static drop at
-sign-off's SRAM count fails on both rails, which the sign-off's pending list holds open
-because the command counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The
-block is therefore not signed off by the command, and the project's own drop analysis stands
-in at the specification's count. Release 1.1 is the layout e01, signed by s07, and release
-1.0 the r12 layout at commit 6683eda, signed by s03, both with the same open rows. Every
-figure here names the run that made it.
+Release 1.4 is the layout e04: release 1.3's layout, which is release 1.2's with 777 spare
+cells (e03), with the test-mode reset fix made in metal alone on three of those spares
+(Resets, Test). Releases 1.1 and 1.2 were functional ECOs on the layouts before them, and
+release 1.0 is the r12 layout at commit 6683eda. Each release was signed by one whole sign-off
+from a clean checkout on its own configuration: 1.0 by s03, 1.1 by s07, 1.2 by s08, 1.3 by
+s09 and 1.4 by s10. Each ended SIGNOFF OPEN with the static drop at sign-off's SRAM count
+failing on both rails, which the sign-off's pending list holds open because the command
+counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The block is therefore not
+signed off by the command, and the project's own drop analysis stands in at the
+specification's count. :doc:`release_history` gives what each release changed. Every figure
+here names the run that made it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.2's views from the final layout of its ECO into
+``make handoff`` builds release 1.4's views from the final layout of its metal fix into
 ``build/adapazari_intc/handoff``, with a manifest that lists every file with its checksum
-and the commit it was built from. It builds release 1.1's views beside them
-(``handoff-1.1-base``), and the manifest says of each file whether it changed since release
-1.1. ``make handoff-1.1`` builds release 1.1's hand-off against release 1.0's, and ``make
-handoff-release`` release 1.0's alone. After s08, 7 of the 23 files of release 1.2's
-hand-off were byte for byte release 1.1's: the LEF abstract, the scan chain order, the TAP
-map and test-mode settings, and three files of the sign-off record, which the baseline takes
-from the same run. The GDS, netlists, SPEF, timing models, port timing tables and the SDC of
-every mode changed (the SDC with the clocks' arrival at the port registers).
+and the commit it was built from. It builds release 1.3's views beside them
+(``handoff-1.3-base``), and the manifest says of each file whether it changed since release
+1.3. ``make handoff-1.3``, ``handoff-1.2`` and ``handoff-1.1`` build each earlier release's
+hand-off against the release before it, and ``make handoff-release`` release 1.0's alone.
+After s10, 7 of the 23 files of release 1.4's hand-off were byte for byte release 1.3's: the
+LEF abstract, the scan chain order, the TAP map and test-mode settings, and three files of
+the sign-off record, which the baseline takes from the same run. The GDS, netlists, SPEF,
+timing models, port timing tables and the SDC of every mode changed. After s09, release
+1.3's hand-off had the same 7 files unchanged since release 1.2. The hand-off's sign-off
+record of release 1.4 is s10's, which ended SIGNOFF FAIL on the ``ir`` rows that its
+commit did not yet list (:doc:`release_history`, Release 1.4).
 
 .. list-table::
    :header-rows: 1

@@ -2,19 +2,143 @@ Release history
 ===============
 
 Adapazari-INTC was first released as the r12 layout (release 1.0). Releases 1.1 and 1.2 are
-functional ECOs, each on the final database of the release before it and judged on its own
-sign-off configuration. Releases are listed newest first, and every figure names the run
+functional ECOs, each on the final database of the release before it. Release 1.3 adds
+spare cells and changes no function, and release 1.4 is a fix made in metal alone on those
+spares. Each release is judged on its own sign-off configuration. Releases are listed newest first, and every figure names the run
 that gave it (``runs/index.rst``).
 
 Release 1.4
 -----------
 
-Text to follow.
+Release 1.4 is release 1.3's layout with the test-mode reset fix made in metal alone on its
+spare cells. In test mode the copies of each reset that close the ports ahead of it are now
+bypassed, as the domain's reset is, so every port closes and opens with the reset pin, as
+the logic behind it does, and no ready register reads a synchronizer flop (finding 13 of the
+review of release 1.2). Nothing changes in functional mode. It was built and signed by run
+s10: one whole ``make signoff`` from a clean clone of commit 2c24166, which rebuilds
+releases 1.0 to 1.3, runs the metal fix on 1.3's final database and judges the result on
+1.4's own configuration (``signoff/adapazari_intc_eco4.toml``). Run records e04 (the fix)
+and s10 (its sign-off) give the figures, and ``eco/1.4/README.rst`` the change.
+
+What changed for the integrator (Integration notes, Resets and Test):
+
+- In test mode each port takes its last transfer on the reset's own edge E (the AXI port
+  under ``rst_n`` on the first ``cfg_clk`` edge at or after it) and opens on release as the
+  logic behind it does. Before, the event ports and the link opened three ``clk`` cycles
+  late and the AXI port two ``cfg_clk`` cycles late after ``cfg_rst_n``.
+- The GDS differs from release 1.3's on 13 layers alone, M1 to M7 and V1 to V6, the masks
+  that the fix re-cuts. Three spare cells (an AO22 and two AOI22) are now in use.
+
+.. list-table:: Targets that release 1.4 moved, s10 on e04 (commit 2c24166)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - ports in test mode close and open with the bypassed reset
+     - the interface's test-mode table, every port, each reset and phase
+     - no fault in the 126 attempts of ``reset_test_mode``; 274 faults on release 1.3
+     - bench ``reset_core`` (``reset_test_mode``), ``make eco4-bench-on-1.3``
+   * - metal-only fix
+     - no cell added, removed, moved or resized; base layers unchanged
+     - 3 spares used, 21 nets rerouted (at most 24), 13 metal and cut layers differ
+     - frozen, goals, ``gds_layers.txt``
+   * - core clock at SS, setup (every mode)
+     - 851 ps, slack >= 0, keep 1.3's margin
+     - +24.3 ps (0.12 ps under s09)
+     - sign-off slack
+   * - hold at FF (every mode)
+     - slack >= 0, keep 1.3's margin
+     - +10.5 ps
+     - sign-off slack
+   * - hand mutants of the patch
+     - every one caught
+     - 6 of 6, two of them by the synchronizer's unit bench
+     - ``make eco4-mutants``
+   * - sign-off in every mode at SS and FF
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on the ir rows, not yet listed; open once listed (``--only ir``)
+     - s10, 27 checks pass, own checks 8 of 8
+
+Weaknesses found in release 1.4:
+
+- s10 ended SIGNOFF FAIL because 1.4's ``ir`` rows were missing from the pending list. They
+  were added after it, and ``ir`` alone was judged again on s10's build; no whole run was
+  made with them (s10).
+- Setup at SS is 0.12 ps under release 1.3's margin (s10).
+
+- Two hand mutants of the core reset's ahead copy are invisible at the ports, by reasoning
+  and not by proof. The unit bench of the synchronizer catches them (e04).
+- The review of release 1.4 left two findings open: a core reset of one ``clk`` cycle lets an
+  AXI write taken two ``cfg_clk`` edges before it take effect after the reset while it is
+  answered SLVERR, in functional mode too (finding 5), and in test mode the reset pins carry
+  only a maximum delay, with no hold check on the flops that they reset (finding 10).
+- The bench case ``reset_test_mode`` does not check that an event or a link request taken on
+  edge E leaves no effect, nor the effect of an AXI access on E - 2 of ``cfg_rst_n``, nor
+  scan shift or capture, nor a full link queue at reset (e04).
 
 Release 1.3
 -----------
 
-Text to follow.
+Release 1.3 is release 1.2's layout with spare cells, so that later fixes can be made in
+metal alone, and with no change of function. It was built and signed by run s09: one whole
+``make signoff`` from a clean clone of commit 7743702, which rebuilds releases 1.0 to 1.2,
+runs the spare stage on 1.2's final database and judges the result on 1.3's own
+configuration (``signoff/adapazari_intc_eco3.toml``). Run records e03 (the stage) and s09
+(its sign-off) give the figures, and ``eco/1.3/README.rst`` the stage.
+
+What changed for the integrator: the GDS, netlist, parasitics and timing views carry 777
+more cells, 703 RVT spare gates in 37 clusters and 74 tie cells (Specification, Spare cells).
+The spares drive nothing, take no clock and are on no scan chain. Ports, pins, outline,
+clock tree and the placement of every cell of release 1.2 are unchanged, and the ready
+outputs keep their budgets at SS and FF (largest change -13.1 ps, e03).
+
+.. list-table:: Targets that release 1.3 moved, s09 on e03 (commit 7743702)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - core clock at SS, setup (every mode)
+     - 851 ps, slack >= 0
+     - +24.4 ps
+     - sign-off slack
+   * - hold at FF (every mode)
+     - slack >= 0
+     - +10.5 ps
+     - sign-off slack
+   * - spare cells
+     - 0.5% to 1% of the cells, every cell within about 20 um
+     - 777 cells (0.87%), farthest cell 19.44 um
+     - stage, goals
+   * - frozen layout of release 1.2
+     - unchanged but the spare and tie cells
+     - ports, pins, outline, clock tree, placement unchanged
+     - frozen, goals (777 added, 321 nets rerouted, at most 1,443)
+   * - routed utilization
+     - no limit
+     - 74.8%
+     - own utilization check, s09
+   * - static drop at sign-off's count
+     - 2.4%
+     - 4.7297% VDD, 5.1136% VSS
+     - sign-off ``ir``, open on ``tool:`` rows
+   * - sign-off in every mode at SS and FF
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: only ir open
+     - s09, 27 checks pass, own checks 8 of 8
+
+Weaknesses found in release 1.3:
+
+- The router redrew parts of 247 nets of release 1.2 around the tie wires. The plan's first
+  allowance of one moved net a cluster was too small, and the goal was re-derived as one
+  for each tie connection before s09 (e03).
+- The clusters in the gaps of the west bank column spread over up to 9.13 um, because one
+  row in two there is blocked for the banks' hold buffers.
 
 Release 1.2
 -----------

@@ -329,3 +329,23 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 90,451
      - :doc:`e04-metal-fix`
+   * - s10
+     - whole sign-off of release 1.4 (e04) on its own configuration, with --record; ir rows unlisted
+     - sign-off, finished, SIGNOFF FAIL (ir), then ir open alone
+     - +24.3
+     - 0
+     - +10.5
+     -
+     - 0
+     - 90,451
+     - :doc:`s10-release-1.4-signoff`
+   * - c05
+     - CI from a fresh clone with releases 1.3 and 1.4 in: failed on a race between two release legs
+     - routed, ECOs, spare stage, metal fix
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 90,451
+     - :doc:`c05-c06-ci-release-1.4`

@@ -71,3 +71,21 @@ adapazari_intc_eco3,setup_slack_ns,0.024396
 adapazari_intc_eco3,synth_cells,83562
 adapazari_intc_eco3,timed_endpoints,146048
 adapazari_intc_eco3,wire_length_um,605579
+adapazari_intc_eco4,bench_cycles,19999
+adapazari_intc_eco4,bench_events_per_kcycle,2000
+adapazari_intc_eco4,bench_latency_max_cycles,136
+adapazari_intc_eco4,bench_window_end_ns,22469
+adapazari_intc_eco4,bench_window_start_ns,5448
+adapazari_intc_eco4,cell_area_um2,12883.5
+adapazari_intc_eco4,core_area_um2,20156
+adapazari_intc_eco4,die_area_um2,20787
+adapazari_intc_eco4,excepted_endpoints,24372
+adapazari_intc_eco4,exceptions,20
+adapazari_intc_eco4,hold_slack_ns,0.010546
+adapazari_intc_eco4,max_delays_ns,12.553
+adapazari_intc_eco4,period_ns,0.851
+adapazari_intc_eco4,power_mw,98.1927
+adapazari_intc_eco4,setup_slack_ns,0.02428
+adapazari_intc_eco4,synth_cells,84311
+adapazari_intc_eco4,timed_endpoints,146057
+adapazari_intc_eco4,wire_length_um,605737

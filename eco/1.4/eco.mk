@@ -182,13 +182,17 @@ eco4-picture: $(ECO4_FINAL_DIR)/eco_cells.png
 # carry the 1.4 sign-off record.
 ECO4_SIGNOFF_NAME := $(TOP)_eco4
 
+# Every release's hand-off writes the same folders, and make would keep a view that is newer
+# than another release's input, so each hand-off starts from empty folders
 handoff-1.3-baseline: eco3-final
+	rm -rf $(BUILD)/handoff-1.3-base $(BUILD)/handoff-1.3-base-work
 	$(MAKE) --no-print-directory $(ECO3_FINAL_FILES) handoff-release FINAL_DIR=$(ECO3_FINAL_DIR) \
 	    VIEWS_DIR=$(ECO3_DIR)/views HANDOFF_DIR=$(BUILD)/handoff-1.3-base HANDOFF_WORK=$(BUILD)/handoff-1.3-base-work \
 	    SYNTH_DIR=$(ECO2_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO3_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO4_SIGNOFF_DIR) \
 	    SIGNOFF_NAME=$(ECO4_SIGNOFF_NAME)
 
 handoff: eco4-final eco4-synth handoff-1.3-baseline
+	rm -rf $(BUILD)/handoff $(BUILD)/handoff-work
 	$(MAKE) --no-print-directory $(ECO4_FINAL_FILES) handoff-release FINAL_DIR=$(ECO4_FINAL_DIR) \
 	    VIEWS_DIR=$(ECO4_DIR)/views HANDOFF_DIR=$(BUILD)/handoff HANDOFF_WORK=$(BUILD)/handoff-work \
 	    SYNTH_DIR=$(ECO4_SYNTH_DIR) SIGNOFF_CONFIG=$(ECO4_SIGNOFF_CONFIG) SIGNOFF_DIR=$(ECO4_SIGNOFF_DIR) \
