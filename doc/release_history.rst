@@ -68,6 +68,7 @@ Weaknesses found in release 1.4:
   were added after it, and ``ir`` alone was judged again on s10's build; no whole run was
   made with them (s10).
 - Setup at SS is 0.12 ps under release 1.3's margin (s10).
+- CI with releases 1.3 and 1.4 in ran over 40 minutes, against c04's 36 (c06).
 
 - Two hand mutants of the core reset's ahead copy are invisible at the ports, by reasoning
   and not by proof. The unit bench of the synchronizer catches them (e04).

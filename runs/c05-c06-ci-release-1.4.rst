@@ -33,7 +33,13 @@ limits lie beside the checkout, and so in every leg.
 c06
 ---
 
-c06 runs on commit 34e13f5 from 05:07:28 UTC, with a hand-off build (1.5 minutes) beside it
-at the start. Its result was not in when this record was written, so CI with releases 1.3
-and 1.4 in is not yet timed, and the bound of 36 minutes is not yet shown to hold.
-
+c06 ran on commit 34e13f5 from 05:07:28 UTC, with a hand-off build (1.5 minutes) beside it
+at the start. Every leg that had ended by 05:47 passed: the model tests, the damaged inputs,
+the unit bench, the layout leg with the spare stage and the metal fix, and the frozen
+releases' legs (bench of 1.0 in 908 s, of 1.1 in 921 s, of 1.3 in 992 s, lock and design of
+1.2), which ended about 31 minutes in. The function leg's mutant check on release 1.4's
+configuration was still running at 05:47:17, 40 minutes in, so CI with releases 1.3 and 1.4
+in takes longer than c04's 36 minutes, and the bound is **not met**. The mutant check sets the
+time, as in c03 and c04 (2,143 s there); here it started later, after a bench build and bench
+check that ran beside the layout leg and the three frozen benches. This record was written
+while c06 still ran, and its end, total time and verdict are not recorded.

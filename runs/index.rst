@@ -349,3 +349,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 90,451
      - :doc:`c05-c06-ci-release-1.4`
+   * - c06
+     - CI from a fresh clone with releases 1.3 and 1.4 in: every finished leg passed, over 40 minutes
+     - routed, ECOs, spare stage, metal fix
+     - +10.6
+     - 0
+     - +11.0
+     -
+     - 0
+     - 90,451
+     - :doc:`c05-c06-ci-release-1.4`
