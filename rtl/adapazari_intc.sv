@@ -72,20 +72,33 @@ module adapazari_intc
 
   // Resets
   logic core_rst_n;
+  logic core_rst_n_ahead;
+  logic core_rst_n_early;
   logic config_rst_n;
+  logic config_rst_n_early;
 
-  intc_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  // The core reset takes effect two cycles after the AXI port has seen it
+  intc_reset_sync #(
+    .HOLD_CYCLES (2)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (core_rst_n),
+    .rst_n_ahead (core_rst_n_ahead),
+    .rst_n_early (core_rst_n_early)
   );
 
-  intc_reset_sync u_config_reset (
-    .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (config_rst_n)
+  // One flop more, so that the AXI port closes a cycle before the configuration reset
+  intc_reset_sync #(
+    .HOLD_CYCLES (1)
+  ) u_config_reset (
+    .clk         (cfg_clk),
+    .rst_n_in    (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_out   (config_rst_n),
+    .rst_n_ahead (),
+    .rst_n_early (config_rst_n_early)
   );
 
   // Event ports
@@ -104,6 +117,7 @@ module adapazari_intc
   intc_event_port u_event_port0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_early   (core_rst_n_early),
     .hold          (bist_active),
     .ev_valid      (ev0_valid),
     .ev_ready      (ev0_ready),
@@ -119,6 +133,7 @@ module adapazari_intc
   intc_event_port u_event_port1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_early   (core_rst_n_early),
     .hold          (bist_active),
     .ev_valid      (ev1_valid),
     .ev_ready      (ev1_ready),
@@ -360,6 +375,7 @@ module adapazari_intc
   intc_link u_link (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .rst_n_early         (core_rst_n_early),
     .link_req_valid      (link_req_valid),
     .link_req_ready      (link_req_ready),
     .link_req_core       (link_req_core),
@@ -467,6 +483,7 @@ module adapazari_intc
   intc_axi_slave u_axi_slave (
     .clk            (cfg_clk),
     .rst_n          (config_rst_n),
+    .rst_n_early    (config_rst_n_early),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),
@@ -500,6 +517,7 @@ module adapazari_intc
     .cfg_rst_n        (config_rst_n),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_ahead      (core_rst_n_ahead),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),

@@ -6,6 +6,7 @@
 module intc_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_early,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [15:0] axi_awaddr,
@@ -43,6 +44,7 @@ module intc_axi_slave (
   logic bvalid_next;
   logic rvalid_next;
   logic idle_next;
+  logic port_open;
 
   assign aw_fire = axi_awvalid && axi_awready;
   assign w_fire = axi_wvalid && axi_wready;
@@ -54,6 +56,10 @@ module intc_axi_slave (
   assign bvalid_next = (axi_bvalid && !axi_bready) || (access_done && access_write);
   assign rvalid_next = (axi_rvalid && !axi_rready) || (access_done && !access_write);
   assign idle_next = !access_next && !bvalid_next && !rvalid_next;
+
+  // Closed a cycle ahead of the configuration reset, so that no handshake completes on its
+  // first edge
+  assign port_open = core_available && rst_n_early;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,9 +75,9 @@ module intc_axi_slave (
       access_valid <= access_next;
       axi_bvalid <= bvalid_next;
       axi_rvalid <= rvalid_next;
-      axi_wready <= idle_next && !data_held_next && core_available;
-      axi_awready <= idle_next && data_held_next && core_available;
-      axi_arready <= idle_next && !data_held_next && core_available && axi_arvalid && !axi_wvalid;
+      axi_wready <= idle_next && !data_held_next && port_open;
+      axi_awready <= idle_next && data_held_next && port_open;
+      axi_arready <= idle_next && !data_held_next && port_open && axi_arvalid && !axi_wvalid;
     end
   end
 

@@ -17,6 +17,7 @@ module intc_cfg_bridge (
   output logic        core_available,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_ahead,
   input  logic        bist_active,
   input  logic        init_busy,
   output logic        request_valid,
@@ -84,8 +85,11 @@ module intc_cfg_bridge (
     end
   end
 
-  // init_busy is set by a core reset, so it also covers the core side being in reset
-  assign core_available = !init_busy && !bist_active && !core_busy;
+  // The AXI ready flops decide on one cfg_clk edge what the next one takes. rst_n_ahead
+  // falls two clk cycles before the core reset takes effect, so they close in time at either
+  // phase, even for a reset sampled on one edge alone; rst_n and then init_busy keep them
+  // closed without a gap to the end of the table initialization.
+  assign core_available = rst_n_ahead && rst_n && !init_busy && !bist_active && !core_busy;
 
   // Core side. The request toggle returns to 0 one cfg_clk edge into a configuration reset,
   // so the last-seen toggle is cleared while that reset is seen, or a reset of one cfg_clk

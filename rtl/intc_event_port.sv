@@ -5,6 +5,7 @@ module intc_event_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_early,
   input  logic        hold,
   input  logic        ev_valid,
   input  logic [10:0] ev_source,
@@ -24,13 +25,14 @@ module intc_event_port
   logic [7:0]  source_octet;
   logic [1:0]  octet_in_row;
 
-  // Ready and input register
+  // Ready and input register. Ready falls a cycle ahead of the reset, so that no event
+  // is taken on the edge where the input register is cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_ready <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      ev_ready <= !hold;
+      ev_ready <= !hold && rst_n_early;
       capture_valid <= ev_valid && ev_ready;
     end
   end

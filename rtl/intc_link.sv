@@ -11,6 +11,7 @@ module intc_link
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_early,
   input  logic        link_req_valid,
   output logic        link_req_ready,
   input  logic [4:0]  link_req_core,
@@ -164,7 +165,7 @@ module intc_link
 
   // Request ready
   // Ready for the next cycle only while the queue has room for what it holds after this cycle,
-  // the request in the input register and one more request.
+  // the request in the input register and one more request, and never on the reset's first edge.
   logic queue_room;
 
   assign queue_room = ~entry_valid_next[RESPONSE_DEPTH-1]
@@ -174,7 +175,7 @@ module intc_link
     if (!rst_n) begin
       link_req_ready <= 1'b0;
     end else begin
-      link_req_ready <= queue_room;
+      link_req_ready <= queue_room && rst_n_early;
     end
   end
 

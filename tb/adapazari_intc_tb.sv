@@ -237,6 +237,9 @@ module adapazari_intc_tb;
     cfg_reset_on = 0;
     cfg_reset_off = NEVER;
     checks_on = 0;
+    reset_axi_driver = 0;
+    ports_driver = 0;
+    ports_pause = 0;
     bist_window = 0;
     bist_began = -1;
     bist_ended = -1000;
@@ -307,11 +310,19 @@ module adapazari_intc_tb;
       "random": test_random(seed);
       "workload": test_workload();
       "latency": test_latency();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_axi();
+        test_reset_ports();
+        test_reset_test_mode();
+      end
       "reset_cfg": test_reset_cfg();
       "ecc": test_ecc();
       "bist": test_bist();
       "tap": test_tap();
+      "reset_axi": test_reset_axi();
+      "reset_ports": test_reset_ports();
+      "reset_test_mode": test_reset_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);

@@ -47,6 +47,9 @@
   longint cfg_reset_on;
   longint cfg_reset_off;
   bit checks_on;
+  bit reset_axi_driver;
+  bit ports_driver;
+  bit ports_pause;
 
   // irq history for the latency run
   bit [31:0] irq_seen;
@@ -55,8 +58,10 @@
     return at >= core_reset_on && at <= core_reset_off + 8;
   endfunction
 
+  // In test mode the reset acts on its first edge, and the test-mode case checks the ports itself
   function automatic bit core_reset_must(longint at);
-    return at >= core_reset_on + 4 && at <= core_reset_off + 1;
+    if (test_mode) return 0;
+    return at >= core_reset_on + 6 && at <= core_reset_off + 3;
   endfunction
 
   function automatic bit cfg_reset_may(longint at);
@@ -161,6 +166,7 @@
     if (checks_on && axi_rvalid && $isunknown({axi_rresp, axi_rdata})) fail($sformatf("unknown read data %b", axi_rdata));
 
     // Event ports
+    if (ports_driver) ports_pause = ports_paused(cycle + 1);
     for (int port = 0; port < 2; port++) begin
       ready = (port == 0) ? ev0_ready : ev1_ready;
       if (!event_busy[port]) begin
@@ -173,11 +179,11 @@
         end
       end
       if (port == 0) begin
-        ev0_valid = event_busy[0];
+        ev0_valid = event_busy[0] && !ports_pause;
         ev0_source = 11'(event_item[0].source);
         ev0_assert = event_item[0].assert_bit;
       end else begin
-        ev1_valid = event_busy[1];
+        ev1_valid = event_busy[1] && !ports_pause;
         ev1_source = 11'(event_item[1].source);
         ev1_assert = event_item[1].assert_bit;
       end
@@ -185,7 +191,7 @@
         if (core_reset_must(cycle) && ready) fail($sformatf("event port %0d ready in reset", port));
         else if (!ready && !core_reset_may(cycle) && !bist_window) fail($sformatf("event port %0d not ready", port));
       end
-      if (event_busy[port] && ready) begin
+      if (event_busy[port] && !ports_pause && ready) begin
         if (event_generate) events_in_window++;
         event_busy[port] = 0;
         event_taken[port] = cycle;
@@ -246,7 +252,7 @@
         request_busy = 1;
       end
     end
-    link_req_valid = request_busy;
+    link_req_valid = request_busy && !ports_pause;
     link_req_core = 5'(request_item.core);
     link_req_reg = request_item.index;
     link_req_write = request_item.write;
@@ -255,7 +261,7 @@
       if (core_reset_must(cycle) && link_req_ready) fail("link ready in reset");
       else if (!link_req_ready && !core_reset_may(cycle) && rsp_ready_run >= 16) fail("link not ready while responses flow");
     end
-    if (request_busy && link_req_ready) begin
+    if (request_busy && !ports_pause && link_req_ready) begin
       request_busy = 0;
       request_item.taken = cycle;
       request_open.push_back(request_item);
@@ -269,7 +275,11 @@
     irq_seen |= irq;
 
     // Configuration port at the falling edge before each rising edge of cfg_clk
-    if (!cfg_clk) axi_tick();
+    if (reset_axi_driver) reset_axi_cycle();
+    if (ports_driver) ports_watch();
+    if (!cfg_clk && ports_driver) ports_axi_tick();
+    else if (!cfg_clk && reset_axi_driver) reset_axi_tick();
+    else if (!cfg_clk) axi_tick();
   endfunction
 
   function automatic void check_irq(int core);

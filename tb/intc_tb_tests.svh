@@ -1237,6 +1237,1619 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // AXI port closed ahead of a core reset
+
+  // Latencies in clk edges. Edge S is the first edge after the pin change, rst_n takes
+  // effect four edges after S, and cfg_rst_n three cfg_clk edges after its own edge S.
+  localparam int CORE_RESET_EDGES = 5;
+  localparam int SAMPLE_TO_EFFECT = 4;
+  localparam int CFG_RESET_EDGES = 6;
+  localparam int RELEASE_GAP_CFG_LATER = 75;
+  localparam int RELEASE_GAP_CORE_LATER = 3;
+  localparam int INIT_CYCLES = 64;
+  localparam int REOPEN_LIMIT = 200;
+  localparam int RESPONSE_STALL_PERCENT = 25;
+  localparam int WRITTEN_FIRST = 600;
+  localparam int READ_FIRST = 700;
+  localparam int ENTRY_SET = 4;
+
+  class reset_axi_access extends axi_access;
+    longint address_edge;
+    longint data_edge;
+    longint presented;
+  endclass
+
+  // Driver state
+  reset_axi_access closing_write;
+  reset_axi_access closing_read;
+  reset_axi_access closing_write_queue [$];
+  reset_axi_access closing_read_queue [$];
+  reset_axi_access closing_writes_open [$];
+  reset_axi_access closing_reads_open [$];
+  bit closing_offer;
+  longint closing_offer_from;
+  bit closing_read_since_write;
+  bit closing_traffic;
+  int closing_serial;
+  bit closing_b_seen;
+  bit closing_b_stalled;
+  longint closing_b_presented;
+  bit [1:0] closing_b_last;
+  bit closing_r_seen;
+  bit closing_r_stalled;
+  longint closing_r_presented;
+  bit [1:0] closing_r_last;
+  bit [31:0] closing_r_last_data;
+
+  // Reset of the current attempt, as clk edge numbers
+  bit closing_core;
+  bit closing_core_done;
+  bit closing_phase;
+  bit closing_pulse;
+  int closing_width;
+  bit closing_idle;
+  longint closing_fall;
+  longint closing_sample;
+  longint closing_edge;
+  longint closing_last;
+  longint closing_kept_last;
+  longint closing_open;
+  bit closing_cfg;
+  longint closing_cfg_edge;
+  longint closing_cfg_open;
+  bit closing_reopened;
+  bit closing_reopen_read;
+  bit closing_reopen_write;
+
+  // Values each written entry may hold
+  bit [21:0] closing_allowed [ENTRY_SET][$];
+
+  // Counts for the summary
+  int closing_last_hits [2];
+  int closing_lost;
+  int closing_dropped;
+  int closing_slverr;
+  int closing_held_across;
+  int closing_split;
+  int closing_lost_transfers;
+  int closing_pulse_open [2];
+  int closing_pulse_slverr [2];
+  int closing_attempt_open;
+  int closing_orders [3];
+  int closing_kept_across;
+  longint closing_kept_latest [2];
+  longint closing_slverr_earliest [2];
+  longint closing_reopen_min;
+  longint closing_reopen_max;
+  int closing_idle_cases [2][2];
+  int closing_idle_ready [2];
+
+  function automatic longint next_cfg_edge();
+    return cfg_clk ? cycle + 2 : cycle + 1;
+  endfunction
+
+  function automatic bit port_closed_at(longint edge_at);
+    if (closing_core && edge_at > closing_last && edge_at < closing_open) return 1;
+    if (closing_cfg && edge_at >= closing_cfg_edge && edge_at <= closing_cfg_open) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit closing_core_closed(longint edge_at);
+    return closing_core && edge_at > closing_last && edge_at < closing_open;
+  endfunction
+
+  function automatic bit past_closure(longint edge_at);
+    return (closing_core && edge_at > closing_last) || (closing_cfg && edge_at > closing_cfg_edge);
+  endfunction
+
+  function automatic string closing_reset_text();
+    string text;
+    string how;
+    string width;
+    text = "";
+    how = "a cfg_clk edge";
+    if (closing_phase) how = "between cfg_clk edges";
+    width = "";
+    if (closing_pulse) width = $sformatf(" for %0d cycle%s", closing_width, closing_width == 1 ? "" : "s");
+    if (closing_idle) width = {width, " with the port idle"};
+    if (closing_core)
+      text = {$sformatf("rst_n fell in cycle %0d%s, edge S %0d is %s, so edge E is %0d, ", closing_fall, width,
+                        closing_sample, how, closing_edge),
+              $sformatf("the last handshake %0d and the last kept answer presented on %0d", closing_last, closing_kept_last)};
+    if (closing_core && closing_cfg) text = {text, "; "};
+    if (closing_cfg) text = {text, $sformatf("cfg_rst_n takes effect on edge %0d", closing_cfg_edge)};
+    return text;
+  endfunction
+
+  function automatic reset_axi_access closing_new_write();
+    reset_axi_access access;
+    int k;
+    access = new();
+    access.write = 1;
+    access.strobe = 4'hf;
+    access.tag = closing_serial++;
+    k = access.tag % ENTRY_SET;
+    if (access.tag % 2 == 0) begin
+      access.address = ADDR_INFO;
+      access.data = $urandom();
+    end else begin
+      access.address = ADDR_TABLE + 16'(4 * (WRITTEN_FIRST + k));
+      access.data = {10'h0, entry(8'h40 + access.tag % 64, access.tag % CORES, 1, 0, access.tag % 64)};
+    end
+    return access;
+  endfunction
+
+  function automatic reset_axi_access closing_new_read(bit [15:0] address);
+    reset_axi_access access;
+    access = new();
+    access.tag = closing_serial++;
+    access.address = address;
+    return access;
+  endfunction
+
+  function automatic bit [15:0] closing_traffic_address();
+    if (closing_serial % 3 == 0) return ADDR_INFO;
+    return ADDR_TABLE + 16'(4 * (READ_FIRST + closing_serial % ENTRY_SET));
+  endfunction
+
+  function automatic int closing_written_entry(bit [15:0] address);
+    int n;
+    if (address < ADDR_TABLE) return -1;
+    n = (address - ADDR_TABLE) >> 2;
+    if (n < WRITTEN_FIRST || n >= WRITTEN_FIRST + ENTRY_SET) return -1;
+    return n - WRITTEN_FIRST;
+  endfunction
+
+  // Taken on or before the last handshake, and its answer taken by the configuration side after
+  // edge E. That side presents an answer on the cfg_clk edge after the one that takes it, so an
+  // answer presented after the first cfg_clk edge after E was not taken by E.
+  function automatic bit closing_cut(reset_axi_access access);
+    return closing_core && access.taken <= closing_last && access.presented > closing_kept_last;
+  endfunction
+
+  function automatic void closing_note_open(reset_axi_access access);
+    if (!closing_core || access.taken > closing_last || access.presented < closing_edge) return;
+    closing_attempt_open++;
+    if (closing_pulse) closing_pulse_open[closing_phase]++;
+    if (!closing_cut(access) && access.response == OKAY) begin
+      closing_kept_across++;
+      if (access.presented - closing_edge > closing_kept_latest[closing_phase])
+        closing_kept_latest[closing_phase] = access.presented - closing_edge;
+    end
+    if (closing_cut(access) && access.response == SLVERR && access.presented - closing_edge < closing_slverr_earliest[closing_phase])
+      closing_slverr_earliest[closing_phase] = access.presented - closing_edge;
+    if (closing_pulse && closing_cut(access) && access.response == SLVERR) closing_pulse_slverr[closing_phase]++;
+  endfunction
+
+  // Address and data taken on either side of the closure, a case the text leaves open. The
+  // channel still owed stays offered through the closure.
+  function automatic bit closing_split_write(reset_axi_access access);
+    return closing_core && access.write && ((access.address_edge <= closing_last) != (access.data_edge <= closing_last));
+  endfunction
+
+  function automatic void closing_write_answered(reset_axi_access access);
+    int k;
+    string what;
+    what = $sformatf("write %04x taken on edge %0d, presented on edge %0d", access.address, access.taken, access.presented);
+    if (closing_core && access.presented < closing_edge && access.answered >= closing_edge) closing_held_across++;
+    closing_note_open(access);
+    if (closing_cut(access)) begin
+      if (access.response != SLVERR)
+        fail($sformatf("%s, after the first cfg_clk edge after E, answered %0d, expected SLVERR (%s)", what, access.response,
+                       closing_reset_text()));
+      else closing_slverr++;
+      return;
+    end
+    if (closing_split_write(access)) begin
+      closing_split++;
+      if (access.response == SLVERR) return;
+    end
+    if (access.response != OKAY) begin
+      fail($sformatf("%s answered %0d, expected OKAY (%s)", what, access.response, closing_reset_text()));
+      return;
+    end
+    k = closing_written_entry(access.address);
+    if (k < 0) return;
+
+    // Acted before the core reset, which the table initialization undoes
+    if (closing_core && closing_core_done && access.taken < closing_edge) return;
+    closing_allowed[k].delete();
+    closing_allowed[k].push_back(access.data[21:0]);
+  endfunction
+
+  function automatic void closing_read_answered(reset_axi_access access);
+    int k;
+    bit found;
+    bit [31:0] expected;
+    string what;
+    what = $sformatf("read %04x taken on edge %0d, presented on edge %0d", access.address, access.taken, access.presented);
+    if (closing_core && access.presented < closing_edge && access.answered >= closing_edge) closing_held_across++;
+    closing_note_open(access);
+    if (closing_cut(access)) begin
+      if (access.response != SLVERR)
+        fail($sformatf("%s, after the first cfg_clk edge after E, answered %0d, expected SLVERR (%s)", what, access.response,
+                       closing_reset_text()));
+      else closing_slverr++;
+      return;
+    end
+    if (access.response != OKAY) begin
+      fail($sformatf("%s answered %0d, expected OKAY (%s)", what, access.response, closing_reset_text()));
+      return;
+    end
+    k = closing_written_entry(access.address);
+    if (access.address == ADDR_INFO) begin
+      expected = INFO_VALUE;
+    end else if (k < 0) begin
+      expected = {4'h0, ecc_encode(RESET_DATA)};
+    end else begin
+      found = 0;
+      for (int i = 0; i < closing_allowed[k].size(); i++) begin
+        if (access.rdata == {4'h0, ecc_encode(closing_allowed[k][i])}) found = 1;
+      end
+      if (!found) fail($sformatf("%s returned %08x, which no write left there (%s)", what, access.rdata, closing_reset_text()));
+      closing_allowed[k].delete();
+      closing_allowed[k].push_back(access.rdata[21:0]);
+      return;
+    end
+    if (access.rdata != expected)
+      fail($sformatf("%s returned %08x, expected %08x (%s)", what, access.rdata, expected, closing_reset_text()));
+  endfunction
+
+  // A table write dropped by cfg_rst_n may still be finished on the core side
+  function automatic void closing_drop(reset_axi_access access);
+    int k;
+    access.aborted = 1;
+    access.done = 1;
+    closing_dropped++;
+    k = closing_written_entry(access.address);
+    if (access.write && k >= 0 && !closing_core) closing_allowed[k].push_back(access.data[21:0]);
+  endfunction
+
+  function automatic void closing_handshake(longint edge_at, bit address_taken, bit data_taken, bit read_taken);
+    string channels;
+    channels = "";
+    if (address_taken) channels = {channels, " aw"};
+    if (data_taken) channels = {channels, " w"};
+    if (read_taken) channels = {channels, " ar"};
+    if (port_closed_at(edge_at)) fail($sformatf("AXI handshake on%s at edge %0d while the port is closed (%s)", channels, edge_at, closing_reset_text()));
+    if (closing_core && edge_at == closing_last) closing_last_hits[closing_phase]++;
+    if (closing_cfg && edge_at == closing_cfg_edge - 2) closing_lost++;
+    if (past_closure(edge_at) && edge_at >= closing_open && !closing_reopened) begin
+      closing_reopened = 1;
+      if (edge_at - closing_open < closing_reopen_min) closing_reopen_min = edge_at - closing_open;
+      if (edge_at - closing_open > closing_reopen_max) closing_reopen_max = edge_at - closing_open;
+    end
+    if (read_taken && past_closure(edge_at)) closing_reopen_read = 1;
+  endfunction
+
+  // Event ports and link as an independent mark of edge E: their last handshake is on E - 1
+  function automatic void reset_axi_cycle();
+    if (!closing_core) return;
+    if (cycle == closing_edge - 2) begin
+      if (!ev0_ready || !ev1_ready || !link_req_ready)
+        fail($sformatf("ready of event ports and link %b%b%b for edge E - 1, which must still take transfers (%s)",
+                       ev0_ready, ev1_ready, link_req_ready, closing_reset_text()));
+      if (ev0_valid || ev1_valid || link_req_valid) closing_lost_transfers++;
+    end
+    if (cycle == closing_edge - 1 && (ev0_ready || ev1_ready || link_req_ready))
+      fail($sformatf("ready of event ports and link %b%b%b for edge E (%s)", ev0_ready, ev1_ready, link_req_ready,
+                     closing_reset_text()));
+  endfunction
+
+  // One cfg_clk cycle of the driver: inputs for the coming cfg_clk edge, handshakes on it
+  function automatic void reset_axi_tick();
+    longint edge_at;
+    reset_axi_access access;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit write_taken;
+    bit offered;
+    edge_at = cycle + 1;
+
+    // The table returns to its reset values from edge E on
+    if (closing_core && !closing_core_done && edge_at >= closing_edge) begin
+      closing_core_done = 1;
+      for (int k = 0; k < ENTRY_SET; k++) begin
+        closing_allowed[k].delete();
+        closing_allowed[k].push_back(RESET_DATA);
+      end
+    end
+
+    // Closed port
+    if (port_closed_at(edge_at) && (axi_awready || axi_wready || axi_arready))
+      fail($sformatf("AXI ready %b%b%b before edge %0d while the port is closed (%s)", axi_awready, axi_wready, axi_arready,
+                     edge_at, closing_reset_text()));
+    if (closing_cfg && edge_at > closing_cfg_edge && edge_at <= closing_cfg_open && (axi_bvalid || axi_rvalid))
+      fail($sformatf("AXI response valid before edge %0d in the configuration reset (%s)", edge_at, closing_reset_text()));
+
+    // Idle port on the last allowed edge
+    if (closing_idle && edge_at == closing_last) begin
+      if (closing_write != null || closing_read != null || closing_writes_open.size() != 0 || closing_reads_open.size() != 0 ||
+          axi_bvalid || axi_rvalid)
+        fail($sformatf("AXI port not idle on the last allowed edge %0d: write %0d, read %0d, %0d writes and %0d reads open, bvalid %b, rvalid %b (%s)",
+                       edge_at, closing_write != null, closing_read != null, closing_writes_open.size(), closing_reads_open.size(),
+                       axi_bvalid, axi_rvalid, closing_reset_text()));
+      if (axi_awready && axi_wready && axi_arready) closing_idle_ready[closing_phase]++;
+    end
+
+    // Requests. Reads are offered in every cycle, and a write after each read, because a
+    // waiting write is always served first and would hold the reads off. While the core reset
+    // holds the port closed, a write is offered in every cycle too.
+    if (closing_write == null) begin
+      if (closing_write_queue.size() != 0) begin
+        closing_write = closing_write_queue.pop_front();
+      end else if (closing_offering(edge_at) && (closing_read_since_write || closing_core_closed(edge_at))) begin
+        closing_write = closing_new_write();
+        closing_read_since_write = 0;
+      end
+    end
+    if (closing_read == null) begin
+      if (closing_read_queue.size() != 0) closing_read = closing_read_queue.pop_front();
+      else if (closing_offering(edge_at)) closing_read = closing_new_read(closing_traffic_address());
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    if (closing_write != null) begin
+      axi_awvalid = !closing_write.address_sent;
+      axi_wvalid = !closing_write.data_sent;
+      axi_awaddr = closing_write.address;
+      axi_wdata = closing_write.data;
+      axi_wstrb = closing_write.strobe;
+    end
+    if (closing_read != null) begin
+      axi_arvalid = 1;
+      axi_araddr = closing_read.address;
+    end
+
+    address_taken = axi_awvalid && axi_awready;
+    data_taken = axi_wvalid && axi_wready;
+    read_taken = axi_arvalid && axi_arready;
+    if (address_taken || data_taken || read_taken) closing_handshake(edge_at, address_taken, data_taken, read_taken);
+    if (closing_offering(edge_at) && closing_core_closed(edge_at) && edge_at >= closing_edge) begin
+      offered = 0;
+      if (closing_write != null)
+        offered = axi_arvalid && (axi_awvalid || closing_write.address_sent) && (axi_wvalid || closing_write.data_sent);
+      if (!offered)
+        fail($sformatf("testbench offers no access on some channel at edge %0d in the closure (%s)", edge_at,
+                       closing_reset_text()));
+    end
+    if (address_taken) begin
+      closing_write.address_sent = 1;
+      closing_write.address_edge = edge_at;
+    end
+    if (data_taken) begin
+      closing_write.data_sent = 1;
+      closing_write.data_edge = edge_at;
+    end
+    write_taken = 0;
+    if (closing_write != null) write_taken = closing_write.address_sent && closing_write.data_sent;
+    if (write_taken) begin
+      closing_write.taken = edge_at;
+      if (past_closure(edge_at)) closing_reopen_write = 1;
+      if (closing_cfg && edge_at == closing_cfg_edge) begin
+        closing_write.aborted = 1;
+        closing_write.done = 1;
+      end else begin
+        closing_writes_open.push_back(closing_write);
+      end
+      closing_write = null;
+    end
+    if (read_taken) begin
+      closing_read_since_write = 1;
+      closing_read.taken = edge_at;
+      closing_read.address_sent = 1;
+      if (closing_cfg && edge_at == closing_cfg_edge) begin
+        closing_read.aborted = 1;
+        closing_read.done = 1;
+      end else begin
+        closing_reads_open.push_back(closing_read);
+      end
+      closing_read = null;
+    end
+
+    // Write response
+    axi_bready = ($urandom_range(99) >= RESPONSE_STALL_PERCENT);
+    if (closing_b_stalled && (!axi_bvalid || axi_bresp != closing_b_last))
+      fail($sformatf("write response changed before it was taken (%s)", closing_reset_text()));
+    if (axi_bvalid && !closing_b_seen) begin
+      closing_b_seen = 1;
+      closing_b_presented = cycle - 1;
+    end
+    closing_b_stalled = axi_bvalid && !axi_bready;
+    closing_b_last = axi_bresp;
+    if (axi_bvalid && axi_bready) begin
+      closing_b_seen = 0;
+      if (closing_writes_open.size() == 0) begin
+        fail($sformatf("write response on edge %0d without a write (%s)", edge_at, closing_reset_text()));
+      end else begin
+        access = closing_writes_open.pop_front();
+        access.response = axi_bresp;
+        access.answered = edge_at;
+        access.presented = closing_b_presented;
+        access.done = 1;
+        closing_write_answered(access);
+      end
+    end
+
+    // Read response
+    axi_rready = ($urandom_range(99) >= RESPONSE_STALL_PERCENT);
+    if (closing_r_stalled && (!axi_rvalid || axi_rresp != closing_r_last || axi_rdata != closing_r_last_data))
+      fail($sformatf("read response changed before it was taken (%s)", closing_reset_text()));
+    if (axi_rvalid && !closing_r_seen) begin
+      closing_r_seen = 1;
+      closing_r_presented = cycle - 1;
+    end
+    closing_r_stalled = axi_rvalid && !axi_rready;
+    closing_r_last = axi_rresp;
+    closing_r_last_data = axi_rdata;
+    if (axi_rvalid && axi_rready) begin
+      closing_r_seen = 0;
+      if (closing_reads_open.size() == 0) begin
+        fail($sformatf("read response on edge %0d without a read (%s)", edge_at, closing_reset_text()));
+      end else begin
+        access = closing_reads_open.pop_front();
+        access.response = axi_rresp;
+        access.rdata = axi_rdata;
+        access.answered = edge_at;
+        access.presented = closing_r_presented;
+        access.done = 1;
+        closing_read_answered(access);
+      end
+    end
+
+    // cfg_rst_n takes effect on this edge, and the port forgets every access it holds
+    if (closing_cfg && edge_at == closing_cfg_edge) begin
+      while (closing_writes_open.size() != 0) closing_drop(closing_writes_open.pop_front());
+      while (closing_reads_open.size() != 0) closing_drop(closing_reads_open.pop_front());
+      if (closing_write != null) begin
+        if (closing_write.address_sent || closing_write.data_sent) begin
+          closing_write.aborted = 1;
+          closing_write.done = 1;
+          closing_write = null;
+        end
+      end
+      closing_b_seen = 0;
+      closing_r_seen = 0;
+      closing_b_stalled = 0;
+      closing_r_stalled = 0;
+    end
+  endfunction
+
+  task automatic reset_axi_feed();
+    int source;
+    int core;
+    source = 0;
+    core = 0;
+    while (closing_traffic) begin
+      for (int port = 0; port < 2; port++) begin
+        if (event_queue[port].size() < 2) begin
+          post_event(port, 900 + source, 1);
+          source = (source + 1) % 64;
+        end
+      end
+      if (request_queue.size() < 2) begin
+        void'(link_post(core, (core % 2) ? REG_MFRR : REG_POLL, core % 2, 32'hff, 0));
+        core = (core + 1) % CORES;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Written with != and || because the simulator evaluates a handle compared with null and ANDed
+  // with a negated bit wrongly, which ended the wait for an idle port with an access still offered.
+  function automatic bit closing_port_idle();
+    if (closing_write != null || closing_read != null) return 0;
+    if (closing_writes_open.size() != 0 || closing_reads_open.size() != 0) return 0;
+    if (axi_bvalid || axi_rvalid) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit closing_offering(longint edge_at);
+    return closing_offer && edge_at >= closing_offer_from;
+  endfunction
+
+  function automatic bit closing_table_read_taken();
+    foreach (closing_reads_open[i])
+      if (closing_reads_open[i].address >= ADDR_TABLE && closing_reads_open[i].taken >= cycle - 1) return 1;
+    return 0;
+  endfunction
+
+  // Mode 0 rst_n alone, 1 rst_n and cfg_rst_n together, 2 cfg_rst_n alone, 3 rst_n low for one
+  // clk cycle, 4 and 5 rst_n low for one and two clk cycles with the AXI port idle. Phase 1
+  // drops the pins in a clk cycle that begins on a cfg_clk edge, so edge S lies between cfg_clk
+  // edges, and phase 0 in one that ends on a cfg_clk edge. Order applies to mode 1: 0 releases
+  // both pins together, 1 releases rst_n first and 2 cfg_rst_n first.
+  task automatic reset_axi_attempt(int mode, bit phase, real offset_ns, int lead, int order);
+    reset_axi_access access;
+    request_t head;
+    longint limit;
+    longint core_open;
+    watchdog_cycles = cycle + 5000;
+    closing_reopened = 0;
+    closing_open = NEVER;
+    closing_reopen_read = 0;
+    closing_reopen_write = 0;
+    closing_attempt_open = 0;
+    closing_pulse = 0;
+    closing_width = 0;
+    closing_idle = 0;
+    closing_offer = 1;
+    closing_offer_from = 0;
+    closing_traffic = 1;
+    fork
+      reset_axi_feed();
+    join_none
+    cycles(24 + lead);
+
+    // The pulse falls a set time after a table read is taken, so that an access is open across
+    // edge E
+    if (mode == 3) begin
+      while (!closing_table_read_taken()) @(negedge clk);
+      cycles(lead / 2);
+    end
+
+    // An access held by the port can keep its ready outputs low and hide a gap in the closure.
+    // Offers stop until every access is answered, and start again on the first edge after the
+    // last allowed handshake.
+    if (mode >= 4) begin
+      closing_offer = 0;
+      while (!closing_port_idle()) @(negedge clk);
+      cycles(2);
+    end
+
+    // Pins fall at the chosen point of a clk cycle
+    @(posedge clk);
+    #0.01;
+    if (cfg_clk != phase) begin
+      @(posedge clk);
+      #0.01;
+    end
+    #(offset_ns - 0.01);
+    if (mode != 2) begin
+      rst_n = 0;
+      core_reset_on = cycle;
+      core_reset_off = NEVER;
+      closing_fall = cycle;
+      closing_phase = cfg_clk;
+      closing_pulse = (mode >= 3);
+      closing_width = (mode == 5) ? 2 : 1;
+      closing_idle = (mode >= 4);
+      closing_sample = cycle + 1;
+      closing_edge = closing_sample + SAMPLE_TO_EFFECT;
+      closing_last = closing_edge - (cfg_clk ? 1 : 2);
+      closing_kept_last = closing_edge + (cfg_clk ? 1 : 2);
+      closing_open = NEVER;
+      closing_core_done = 0;
+      closing_core = 1;
+      if (closing_idle) begin
+        closing_offer_from = closing_last + 1;
+        closing_offer = 1;
+        closing_idle_cases[closing_width - 1][closing_phase]++;
+      end
+    end
+    if (mode == 1 || mode == 2) begin
+      cfg_rst_n = 0;
+      cfg_reset_on = cycle;
+      cfg_reset_off = NEVER;
+      closing_cfg_edge = next_cfg_edge() + CFG_RESET_EDGES;
+      closing_cfg_open = NEVER;
+      closing_cfg = 1;
+    end
+
+    // A one-cycle pulse stands for a two-cycle pulse that came so close to a clk edge that the
+    // first synchronizer stage saw it low on one edge only. Edge S alone samples it low. A
+    // two-cycle pulse is sampled low on edges S and S + 1.
+    if (mode >= 3) begin
+      #(closing_width * period_ns);
+      rst_n = 1;
+      core_reset_off = cycle;
+      core_open = cycle + CORE_RESET_EDGES + INIT_CYCLES;
+
+      // The pulse ends before the window in which the port monitor drops the link requests, so
+      // drop them and reset the model here, after edge E with every port not ready
+      while (cycle < closing_edge) @(negedge clk);
+      while (request_open.size() != 0) begin
+        head = request_open.pop_front();
+        if (head.keep) link_answer[head.tag] = 32'hdead_0000;
+      end
+      rsp_on_time = 1;
+      model_reset(cycle);
+      for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+      closing_open = core_open;
+    end else begin
+      cycles(6);
+
+      // Release at the falling edge, in the chosen order
+      if (mode == 1) closing_orders[order]++;
+      @(negedge clk);
+      if (mode == 1 && order == 2) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        closing_cfg_open = next_cfg_edge() + CFG_RESET_EDGES;
+        cycles(RELEASE_GAP_CORE_LATER);
+        @(negedge clk);
+      end
+      if (mode != 2) begin
+        rst_n = 1;
+        core_reset_off = cycle;
+        model_reset(cycle);
+        for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+        closing_open = cycle + CORE_RESET_EDGES + INIT_CYCLES;
+      end
+      if (mode == 1 && order == 1) begin
+        cycles(RELEASE_GAP_CFG_LATER);
+        @(negedge clk);
+      end
+      if (mode == 2 || (mode == 1 && order != 2)) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        closing_cfg_open = next_cfg_edge() + CFG_RESET_EDGES;
+      end
+      if (mode == 2) closing_open = closing_cfg_open + 1;
+      if (mode == 1 && closing_cfg_open + 1 > closing_open) closing_open = closing_cfg_open + 1;
+    end
+
+    // A read and a write held through the closure are taken in the first cycle the port opens
+    limit = closing_open + REOPEN_LIMIT;
+    while (!(closing_reopen_read && closing_reopen_write) && cycle < limit) @(negedge clk);
+    if (!(closing_reopen_read && closing_reopen_write))
+      fail($sformatf("AXI port not open again %0d cycles after edge %0d (read taken %0d, write taken %0d; %s)", REOPEN_LIMIT,
+                     closing_open, closing_reopen_read, closing_reopen_write, closing_reset_text()));
+    closing_offer = 0;
+    closing_traffic = 0;
+    @(posedge clk);
+    drop_queued();
+    while (!(closing_write == null && closing_read == null && closing_writes_open.size() == 0 && closing_reads_open.size() == 0
+             && closing_write_queue.size() == 0 && closing_read_queue.size() == 0) && cycle < limit + 400) @(negedge clk);
+    if (closing_writes_open.size() != 0 || closing_reads_open.size() != 0)
+      fail($sformatf("%0d writes and %0d reads never answered (%s)", closing_writes_open.size(), closing_reads_open.size(),
+                     closing_reset_text()));
+    if (mode == 3 && closing_attempt_open == 0)
+      fail($sformatf("no access open across edge E of the one-cycle rst_n pulse (%s)", closing_reset_text()));
+
+    // No write taken before the reset shows after it
+    for (int k = 0; k < ENTRY_SET; k++) begin
+      access = closing_new_read(ADDR_TABLE + 16'(4 * (WRITTEN_FIRST + k)));
+      closing_read_queue.push_back(access);
+    end
+    while (!access.done && cycle < limit + 800) @(negedge clk);
+    if (!access.done) fail("read-back of the written entries not answered");
+    closing_core = 0;
+    closing_cfg = 0;
+    closing_pulse = 0;
+    closing_idle = 0;
+    cycles(4);
+  endtask
+
+  task automatic test_reset_axi();
+    real offsets [3];
+    offsets = '{0.05, period_ns / 2.0, period_ns - 0.001};
+    closing_write = null;
+    closing_read = null;
+    closing_read_since_write = 1;
+    closing_serial = 0;
+    closing_core = 0;
+    closing_cfg = 0;
+    closing_b_seen = 0;
+    closing_r_seen = 0;
+    closing_b_stalled = 0;
+    closing_r_stalled = 0;
+    closing_last_hits = '{0, 0};
+    closing_lost = 0;
+    closing_dropped = 0;
+    closing_slverr = 0;
+    closing_held_across = 0;
+    closing_split = 0;
+    closing_lost_transfers = 0;
+    closing_pulse_open = '{0, 0};
+    closing_pulse_slverr = '{0, 0};
+    closing_orders = '{0, 0, 0};
+    closing_kept_across = 0;
+    closing_kept_latest = '{-1, -1};
+    closing_slverr_earliest = '{NEVER, NEVER};
+    closing_pulse = 0;
+    closing_reopen_min = NEVER;
+    closing_reopen_max = -NEVER;
+    closing_idle_cases = '{'{0, 0}, '{0, 0}};
+    closing_idle_ready = '{0, 0};
+    closing_idle = 0;
+    closing_width = 0;
+    for (int k = 0; k < ENTRY_SET; k++) closing_allowed[k].push_back(RESET_DATA);
+    reset_axi_driver = 1;
+
+    // Case reset-axi-core, reset-axi-both, reset-axi-cfg, reset-axi-pulse, reset-axi-idle-pulse:
+    // each pin phase and point in the cycle, four traffic leads (two with the port idle), and in
+    // reset-axi-both every release order
+    for (int mode = 0; mode < 6; mode++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int position = 0; position < 3; position++) begin
+          for (int lead = 0; lead < 8; lead += (mode >= 4) ? 4 : 2)
+            reset_axi_attempt(mode, phase, offsets[position], lead, (lead / 2 + position) % 3);
+        end
+      end
+    end
+    reset_axi_driver = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    watchdog_cycles = cycle + 2000;
+
+    $display("reset-axi: handshakes on the last edge %0d (cycle ending on cfg_clk) and %0d (cycle beginning on it)",
+             closing_last_hits[0], closing_last_hits[1]);
+    $display("reset-axi: %0d SLVERR answers, %0d answers held across edge E, %0d split writes, %0d event or link transfers on E - 1",
+             closing_slverr, closing_held_across, closing_split, closing_lost_transfers);
+    $display("reset-axi: %0d handshakes on the last edge before cfg_rst_n, %0d accesses dropped in flight", closing_lost,
+             closing_dropped);
+    $display("reset-axi: first handshake %0d to %0d cycles after the earliest allowed edge", closing_reopen_min, closing_reopen_max);
+    $display("reset-axi: one-cycle pulses, edge S on a cfg_clk edge and between: %0d and %0d accesses open across E, %0d and %0d SLVERR",
+             closing_pulse_open[0], closing_pulse_open[1], closing_pulse_slverr[0], closing_pulse_slverr[1]);
+    $display("reset-axi: %0d answers kept across edge E, presented up to E + %0d and E + %0d (edge S on a cfg_clk edge and between)",
+             closing_kept_across, closing_kept_latest[0], closing_kept_latest[1]);
+    $display("reset-axi: SLVERR answers presented from E + %0d and E + %0d", closing_slverr_earliest[0], closing_slverr_earliest[1]);
+    $display("reset-axi: idle port, one-cycle pulses %0d and %0d, two-cycle pulses %0d and %0d (edge S on a cfg_clk edge and between)",
+             closing_idle_cases[0][0], closing_idle_cases[0][1], closing_idle_cases[1][0], closing_idle_cases[1][1]);
+    $display("reset-axi: idle port, every ready output high on the last allowed edge in %0d and %0d of those cases",
+             closing_idle_ready[0], closing_idle_ready[1]);
+    $display("reset-axi: both resets released together %0d times, rst_n first %0d, cfg_rst_n first %0d", closing_orders[0],
+             closing_orders[1], closing_orders[2]);
+
+    // Cases the attempts must reach
+    if (closing_last_hits[0] == 0 || closing_last_hits[1] == 0) fail("reset-axi: no AXI handshake on the last allowed edge in some phase");
+    if (closing_slverr == 0) fail("reset-axi: no access answered SLVERR across a core reset");
+    if (closing_lost == 0) fail("reset-axi: no handshake on the last edge before cfg_rst_n takes effect");
+    if (closing_pulse_slverr[0] == 0 || closing_pulse_slverr[1] == 0)
+      fail("reset-axi: no SLVERR answer across a one-cycle rst_n pulse in some phase");
+    if (closing_orders[1] == 0 || closing_orders[2] == 0) fail("reset-axi: both resets never released in some order");
+    if (closing_kept_across == 0) fail("reset-axi: no answer taken by edge E and presented after it");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Every port closed from the edge where its reset takes effect until it opens again.
+  // Edges carry the value that cycle takes on them, so the tick in cycle n drives the
+  // handshakes of edge n + 1.
+
+  localparam int PORTS = 6;
+  localparam int PORT_EV0 = 0;
+  localparam int PORT_EV1 = 1;
+  localparam int PORT_LINK = 2;
+  localparam int PORT_AW = 3;
+  localparam int PORT_W = 4;
+  localparam int PORT_AR = 5;
+  localparam int CFG_SAMPLE_TO_EFFECT = 6;
+  localparam int PORTS_HOLD = 6;
+  localparam int PORTS_REOPEN_LIMIT = 300;
+
+  // The text gives the AXI port's opening after rst_n only as the end of the table
+  // initialization with the core side idle. Release 1.1 takes its first access on the first
+  // cfg_clk edge at least this many clk edges after the release takes effect, and 1.2 must
+  // open as 1.1 does.
+  localparam int AXI_OPEN_AFTER_CORE_RELEASE = 66;
+
+  // Offers around the closure
+  localparam int OFFER_BUSY = 0;
+  localparam int OFFER_AT_LAST = 1;
+  localparam int OFFER_AFTER_LAST = 2;
+
+  // Attempt
+  int ports_which;
+  bit ports_phase;
+  real ports_offset;
+  int ports_width;
+  int ports_offer;
+  bit ports_axi_read;
+  int ports_order;
+  bit ports_core;
+  bit ports_cfg;
+  bit ports_watching;
+  longint ports_fall;
+  longint ports_core_sample;
+  longint ports_core_effect;
+  longint ports_core_release;
+  longint ports_cfg_sample;
+  longint ports_cfg_effect;
+  longint ports_cfg_release;
+  longint ports_last [PORTS];
+  longint ports_open [PORTS];
+  bit ports_axi_exact;
+  bit ports_axi_reopened;
+  bit ports_axi_last_taken;
+  bit ports_axi_need_address;
+  bit ports_axi_address_taken;
+  longint ports_resume_core;
+  longint ports_resume_axi;
+
+  // AXI driver
+  axi_access ports_write;
+  axi_access ports_read;
+  axi_access ports_writes_open [$];
+  axi_access ports_reads_open [$];
+  bit ports_read_since_write;
+  int ports_first_kind;
+
+  // Counts for the summary
+  int ports_attempts [3];
+  int ports_last_hits [PORTS];
+  int ports_open_hits [PORTS];
+  int ports_slverr;
+  int ports_last_slverr;
+  longint ports_axi_late;
+  int ports_failures [PORTS][3];
+  bit ports_failed [PORTS];
+  string ports_case;
+
+  function automatic string ports_name(int port);
+    string names [PORTS];
+    names = '{"ev0", "ev1", "link request", "AXI aw", "AXI w", "AXI ar"};
+    return names[port];
+  endfunction
+
+  function automatic string ports_context();
+    string reset_name;
+    string width;
+    string offer;
+    string side;
+    string text;
+    reset_name = "both";
+    if (ports_which == 0) reset_name = "rst_n";
+    if (ports_which == 1) reset_name = "cfg_rst_n";
+    side = "ends";
+    if (ports_phase) side = "begins";
+    width = "held";
+    if (ports_width > 0) width = $sformatf("%0d-cycle pulse", ports_width);
+    offer = "busy";
+    if (ports_offer == OFFER_AT_LAST) offer = "idle, offered from the last edge";
+    if (ports_offer == OFFER_AFTER_LAST) offer = "idle, offered after the last edge";
+    if (ports_offer != OFFER_BUSY && ports_axi_read) offer = {offer, ", AXI read"};
+    if (ports_offer != OFFER_BUSY && !ports_axi_read) offer = {offer, ", AXI write"};
+    text = $sformatf("reset %s, %s, pin fell %0.3f ns into cycle %0d, which %s on a cfg_clk edge, %s", reset_name, width,
+                     ports_offset, ports_fall, side, offer);
+    if (test_mode) text = {"test mode, ", text};
+    if (ports_which == 2 && ports_width == 0) text = {text, $sformatf(", release order %0d", ports_order)};
+    if (ports_core && test_mode)
+      text = {text, $sformatf("; rst_n edge E %0d, R %s", ports_core_effect, ports_edge_text(ports_core_release))};
+    else if (ports_core)
+      text = {text, $sformatf("; rst_n edge S %0d, E %0d, release takes effect on %s", ports_core_sample, ports_core_effect,
+                              ports_edge_text(ports_core_release))};
+    if (ports_cfg && test_mode)
+      text = {text, $sformatf("; cfg_rst_n edge E %0d, R %s", ports_cfg_effect, ports_edge_text(ports_cfg_release))};
+    else if (ports_cfg)
+      text = {text, $sformatf("; cfg_rst_n edge S %0d, E %0d, release takes effect on %s", ports_cfg_sample, ports_cfg_effect,
+                              ports_edge_text(ports_cfg_release))};
+    return text;
+  endfunction
+
+  function automatic string ports_edge_text(longint edge_at);
+    if (edge_at == NEVER) return "none yet";
+    return $sformatf("%0d", edge_at);
+  endfunction
+
+  // One line for the first fault of a port in an attempt, a count for the others
+  function automatic void ports_fail(int port, string text);
+    ports_failures[port][ports_which]++;
+    if (ports_failed[port]) return;
+    ports_failed[port] = 1;
+    fail($sformatf("%s: port %s: %s, last edge %s, open from edge %s (%s)", ports_case, ports_name(port), text,
+                   ports_edge_text(ports_last[port]), ports_edge_text(ports_open[port]), ports_context()));
+  endfunction
+
+  function automatic bit ports_closed(int port, longint edge_at);
+    return edge_at > ports_last[port] && edge_at < ports_open[port];
+  endfunction
+
+  function automatic bit ports_paused(longint edge_at);
+    return ports_offer != OFFER_BUSY && edge_at < ports_resume_core;
+  endfunction
+
+  // Event ports and link, handshakes on the coming clk edge
+  function automatic void ports_watch();
+    longint edge_at;
+    bit valid [3];
+    bit ready [3];
+    edge_at = cycle + 1;
+    if (!ports_watching) return;
+    valid = '{ev0_valid, ev1_valid, link_req_valid};
+    ready = '{ev0_ready, ev1_ready, link_req_ready};
+    for (int port = 0; port < 3; port++) begin
+      if (!ports_pause && !valid[port]) ports_fail(port, $sformatf("testbench offers nothing on edge %0d", edge_at));
+      if (!valid[port]) continue;
+      if (ready[port] && ports_closed(port, edge_at))
+        ports_fail(port, $sformatf("handshake on edge %0d while closed", edge_at));
+      if (!ready[port] && !ports_closed(port, edge_at))
+        ports_fail(port, $sformatf("offered and not ready on edge %0d outside its closure", edge_at));
+      if (ready[port] && edge_at == ports_last[port]) ports_last_hits[port]++;
+      if (ready[port] && edge_at == ports_open[port]) ports_open_hits[port]++;
+    end
+    if (test_mode && ports_core && cycle >= ports_core_effect && cycle < ports_core_release && link_rsp_valid)
+      ports_fail(PORT_LINK, $sformatf("response valid after edge %0d, inside the core reset", cycle));
+  endfunction
+
+  function automatic bit ports_axi_paused(longint edge_at);
+    return ports_offer != OFFER_BUSY && edge_at < ports_resume_axi;
+  endfunction
+
+  function automatic axi_access ports_new_access(bit write);
+    axi_access access;
+    access = new();
+    access.write = write;
+    access.address = ADDR_INFO;
+    access.data = $urandom();
+    access.strobe = 4'hf;
+    access.tag = axi_tag++;
+    return access;
+  endfunction
+
+  function automatic void ports_axi_answer(axi_access access, bit [1:0] response, bit [31:0] data, longint edge_at);
+    string what;
+    what = "read";
+    if (access.write) what = "write";
+    what = $sformatf("%s taken on edge %0d and answered on edge %0d", what, access.taken, edge_at);
+    access.done = 1;
+    if (test_mode && ports_core && !ports_cfg && access.taken == ports_last[PORT_AW]) begin
+      if (response == SLVERR) ports_last_slverr++;
+      else ports_fail(access.write ? PORT_W : PORT_AR, $sformatf("%s with response %0d, not SLVERR", what, response));
+    end
+    if (response == SLVERR && ports_core) begin
+      ports_slverr++;
+      return;
+    end
+    if (response != OKAY) ports_fail(access.write ? PORT_W : PORT_AR, $sformatf("%s with response %0d", what, response));
+    else if (!access.write && data != INFO_VALUE) ports_fail(PORT_AR, $sformatf("%s with data %08x", what, data));
+  endfunction
+
+  // AXI port, handshakes on the coming cfg_clk edge. Reads are offered in every cycle and a
+  // write after each read taken, because a waiting write is always served first.
+  function automatic void ports_axi_tick();
+    longint edge_at;
+    bit taken [3];
+    bit offered;
+    bit any_taken;
+    string kind;
+    edge_at = cycle + 1;
+    kind = "write";
+    if (ports_axi_read) kind = "read";
+
+    // Responses, taken at once
+    axi_bready = 1;
+    axi_rready = 1;
+    if (axi_bvalid) begin
+      if (ports_writes_open.size() == 0) ports_fail(PORT_W, $sformatf("write response on edge %0d without a write", edge_at));
+      else ports_axi_answer(ports_writes_open.pop_front(), axi_bresp, 0, edge_at);
+    end
+    if (axi_rvalid) begin
+      if (ports_reads_open.size() == 0) ports_fail(PORT_AR, $sformatf("read response on edge %0d without a read", edge_at));
+      else ports_axi_answer(ports_reads_open.pop_front(), axi_rresp, axi_rdata, edge_at);
+    end
+    if (ports_cfg && edge_at > ports_cfg_effect && edge_at <= ports_cfg_release && (axi_bvalid || axi_rvalid))
+      ports_fail(axi_bvalid ? PORT_W : PORT_AR, $sformatf("response valid before edge %0d in the configuration reset", edge_at));
+
+    // Requests
+    if (!ports_axi_paused(edge_at)) begin
+      if (ports_write == null && ports_first_kind != 2 && (ports_read_since_write || ports_first_kind == 1)) begin
+        ports_write = ports_new_access(1);
+        ports_read_since_write = 0;
+      end
+      if (ports_read == null && ports_first_kind != 1) ports_read = ports_new_access(0);
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    if (ports_write != null) begin
+      axi_awvalid = !ports_write.address_sent;
+      axi_wvalid = !ports_write.data_sent;
+      axi_awaddr = ports_write.address;
+      axi_wdata = ports_write.data;
+      axi_wstrb = ports_write.strobe;
+    end
+    if (ports_read != null) begin
+      axi_arvalid = 1;
+      axi_araddr = ports_read.address;
+    end
+    taken = '{axi_awvalid && axi_awready, axi_wvalid && axi_wready, axi_arvalid && axi_arready};
+    offered = axi_awvalid || axi_wvalid || axi_arvalid;
+    any_taken = taken[0] || taken[1] || taken[2];
+
+    // Closure, the last edge and the first edge open
+    if (ports_watching) begin
+      for (int k = 0; k < 3; k++) begin
+        if (taken[k] && ports_closed(PORT_AW + k, edge_at))
+          ports_fail(PORT_AW + k, $sformatf("handshake on edge %0d while closed", edge_at));
+        if (taken[k] && edge_at == ports_last[PORT_AW + k]) ports_last_hits[PORT_AW + k]++;
+      end
+      if (any_taken && edge_at <= ports_last[PORT_AW] && edge_at >= ports_resume_axi) ports_axi_last_taken = 1;
+      if (taken[0] && edge_at <= ports_last[PORT_AW] && edge_at >= ports_resume_axi) ports_axi_address_taken = 1;
+      if (ports_offer == OFFER_AT_LAST && edge_at == ports_last[PORT_AW] && ports_axi_need_address && !ports_axi_address_taken)
+        ports_fail(PORT_AW, $sformatf("idle port offered a write from edge %0d took no write address by its last edge %0d",
+                                      ports_resume_axi, edge_at));
+      if (ports_offer == OFFER_AT_LAST && edge_at == ports_last[PORT_AW] && !ports_axi_last_taken)
+        ports_fail(ports_axi_read ? PORT_AR : PORT_W,
+                   $sformatf("idle port offered a %s from edge %0d took nothing by its last edge %0d", kind,
+                             ports_resume_axi, edge_at));
+      if (edge_at >= ports_open[PORT_AW] && !ports_axi_reopened) begin
+        if (any_taken) begin
+          ports_axi_reopened = 1;
+          for (int k = 0; k < 3; k++) if (taken[k]) ports_open_hits[PORT_AW + k]++;
+          if (!ports_axi_exact && edge_at - ports_open[PORT_AW] > ports_axi_late) ports_axi_late = edge_at - ports_open[PORT_AW];
+          if (ports_axi_exact && edge_at != ports_open[PORT_AW])
+            ports_fail(taken[0] ? PORT_AW : taken[1] ? PORT_W : PORT_AR,
+                       $sformatf("first handshake after the closure on edge %0d, not on the first edge open", edge_at));
+        end else if (!offered) begin
+          ports_fail(PORT_AW, $sformatf("testbench offers nothing on edge %0d, the port open", edge_at));
+        end else if (edge_at == ports_open[PORT_AW] + PORTS_REOPEN_LIMIT) begin
+          ports_fail(PORT_AW, $sformatf("no handshake by edge %0d", edge_at));
+        end
+      end
+    end
+
+    // Channels taken
+    if (taken[0]) ports_write.address_sent = 1;
+    if (taken[1]) ports_write.data_sent = 1;
+    if (ports_write != null && ports_write.address_sent && ports_write.data_sent) begin
+      ports_write.taken = edge_at;
+      ports_writes_open.push_back(ports_write);
+      ports_write = null;
+      if (ports_first_kind == 1) ports_first_kind = 0;
+    end
+    if (taken[2]) begin
+      ports_read.taken = edge_at;
+      ports_reads_open.push_back(ports_read);
+      ports_read = null;
+      ports_read_since_write = 1;
+      if (ports_first_kind == 2) ports_first_kind = 0;
+    end
+
+    // cfg_rst_n takes effect on this edge: open accesses and a write half taken are dropped
+    if (ports_cfg && edge_at == ports_cfg_effect) begin
+      while (ports_writes_open.size() != 0) void'(ports_writes_open.pop_front());
+      while (ports_reads_open.size() != 0) void'(ports_reads_open.pop_front());
+      if (ports_write != null) begin
+        ports_write.address_sent = 0;
+        ports_write.data_sent = 0;
+      end
+    end
+  endfunction
+
+  function automatic bit ports_axi_idle();
+    if (ports_write != null || ports_read != null) return 0;
+    if (ports_writes_open.size() != 0 || ports_reads_open.size() != 0) return 0;
+    if (axi_bvalid || axi_rvalid) return 0;
+    return 1;
+  endfunction
+
+  // First cfg_clk edge at or after a clk edge. cfg_clk is the value after the current edge.
+  function automatic longint ports_cfg_edge_from(longint edge_at);
+    bit on_cfg;
+    on_cfg = ((edge_at - cycle) % 2 == 0) == cfg_clk;
+    return on_cfg ? edge_at : edge_at + 1;
+  endfunction
+
+  // Which 0 is rst_n alone, 1 cfg_rst_n alone, 2 both. Width 0 holds the pins low for
+  // PORTS_HOLD clk cycles, 1 and 2 are pulses of that many cycles of the reset's own clock.
+  // Phase 1 drops the pins in a clk cycle that begins on a cfg_clk edge.
+  task automatic reset_ports_attempt(int which, bit phase, real offset_ns, int width, int offer, bit axi_read, int order);
+    longint core_open;
+    longint cfg_open;
+    longint end_at;
+    request_t head;
+    watchdog_cycles = cycle + 6000;
+    ports_which = which;
+    ports_phase = phase;
+    ports_offset = offset_ns;
+    ports_width = width;
+    ports_offer = OFFER_BUSY;
+    ports_axi_read = axi_read;
+    ports_order = order;
+    ports_core = 0;
+    ports_cfg = 0;
+    ports_axi_reopened = 0;
+    ports_axi_last_taken = 0;
+    ports_axi_exact = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      ports_last[port] = NEVER;
+      ports_open[port] = NEVER;
+      ports_failed[port] = 0;
+    end
+    cycles(12);
+
+    // Idle ports: no new offers until nothing is open
+    if (offer != OFFER_BUSY) begin
+      ports_resume_core = NEVER;
+      ports_resume_axi = NEVER;
+      ports_offer = offer;
+      while (!(ports_axi_idle() && request_open.size() == 0)) @(negedge clk);
+      cycles(3);
+    end
+
+    // Edges of the cycle in which the pins fall
+    @(posedge clk);
+    #0.01;
+    if (cfg_clk != phase) begin
+      @(posedge clk);
+      #0.01;
+    end
+    ports_fall = cycle;
+    ports_core = (which != 1);
+    ports_cfg = (which != 0);
+    ports_core_sample = cycle + 1;
+    ports_core_effect = ports_core_sample + SAMPLE_TO_EFFECT;
+    ports_core_release = NEVER;
+    ports_cfg_sample = ports_cfg_edge_from(cycle + 1);
+    ports_cfg_effect = ports_cfg_sample + CFG_SAMPLE_TO_EFFECT;
+    ports_cfg_release = NEVER;
+    if (ports_core) begin
+      for (int port = 0; port < 3; port++) ports_last[port] = ports_core_effect - 1;
+      for (int port = 3; port < PORTS; port++) ports_last[port] = ports_cfg_edge_from(ports_core_effect) - 2;
+    end
+    if (ports_cfg)
+      for (int port = 3; port < PORTS; port++)
+        if (ports_cfg_effect - 2 < ports_last[port]) ports_last[port] = ports_cfg_effect - 2;
+    // Idle ports get their first offer on the last edge, or on the edge after it. A read
+    // starts one cfg_clk edge earlier, because the port may raise its read ready a cycle
+    // after the read valid.
+    if (offer != OFFER_BUSY) begin
+      ports_first_kind = axi_read ? 2 : 1;
+      ports_resume_core = ports_core ? ports_last[PORT_EV0] : ports_fall + 2;
+      ports_resume_axi = ports_last[PORT_AW] - (axi_read ? 2 : 0);
+      if (offer == OFFER_AFTER_LAST) begin
+        ports_resume_core += 1;
+        ports_resume_axi = ports_last[PORT_AW] + (axi_read ? 0 : 2);
+      end
+    end
+    ports_watching = 1;
+    ports_attempts[which]++;
+
+    // Pins fall
+    #(offset_ns - 0.01);
+    if (ports_core) begin
+      rst_n = 0;
+      core_reset_on = cycle;
+      core_reset_off = NEVER;
+    end
+    if (ports_cfg) begin
+      cfg_rst_n = 0;
+      cfg_reset_on = cycle;
+      cfg_reset_off = NEVER;
+    end
+
+    if (width > 0) begin
+      // Pulses: edge S alone, or S and the next edge, sample the pin low
+      if (ports_core) begin
+        #(width * period_ns);
+        rst_n = 1;
+        core_reset_off = cycle;
+        ports_core_release = ports_core_sample + width + SAMPLE_TO_EFFECT;
+        for (int port = 0; port < 3; port++) ports_open[port] = ports_core_release + 1;
+      end
+      if (ports_cfg) begin
+        #((ports_core ? width : 2 * width) * period_ns);
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_sample + 2 * width + CFG_SAMPLE_TO_EFFECT;
+      end
+
+      // The link drops its requests and the model its state after edge E, which the
+      // tick's reset window does not reach for a pulse
+      if (ports_core) begin
+        while (cycle < ports_core_effect) @(negedge clk);
+        while (request_open.size() != 0) begin
+          head = request_open.pop_front();
+          if (head.keep) link_answer[head.tag] = 32'hdead_0000;
+        end
+        rsp_on_time = 1;
+        model_reset(cycle);
+        for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+      end
+    end else begin
+      cycles(PORTS_HOLD);
+      @(negedge clk);
+      if (which == 2 && order == 2) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_edge_from(cycle + 1) + CFG_SAMPLE_TO_EFFECT;
+        cycles(RELEASE_GAP_CORE_LATER);
+        @(negedge clk);
+      end
+      if (ports_core) begin
+        rst_n = 1;
+        core_reset_off = cycle;
+        model_reset(cycle);
+        for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+        ports_core_release = cycle + CORE_RESET_EDGES;
+        for (int port = 0; port < 3; port++) ports_open[port] = ports_core_release + 1;
+      end
+      if (which == 2 && order == 1) begin
+        cycles(RELEASE_GAP_CFG_LATER);
+        @(negedge clk);
+      end
+      if (which == 1 || (which == 2 && order != 2)) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_edge_from(cycle + 1) + CFG_SAMPLE_TO_EFFECT;
+      end
+    end
+
+    // Opening edges. An access that cfg_rst_n cut off may keep the core side busy past the
+    // release, so the AXI edge is exact only where the core side is known to be idle.
+    core_open = -1;
+    cfg_open = -1;
+    if (ports_core) core_open = ports_cfg_edge_from(ports_core_release + AXI_OPEN_AFTER_CORE_RELEASE);
+    if (ports_cfg) cfg_open = ports_cfg_release + 2;
+    for (int port = 3; port < PORTS; port++) ports_open[port] = (core_open > cfg_open) ? core_open : cfg_open;
+    ports_axi_exact = core_open > cfg_open || width == 0 || offer == OFFER_AFTER_LAST;
+
+    // Until every port has opened and taken its first transfer
+    end_at = ports_open[PORT_EV0];
+    if (!ports_core || ports_open[PORT_AW] > end_at) end_at = ports_open[PORT_AW];
+    while (cycle < end_at + 4 || !ports_axi_reopened) begin
+      if (cycle > ports_open[PORT_AW] + PORTS_REOPEN_LIMIT + 4) break;
+      @(negedge clk);
+    end
+    ports_watching = 0;
+    ports_offer = OFFER_BUSY;
+    ports_first_kind = 0;
+    ports_core = 0;
+    ports_cfg = 0;
+  endtask
+
+  task automatic test_reset_ports();
+    real offsets [3];
+    int attempt;
+    offsets = '{0.05, period_ns * 0.6, period_ns - 0.001};
+    ports_write = null;
+    ports_read = null;
+    ports_read_since_write = 1;
+    ports_first_kind = 0;
+    ports_offer = OFFER_BUSY;
+    ports_watching = 0;
+    ports_attempts = '{0, 0, 0};
+    ports_slverr = 0;
+    ports_axi_late = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      ports_last_hits[port] = 0;
+      ports_open_hits[port] = 0;
+      ports_failures[port] = '{0, 0, 0};
+    end
+    rsp_hold = 0;
+    rsp_stall_percent = 0;
+    closing_traffic = 1;
+    fork
+      reset_axi_feed();
+    join_none
+    ports_driver = 1;
+    ports_case = "reset_ports";
+
+    // Case reset-ports: rst_n, cfg_rst_n and both, at each phase and point in the cycle,
+    // held and as one- and two-cycle pulses, with the ports busy and idle
+    attempt = 0;
+    for (int which = 0; which < 3; which++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int width = 0; width < 3; width++) begin
+          for (int position = 0; position < 3; position++) begin
+            reset_ports_attempt(which, phase, offsets[position], width, OFFER_BUSY, 0, attempt % 3);
+            attempt++;
+          end
+          for (int offer = OFFER_AT_LAST; offer <= OFFER_AFTER_LAST; offer++) begin
+            for (int axi_read = 0; axi_read < 2; axi_read++) begin
+              reset_ports_attempt(which, phase, offsets[(offer + axi_read) % 3], width, offer, axi_read, attempt % 3);
+              attempt++;
+            end
+          end
+        end
+      end
+    end
+
+    // Drain
+    closing_traffic = 0;
+    @(posedge clk);
+    drop_queued();
+    ports_offer = OFFER_AT_LAST;
+    ports_resume_axi = NEVER;
+    while (!ports_axi_idle() && cycle < watchdog_cycles - 100) @(negedge clk);
+    ports_driver = 0;
+    ports_pause = 0;
+    ports_offer = OFFER_BUSY;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    watchdog_cycles = cycle + 2000;
+
+    $display("reset-ports: %0d attempts of rst_n, %0d of cfg_rst_n, %0d of both", ports_attempts[0], ports_attempts[1],
+             ports_attempts[2]);
+    for (int port = 0; port < PORTS; port++)
+      $display("reset-ports: %s, handshakes on the last edge %0d, on the first edge open %0d, faults under rst_n %0d, cfg_rst_n %0d, both %0d",
+               ports_name(port), ports_last_hits[port], ports_open_hits[port], ports_failures[port][0], ports_failures[port][1],
+               ports_failures[port][2]);
+    $display("reset-ports: %0d AXI accesses answered SLVERR across rst_n", ports_slverr);
+    $display("reset-ports: AXI port open up to %0d cycles late where cfg_rst_n may leave the core side busy", ports_axi_late);
+
+    // Cases the attempts must reach
+    for (int port = 0; port < 3; port++)
+      if (ports_last_hits[port] == 0 || ports_open_hits[port] == 0)
+        fail($sformatf("reset-ports: port %s never took a transfer on its last edge or its first edge open", ports_name(port)));
+    if (ports_last_hits[PORT_AW] + ports_last_hits[PORT_W] + ports_last_hits[PORT_AR] == 0)
+      fail("reset-ports: the AXI port never took a transfer on its last edge");
+    for (int port = 3; port < PORTS; port++)
+      if (ports_open_hits[port] == 0) fail($sformatf("reset-ports: %s never taken on the first edge open", ports_name(port)));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Test mode: both resets bypass their synchronizers, and every port closes and opens with
+  // the bypassed reset. Edge E is the first edge of the reset's own clock that samples the pin
+  // low, and edge R the first that samples it high again. The ports' closures reuse the
+  // reset-ports monitors with the edges of the test-mode table.
+
+  // Held resets last long enough for the core side to finish an access that it was serving
+  // when cfg_rst_n fell, so that the AXI port's first handshake after release is exact.
+  localparam int TEST_MODE_HOLD = 16;
+
+  // The edges are set this many cycles before the pins fall, so that an idle port's first
+  // offer, one cfg_clk edge ahead of its last edge, can come before the fall
+  localparam int TEST_MODE_LEAD = 4;
+
+  // The link drops its requests and the model its state on edge E. The tick's reset window
+  // is off in test mode, so the case does this itself.
+  task automatic test_mode_core_cleared();
+    request_t head;
+    while (cycle < ports_core_effect) @(negedge clk);
+    while (request_open.size() != 0) begin
+      head = request_open.pop_front();
+      if (head.keep) link_answer[head.tag] = 32'hdead_0000;
+    end
+    rsp_on_time = 1;
+    model_reset(cycle);
+    for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+  endtask
+
+  // Arguments as reset_ports_attempt. Pulses are counted in cycles of the reset's own clock.
+  task automatic reset_test_mode_attempt(int which, bit phase, real offset_ns, int width, int offer, bit axi_read, int order);
+    longint core_open;
+    longint cfg_open;
+    longint end_at;
+    watchdog_cycles = cycle + 6000;
+    ports_which = which;
+    ports_phase = phase;
+    ports_offset = offset_ns;
+    ports_width = width;
+    ports_offer = OFFER_BUSY;
+    ports_axi_read = axi_read;
+    ports_order = order;
+    ports_core = 0;
+    ports_cfg = 0;
+    ports_axi_reopened = 0;
+    ports_axi_last_taken = 0;
+    ports_axi_exact = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      ports_last[port] = NEVER;
+      ports_open[port] = NEVER;
+      ports_failed[port] = 0;
+    end
+    cycles(12);
+
+    // Idle ports: no new offers until nothing is open
+    if (offer != OFFER_BUSY) begin
+      ports_resume_core = NEVER;
+      ports_resume_axi = NEVER;
+      ports_offer = offer;
+      while (!(ports_axi_idle() && request_open.size() == 0)) @(negedge clk);
+      cycles(3);
+    end
+
+    // Edges of the cycle in which the pins fall
+    @(posedge clk);
+    #0.01;
+    if (cfg_clk != phase) begin
+      @(posedge clk);
+      #0.01;
+    end
+    ports_fall = cycle + TEST_MODE_LEAD;
+    ports_core = (which != 1);
+    ports_cfg = (which != 0);
+    ports_core_sample = ports_fall + 1;
+    ports_core_effect = ports_fall + 1;
+    ports_core_release = NEVER;
+    ports_cfg_sample = ports_cfg_edge_from(ports_fall + 1);
+    ports_cfg_effect = ports_cfg_sample;
+    ports_cfg_release = NEVER;
+
+    // Last edges: E, and for the AXI port under rst_n the first cfg_clk edge at or after E,
+    // also for a one-cycle pulse that no cfg_clk edge samples low
+    if (ports_core) begin
+      for (int port = 0; port < 3; port++) ports_last[port] = ports_core_effect;
+      for (int port = 3; port < PORTS; port++) ports_last[port] = ports_cfg_edge_from(ports_core_effect);
+    end
+    if (ports_cfg)
+      for (int port = 3; port < PORTS; port++)
+        if (ports_cfg_effect < ports_last[port]) ports_last[port] = ports_cfg_effect;
+    // A write offered one cfg_clk edge early must have its address taken on the last edge,
+    // because the port takes write data first
+    ports_axi_need_address = offer == OFFER_AT_LAST && !axi_read && phase;
+    ports_axi_address_taken = 0;
+    if (offer != OFFER_BUSY) begin
+      ports_first_kind = axi_read ? 2 : 1;
+      ports_resume_core = ports_core ? ports_last[PORT_EV0] : ports_fall + 2;
+      ports_resume_axi = ports_last[PORT_AW] - ((axi_read || ports_axi_need_address) ? 2 : 0);
+      if (offer == OFFER_AFTER_LAST) begin
+        ports_resume_core += 1;
+        ports_resume_axi = ports_last[PORT_AW] + (axi_read ? 0 : 2);
+      end
+    end
+    ports_watching = 1;
+    ports_attempts[which]++;
+
+    // Pins fall
+    repeat (TEST_MODE_LEAD) @(posedge clk);
+    #(offset_ns);
+    if (ports_core) begin
+      rst_n = 0;
+      core_reset_on = cycle;
+      core_reset_off = NEVER;
+    end
+    if (ports_cfg) begin
+      cfg_rst_n = 0;
+      cfg_reset_on = cycle;
+      cfg_reset_off = NEVER;
+    end
+
+    if (width > 0) begin
+      if (ports_core) begin
+        #(width * period_ns);
+        rst_n = 1;
+        core_reset_off = cycle;
+        ports_core_release = ports_core_effect + width;
+        for (int port = 0; port < 3; port++) ports_open[port] = ports_core_release + 1;
+        test_mode_core_cleared();
+      end
+      if (ports_cfg) begin
+        #((ports_core ? width : 2 * width) * period_ns);
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_effect + 2 * width;
+      end
+    end else begin
+      if (ports_core) test_mode_core_cleared();
+      cycles(TEST_MODE_HOLD);
+      @(negedge clk);
+      if (which == 2 && order == 2) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_edge_from(cycle + 1);
+        cycles(RELEASE_GAP_CORE_LATER);
+        @(negedge clk);
+      end
+      if (ports_core) begin
+        rst_n = 1;
+        core_reset_off = cycle;
+        model_reset(cycle);
+        for (int c = 0; c < CORES; c++) held_xirr[c].delete();
+        ports_core_release = cycle + 1;
+        for (int port = 0; port < 3; port++) ports_open[port] = ports_core_release + 1;
+      end
+      if (which == 2 && order == 1) begin
+        cycles(RELEASE_GAP_CFG_LATER);
+        @(negedge clk);
+      end
+      if (which == 1 || (which == 2 && order != 2)) begin
+        cfg_rst_n = 1;
+        cfg_reset_off = cycle;
+        ports_cfg_release = ports_cfg_edge_from(cycle + 1);
+      end
+    end
+
+    // Opening edges, exact where the core side is known to be idle
+    core_open = -1;
+    cfg_open = -1;
+    if (ports_core) core_open = ports_cfg_edge_from(ports_core_release + AXI_OPEN_AFTER_CORE_RELEASE);
+    if (ports_cfg) cfg_open = ports_cfg_release + 2;
+    for (int port = 3; port < PORTS; port++) ports_open[port] = (core_open > cfg_open) ? core_open : cfg_open;
+    ports_axi_exact = core_open > cfg_open || width == 0 || offer == OFFER_AFTER_LAST;
+
+    // Until every port has opened and taken its first transfer
+    end_at = ports_open[PORT_EV0];
+    if (!ports_core || ports_open[PORT_AW] > end_at) end_at = ports_open[PORT_AW];
+    while (cycle < end_at + 4 || !ports_axi_reopened) begin
+      if (cycle > ports_open[PORT_AW] + PORTS_REOPEN_LIMIT + 4) break;
+      @(negedge clk);
+    end
+    ports_watching = 0;
+    ports_axi_need_address = 0;
+    ports_offer = OFFER_BUSY;
+    ports_first_kind = 0;
+    ports_core = 0;
+    ports_cfg = 0;
+  endtask
+
+  task automatic test_reset_test_mode();
+    real offsets [3];
+    int attempt;
+    offsets = '{0.05, period_ns * 0.6, period_ns - 0.001};
+    ports_write = null;
+    ports_read = null;
+    ports_read_since_write = 1;
+    ports_first_kind = 0;
+    ports_offer = OFFER_BUSY;
+    ports_watching = 0;
+    ports_attempts = '{0, 0, 0};
+    ports_slverr = 0;
+    ports_last_slverr = 0;
+    ports_axi_late = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      ports_last_hits[port] = 0;
+      ports_open_hits[port] = 0;
+      ports_failures[port] = '{0, 0, 0};
+    end
+    rsp_hold = 0;
+    rsp_stall_percent = 0;
+    @(negedge clk);
+    test_mode = 1;
+    scan_en = 0;
+    cycles(4);
+    closing_traffic = 1;
+    fork
+      reset_axi_feed();
+    join_none
+    ports_driver = 1;
+    ports_case = "reset_test_mode";
+
+    // Case reset-test-mode: rst_n, cfg_rst_n and both in test mode, at each phase, held and
+    // as one- and two-cycle pulses, with the ports busy and idle
+    attempt = 0;
+    for (int which = 0; which < 3; which++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int width = 0; width < 3; width++) begin
+          for (int position = 0; position < 3; position++) begin
+            reset_test_mode_attempt(which, phase, offsets[position], width, OFFER_BUSY, 0, attempt % 3);
+            attempt++;
+          end
+          for (int offer = OFFER_AT_LAST; offer <= OFFER_AFTER_LAST; offer++) begin
+            for (int axi_read = 0; axi_read < 2; axi_read++) begin
+              reset_test_mode_attempt(which, phase, offsets[(offer + axi_read) % 3], width, offer, axi_read, attempt % 3);
+              attempt++;
+            end
+          end
+        end
+      end
+    end
+
+    // Drain
+    closing_traffic = 0;
+    @(posedge clk);
+    drop_queued();
+    ports_offer = OFFER_AT_LAST;
+    ports_resume_axi = NEVER;
+    while (!ports_axi_idle() && cycle < watchdog_cycles - 100) @(negedge clk);
+    ports_driver = 0;
+    ports_pause = 0;
+    ports_offer = OFFER_BUSY;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    @(negedge clk);
+    test_mode = 0;
+    watchdog_cycles = cycle + 2000;
+
+    $display("reset-test-mode: %0d attempts of rst_n, %0d of cfg_rst_n, %0d of both", ports_attempts[0], ports_attempts[1],
+             ports_attempts[2]);
+    for (int port = 0; port < PORTS; port++)
+      $display("reset-test-mode: %s, handshakes on the last edge %0d, on the first edge open %0d, faults under rst_n %0d, cfg_rst_n %0d, both %0d",
+               ports_name(port), ports_last_hits[port], ports_open_hits[port], ports_failures[port][0], ports_failures[port][1],
+               ports_failures[port][2]);
+    $display("reset-test-mode: %0d AXI accesses answered SLVERR across rst_n, %0d of them taken on the last edge", ports_slverr,
+             ports_last_slverr);
+    $display("reset-test-mode: AXI port open up to %0d cycles late where cfg_rst_n may leave the core side busy", ports_axi_late);
+
+    // Cases the attempts must reach
+    for (int port = 0; port < 3; port++)
+      if (ports_last_hits[port] == 0 || ports_open_hits[port] == 0)
+        fail($sformatf("reset-test-mode: port %s never took a transfer on its last edge or its first edge open", ports_name(port)));
+    if (ports_last_hits[PORT_AW] + ports_last_hits[PORT_W] + ports_last_hits[PORT_AR] == 0)
+      fail("reset-test-mode: the AXI port never took a transfer on its last edge");
+    if (ports_last_slverr == 0) fail("reset-test-mode: no access taken on the AXI port's last edge under rst_n");
+    for (int port = 3; port < PORTS; port++)
+      if (ports_open_hits[port] == 0) fail($sformatf("reset-test-mode: %s never taken on the first edge open", ports_name(port)));
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // ECC: corrected single errors, uncorrectable double errors, writes against the scrub
   task automatic test_ecc();
     bit [31:0] data;
