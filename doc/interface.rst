@@ -575,9 +575,16 @@ response comes after the second step. Each entry resets to priority 0xFF, target
 mask 1, edge, software 0.
 
 Error flags and the last error source are set by the sweep and by table reads. The sweep
-checks every entry, masked or not. When one
-row shows several errors, the lowest bank is reported and the others are found in later
-sweeps. A flag set in the same cycle as a write that clears it stays set. ``ECC_INJECT``
+checks every entry, masked or not, and reports at most one error for the banks that it
+reads in one cycle, which are a whole row at LANES = 24 and half a row (banks 0 to 11 or
+12 to 23) at LANES = 12. Of those banks the lowest with a correctable error is reported,
+or the lowest with an uncorrectable error when none is correctable. The others are found
+in later sweeps. For example, with an uncorrectable entry in bank 9 and a correctable one
+in bank 16 of row 36 (sources 873 and 880) at LANES = 24, source 880 is reported and
+rewritten first, and source 873 is reported in every sweep after that. At LANES = 12 the
+two halves of a row are reported in separate cycles, so with uncorrectable entries in
+banks 2 and 17 of row 7 (sources 170 and 185) ``ECC_SOURCE`` reads source 185 after every
+sweep. A flag set in the same cycle as a write that clears it stays set. ``ECC_INJECT``
 is cleared by ``rst_n``, applies only to table writes from the AXI port (never to scrubs or
 initialization), and the trigger copy takes the trigger bit as written.
 

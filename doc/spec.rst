@@ -321,7 +321,10 @@ any table traffic. In a stalled cycle the sweep reads nothing and its row counte
 a table write and a sweep read never meet on an entry: the sweep reads the entry after the
 write.
 
-A sweep that finds a correctable error reports the bank and row alone. The engine re-reads
+Of the banks read in one cycle, the sweep reports a correctable error ahead of an
+uncorrectable one, because only a correctable report leads to a rewrite, and an entry that
+is never rewritten would otherwise hide every error above it. A sweep that finds a
+correctable error reports the bank and row alone. The engine re-reads
 that entry, corrects it and writes it back, and nothing else writes that entry between the
 read and the write, because the engine serves one operation at a time. A scrub therefore
 cannot write back an older value over a newer table write (second review, case 5). A

@@ -56,6 +56,8 @@ module intc_scanner
   logic [LANES-1:0]      error_uncorrectable;
   logic [5:0]            error_row;
   logic                  error_half;
+  logic [LANES-1:0]      correctable_lanes;
+  logic [LANES-1:0]      report_set;
   logic [4:0]            report_lane;
   logic                  report_uncorrectable;
 
@@ -212,7 +214,7 @@ module intc_scanner
     assign cand_half = 1'b0;
   end
 
-  // Error report, lowest bank first, one cycle after the candidates to keep the bank search off the decode path
+  // Error report, one cycle after the candidates to keep the bank search off the decode path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_lanes <= '0;
@@ -234,16 +236,23 @@ module intc_scanner
     assign error_half = 1'b0;
   end
 
+  // A correctable error goes first, since only a correctable report leads to a scrub: the
+  // lowest correctable lane if there is one, else the lowest uncorrectable lane. An
+  // uncorrectable entry is never rewritten, so reporting it ahead would hide every
+  // correctable error above it in the banks read in that cycle.
+  assign correctable_lanes = error_lanes & ~error_uncorrectable;
+  assign report_set = correctable_lanes != '0 ? correctable_lanes : error_lanes;
+
   always_comb begin
     report_lane = 5'd0;
-    report_uncorrectable = 1'b0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (error_lanes[lane]) begin
+      if (report_set[lane]) begin
         report_lane = 5'(lane);
-        report_uncorrectable = error_uncorrectable[lane];
       end
     end
   end
+
+  assign report_uncorrectable = error_lanes != '0 && correctable_lanes == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

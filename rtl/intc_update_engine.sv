@@ -98,6 +98,12 @@ module intc_update_engine
   logic                  granted;
   logic                  retarget_ready;
   logic                  table_start;
+  logic                  scrub_start;
+  logic                  scrub_end;
+  logic                  access_busy;
+  logic                  access_busy_next;
+  logic                  scrub_busy;
+  logic                  scrub_busy_next;
 
   assign granted = state == ENGINE_ACCESS && engine_grant;
   assign retarget_ready = retarget_wait && retarget_step == RETARGET_READY;
@@ -307,15 +313,27 @@ module intc_update_engine
   assign corrected_word = read_word ^ flip;
   assign uncorrectable = syndrome != '0 && flip == '0;
 
+  // Busy: a table access from its request to its response, and a scrub from the cycle the
+  // engine takes it to its last cycle, which is the granted rewrite, or the check when the
+  // word read back needs none
+  assign scrub_start = state == ENGINE_IDLE && !init_busy && !table_start && scrub_valid;
+  assign scrub_end = op_scrub && ((granted && op_write) || (state == ENGINE_CORRECT && flip == '0));
+  assign access_busy_next = (access_busy || table_request) && !table_response;
+  assign scrub_busy_next = scrub_start || (scrub_busy && !scrub_end);
+
   // Responses, error reports and trigger copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      access_busy <= 1'b0;
+      scrub_busy <= 1'b0;
       table_busy <= 1'b0;
       table_response <= 1'b0;
       ecc_valid <= 1'b0;
       trigger_write <= 1'b0;
     end else begin
-      table_busy <= (table_busy || table_request) && !table_response;
+      access_busy <= access_busy_next;
+      scrub_busy <= scrub_busy_next;
+      table_busy <= access_busy_next || scrub_busy_next;
       table_response <= (granted && op_write && !op_scrub && op_final) || (state == ENGINE_CORRECT && !op_scrub);
       ecc_valid <= state == ENGINE_CORRECT && syndrome != '0;
       trigger_write <= granted && op_write && !op_scrub;
