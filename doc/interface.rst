@@ -351,7 +351,9 @@ A reset of one domain alone does the following, with the last edges of functiona
        ``cfg_clk`` edge before E, and an access whose answer had not reached the
        configuration side by edge E gets SLVERR.
        After release the table is initialized (every entry masked, priority 0xFF) in 64
-       cycles, and the AXI port takes accesses again once that ends.
+       cycles, and the AXI port takes accesses again once that ends. The first AXI
+       handshake after the core reset falls on edge R + 66 or R + 67 of ``clk``, by the
+       phase of ``cfg_clk``.
    * - ``cfg_rst_n``
      - Clears the AXI slave and the configuration side of the bridge. The AXI port takes its
        last access on E - 1 (of ``cfg_clk``). An access taken on E - 1 or E - 2 is dropped
@@ -387,10 +389,11 @@ gets exactly one response, in the order of the requests, with ``link_rsp_core`` 
 request's core. The link takes one request a cycle and answers it in the second cycle after
 it is taken, unless responses are held back. The queue holds three responses.
 ``link_req_ready`` falls while the response queue is full, which happens only when
-``link_rsp_ready`` is held low, and on edge E - 1 of a core reset (on E in test mode, see
-Clocks and resets). A request is answered when its response handshake completes. A request
-whose response has not been taken by edge E of ``rst_n`` is dropped with its response, since
-the link is reset.
+``link_rsp_ready`` is held low. Outside reset, ``link_req_ready`` is high on an edge exactly
+when fewer than three requests taken on earlier edges are still unanswered. It also falls
+on edge E - 1 of a core reset (on E in test mode, see Clocks and resets). A request is
+answered when its response handshake completes. A request whose response has not been
+taken by edge E of ``rst_n`` is dropped with its response, since the link is reset.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +467,9 @@ AXI4-Lite port
 --------------
 
 Addresses are byte addresses of 32-bit registers; the two low address bits are ignored.
-The port serves one access at a time. When a complete write (address and data) and a read
-address are both waiting, the write is served first. Responses are OKAY (0), SLVERR (2)
+The port serves one access at a time. A read address is taken on the ``cfg_clk`` edge
+after one on which it was valid, the port idle and no write data valid or held. Otherwise
+a write whose data is valid or held is served first. Responses are OKAY (0), SLVERR (2)
 or DECERR (3):
 
 * an address that holds no register gets DECERR, and a write there has no effect, whatever
@@ -498,7 +502,8 @@ write-one-to-set (W1S) and write-one-to-clear (W1C).
      - 0x0004
      - R
      - init_busy[0], bist_active[1], table_busy[2] (a table access or scrub in progress);
-       the first two read 0 through this port, which is closed while they are set
+       init_busy reads 0 through this port, and bist_active reads 1 only in a read taken
+       as a BIST starts, before the port closes
    * - ERRORS
      - 0x0008
      - W1C
@@ -674,7 +679,8 @@ Where requests meet
        sweep reads the entry afterwards
    * - accept or reject and the sweep result load at one presenter
      - the request acts on the old candidate, then the new result loads; a result equal
-       to a source that this presenter accepted since the load before last is dropped
+       to a source that this presenter accepted since the load before last is dropped,
+       and a dropped result leaves the presenter with no candidate
    * - AXI write and read both waiting
      - the write is served first
    * - two link requests

@@ -20,8 +20,10 @@ example source 100 is bank 4, row 4, and its XISR is 116.
 An entry is 28 bits: 22 data bits (priority, target, mask, trigger, software, and a zero in
 the queued position) under a Hsiao SEC-DED (28,22) code. Each data bit has a distinct
 odd-weight column of the check matrix: the 20 columns of weight three in lexicographic
-order of their bit positions, then the two first columns of weight five. The check bits
-are stored in bits 27:22. The decoder's syndrome is the recomputed check bits XOR the
+order of their bit positions, then the two first columns of weight five. Data bit i has
+the i-th column, and bit j of a column is check bit j, stored in entry bit 22 + j, so the
+columns run {0,1,2}, {0,1,3}, ..., {3,4,5}, then {0,1,2,3,4} and {0,1,2,3,5}. The check
+bits are stored in bits 27:22. The decoder's syndrome is the recomputed check bits XOR the
 stored ones:
 
 .. list-table::
@@ -358,7 +360,8 @@ one cycle after the sweep sampled row 0. It waits 64 cycles for the row to come 
    * - limit
      - 140
 
-The bound holds without table traffic. Each engine stall inside the window adds a cycle,
+At ``LANES`` = 12 the missed row costs 255 cycles, so the bound is 268. The bound holds
+without table traffic. Each engine stall inside the window adds a cycle,
 at most one in eight, so the limit is measured with the table idle (finding 10). It also
 assumes that the same core has not accepted the source in the last two load intervals.
 Otherwise the stale-result rule can drop the first result once, and the event is
