@@ -720,24 +720,24 @@ and the first column east of the banks. The rows in the gaps of the west bank co
 five clusters of their own at x = 8.4 um, below, above and in three gaps of the column, which
 also serve the AXI slave and the event ports on the west edge. Two more stand beside the
 core reset's synchronizer and beside the TAP and the BIST controller. The configuration
-reset's synchronizer lies in a gap of the west bank column, and one of the five west
-clusters is planned at it. The 37 clusters hold 703 spares and 74 tie cells, 777 cells,
-0.87% of release 1.2's 89,674 placed cells.
+reset's synchronizer lies at the west bank column, and one of the five west clusters stands
+beside it. The clusters at the two synchronizers are planned at the cell that drives each
+reset, so they follow the placement. The 37 clusters hold 703 spares and 74 tie cells, 777
+cells, 0.87% of the block's 89,237 placed cells in r13.
 
-The stage takes for each cluster the free sites nearest its planned point, found by a query
-of the rows, the placed cells and the placement blockages, with fill counted as free. The
-cells of a cluster must lie within 10 um of its centre, half the reach. Each spare's inputs
-go to one of the cluster's two tie cells in turn and its outputs stay open. Spares and ties
+The spare stage runs on the routed and filled layout and writes the final database. It
+takes for each cluster the free sites nearest its planned point, found by a query of the
+rows, the placed cells and the placement blockages, with fill counted as free. The cells
+of a cluster must lie within 10 um of its centre, half the reach. Each spare's inputs go
+to one of the cluster's two tie cells in turn and its outputs stay open. Spares and ties
 are fixed in place and marked dont_touch, and they are on no scan chain and no clock tree.
-Every cell of release 1.2 is locked during the stage, fill is taken out only under a new
-cell and made again beside it, and only the 74 tie nets are routed. Each of the 37 inputs of
-a cluster, 1,369 in all, needs a via and an M2 stub at its pin, where the router may move a
-neighbouring wire, so the plan allows one moved neighbouring net for each, 1,443 rerouted
-nets at most. The stage fails when a standard cell lies more than 20 um from every
-cluster's centre.
+Every other cell is locked during the stage, fill is taken out only under a new cell and
+made again beside it, and only the 74 tie nets are routed, where the router may move a
+neighbouring wire beside each of the 1,369 spare inputs. The stage fails when a standard
+cell lies more than 20 um from every cluster's centre.
 
 The table of clusters with their planned and placed centres and cells by function is written
-by the stage (``make eco3-final``, ``spares.txt``) and kept with run record e03.
+by the stage (``make final``, ``spares.txt``) and kept with the run record of each layout.
 
 Power grid
 ----------

@@ -1,5 +1,5 @@
-# Physical flow from the placed database: clock tree, routing, ECO, finish,
-# GDS, picture and hand-off views. Included by the top Makefile after
+# Physical flow from the placed database: clock tree, routing, ECO, fill, spare
+# cells, GDS, picture and hand-off views. Included by the top Makefile after
 # flow/flow.mk, whose stamp and run_stage it uses.
 
 CTS_DIR := $(BUILD)/cts
@@ -69,22 +69,48 @@ $(ROUTE_DIR)/$(TOP).v $(ROUTE_DIR)/eco.odb $(ROUTE_DIR)/eco.spef: $(ROUTE_DIR)/e
 
 eco: $(ROUTE_DIR)/eco.def
 
-# Fill, final database, DEF, netlist and parasitics
-FINAL_INPUTS = $(ROUTE_DIR)/eco.def $(BACK_SDC_FILES) flow/finish.tcl flow/settings/finish.tcl \
+# Fill, with the database, DEF, netlist and parasitics
+FINISH_DIR := $(BUILD)/finish
+FINISH_INPUTS = $(ROUTE_DIR)/eco.def $(BACK_SDC_FILES) flow/finish.tcl flow/settings/finish.tcl \
     scripts/clock_report.tcl $(BACK_FILES)
 
-$(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/eco.def FORCE
-	$(call stamp,$(FINAL_INPUTS))
+$(FINISH_DIR)/finish.sha256: $(ROUTE_DIR)/eco.def FORCE
+	$(call stamp,$(FINISH_INPUTS))
 
-$(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/final.sha256
+$(FINISH_DIR)/$(TOP).def: $(FINISH_DIR)/finish.sha256
 	$(call run_stage,flow/finish.tcl,$(@D)/$(TOP).odb $@ $(@D)/$(TOP).v $(@D)/$(TOP).spef $(@D)/summary.txt,\
 	    ROUTED_DB=$(ROUTE_DIR)/eco.odb SDC=$(BACK_SDC))
 
-$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/$(TOP).def
+$(FINISH_DIR)/$(TOP).v $(FINISH_DIR)/$(TOP).spef $(FINISH_DIR)/$(TOP).odb: $(FINISH_DIR)/$(TOP).def
+	@test -s $@ || { echo "missing $@"; exit 1; }
+
+$(FINISH_DIR)/check.txt: $(FINISH_DIR)/$(TOP).def scripts/check_route.py $(wildcard $(PENDING))
+	$(call check_stage,final,--log $(@D)/finish.log --skip overflow_tracks)
+
+# Spare cells on the filled database, placed on free sites with every other cell
+# locked; only their tie nets are routed. This is the final database.
+SPARE_PLAN := flow/settings/spares.tcl
+FINAL_INPUTS = $(FINISH_DIR)/$(TOP).def $(SPARE_PLAN) $(BACK_SDC_FILES) flow/spares.tcl flow/settings/route.tcl \
+    flow/settings/finish.tcl scripts/clock_report.tcl $(BACK_FILES)
+
+$(FINAL_DIR)/final.sha256: $(FINISH_DIR)/$(TOP).def FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/final.sha256 | $(FINISH_DIR)/check.txt
+	$(call run_stage,flow/spares.tcl,$(@D)/$(TOP).odb $@ $(@D)/$(TOP).v $(@D)/$(TOP).spef $(@D)/summary.txt $(@D)/spares.csv,\
+	    FILLED_DB=$(FINISH_DIR)/$(TOP).odb FILLED_SPEF=$(FINISH_DIR)/$(TOP).spef SPARE_PLAN=$(SPARE_PLAN) SDC=$(BACK_SDC))
+	@paste $(@D)/spares_before.txt $(@D)/summary.txt
+
+$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/spares.csv: $(FINAL_DIR)/$(TOP).def
 	@test -s $@ || { echo "missing $@"; exit 1; }
 
 $(FINAL_DIR)/check.txt: $(FINAL_DIR)/$(TOP).def scripts/check_route.py $(wildcard $(PENDING))
-	$(call check_stage,final,--log $(@D)/finish.log --skip overflow_tracks)
+	$(call check_stage,final,--log $(@D)/spares.log --skip overflow_tracks)
+
+# The table of spare cells by cluster and function, which fails on a cluster spread
+# wider than the plan allows
+$(FINAL_DIR)/spares.txt: $(FINAL_DIR)/spares.csv scripts/spare_table.py scripts/text_table.py
+	python3 scripts/spare_table.py --spread 10 $< > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # GDS: the cells' layouts merged into the DEF; the SRAM has a LEF and no layout
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
@@ -101,7 +127,7 @@ $(FINAL_DIR)/$(TOP).png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl flow/settings/
 	    < /dev/null > $(@D)/picture.log 2>&1 || true
 	@test -s $@ || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-final: $(FINAL_DIR)/check.txt $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png
+final: $(FINAL_DIR)/check.txt $(FINAL_DIR)/spares.txt $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).png
 
 # Hand-off views: a timing model with its leakage and clock insertion at each
 # corner, each in a session of its own, and at the slow corner the abstract and

@@ -173,7 +173,7 @@ $(HANDOFF_DIR)/manifest.json: $(HANDOFF_DIR)/README.txt FORCE
 	    $(patsubst $(HANDOFF_DIR)/%,--file %,$(HANDOFF_FILES) $<) \
 	    $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS) --previous-label $(HANDOFF_PREVIOUS_LABEL)) --out $@
 
-# The release's own hand-off; make handoff (eco/eco.mk) builds the current release's
+# The release's own hand-off; make handoff builds it from the final database
 handoff-release: views $(HANDOFF_DIR)/manifest.json
 
 # The hand-off's own checks, each seen failing on a damaged input

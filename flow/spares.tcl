@@ -1,13 +1,12 @@
-# Spare cells on the release's final database (release 1.3). Each cluster of the
-# plan takes the free sites nearest its point, found by a query of the rows, the
-# placed cells and the placement blockages; fill counts as free. Every cell of the
-# release is locked, fill is taken out only where a spare goes and made again
-# there, and only the new tie nets are routed.
+# Spare cells on the filled database. Each cluster of the plan takes the free sites
+# nearest its point, found by a query of the rows, the placed cells and the placement
+# blockages; fill counts as free. Every placed cell is locked, fill is taken out only
+# where a spare goes and made again there, and only the new tie nets are routed.
 
 source [file dirname [file normalize [info script]]]/backend.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/finish.tcl
-load_corners $::env(RELEASE_DB)
+load_corners $::env(FILLED_DB)
 set_thread_count $route_threads
 set reports $::env(STAGE_DIR)
 set top $::env(TOP)
@@ -20,9 +19,26 @@ foreach {layer adjustment} $route_adjustments {
 set ::clock_tree_built 1
 read_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RELEASE_SPEF)
+  read_spef -corner $corner $::env(FILLED_SPEF)
 }
 source $::env(SPARE_PLAN)
+
+# A cluster planned at a cell takes that cell's centre as its point, so that it follows
+# the placement
+set planned {}
+foreach {cluster px_um py_um reason} $spare_clusters {
+  if {![string is double -strict $px_um]} {
+    set anchor [$block findInst $px_um]
+    if {$anchor eq "NULL"} {
+      error "spares: cluster $cluster is planned at $px_um, which is not in the design"
+    }
+    lassign [box_center [$anchor getBBox]] x y
+    set px_um [format %.2f [expr {double($x) / $dbu}]]
+    set py_um [format %.2f [expr {double($y) / $dbu}]]
+  }
+  lappend planned $cluster $px_um $py_um $reason
+}
+set spare_clusters $planned
 write_summary $reports/spares_before.txt [concat [timing_figures] [design_figures]]
 
 proc is_fill {inst} {
@@ -149,7 +165,7 @@ proc nearest_site {px py width} {
   list $index $x [expr {$row_y0 + $index * $row_height}] $orient
 }
 
-# Every cell of the release keeps its place, fill too until it is taken out
+# Every placed cell keeps its place, fill too until it is taken out
 set already_locked [dict create]
 foreach inst [$block getInsts] {
   switch [$inst getPlacementStatus] {
@@ -254,7 +270,7 @@ foreach net $tie_nets {
   $net setDoNotTouch 1
 }
 
-# The legalizer runs with the release's cells locked: it must move nothing
+# The legalizer runs with every other cell locked: it must move nothing
 detailed_placement
 foreach spare $spares {
   lassign $spare cluster name master index x y orient

@@ -114,12 +114,12 @@ reason = "In test mode the tester drives the synchronous resets straight from th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "Outside pin, asserted and released through the two-flop reset synchronizer in the clk domain"
+reason = "Outside pin, asserted and released through the two-flop reset synchronizer in the clk domain, whose second stage then passes two more flops to the core's reset and goes straight to the AXI port's ready logic; the third flop of the chain closes the event ports and the link"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-reason = "Outside pin, asserted and released through the two-flop reset synchronizer in the cfg_clk domain"
+reason = "Outside pin, asserted and released through the two-flop reset synchronizer in the cfg_clk domain, whose output passes one more flop to the configuration side's reset and closes the AXI port"
 
 [[crossing]]
 scheme = "other"

@@ -35,3 +35,19 @@ sim: $(TB_BINARY)
 	test $$failed -eq 0
 
 .PHONY: sim
+
+# Unit bench of the reset synchronizer: in test mode every output follows the pin at once,
+# outside it each follows its flops. Two faults of the early copies show at no port, so
+# the full bench cannot see them.
+UNIT_DIR ?= build/unit
+
+$(UNIT_DIR)/obj/reset_sync_tb: tb/kit_cell_models.sv rtl/intc_reset_sync.sv tests/reset_sync_tb.sv
+	@mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module reset_sync_tb \
+	    --Mdir $(UNIT_DIR)/obj -o reset_sync_tb $^ > $(UNIT_DIR)/build.log 2>&1 || { tail -n 40 $(UNIT_DIR)/build.log; exit 1; }
+
+unit-sim: $(UNIT_DIR)/obj/reset_sync_tb
+	@$< > $(UNIT_DIR)/reset_sync.log 2>&1; tail -n 1 $(UNIT_DIR)/reset_sync.log; \
+	grep -q "^BENCH PASS" $(UNIT_DIR)/reset_sync.log && ! grep -q "^BENCH FAIL" $(UNIT_DIR)/reset_sync.log
+
+.PHONY: unit-sim
