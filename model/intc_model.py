@@ -1,4 +1,4 @@
-"""Cycle-level reference model of Adapazari-INTC at LANES = 24."""
+"""Cycle-level reference model of Adapazari-INTC, at 24 scan lanes or 12."""
 
 import sys
 from collections import deque
@@ -12,8 +12,12 @@ import ecc  # noqa: E402
 import regmap as rm  # noqa: E402
 from regmap import Access  # noqa: E402
 
-LANES = 24
-ROWS = rm.SOURCES // LANES
+BANKS = rm.BANKS
+ROWS = rm.ROWS
+
+# Scan lanes, the planned count first
+LANES = BANKS
+LANE_CHOICES = (BANKS, BANKS // 2)
 SOURCES = rm.SOURCES
 CORES = rm.CORES
 PRIORITY_NONE = 0xFF
@@ -21,7 +25,7 @@ OKAY, SLVERR, DECERR = 0, 2, 3
 ADDRESS_MASK = 0xFFFC
 FULL_STROBE = 0xF
 
-assert LANES == rm.BANKS and ROWS == rm.ROWS
+assert BANKS * ROWS == SOURCES
 
 
 # Field access
@@ -57,7 +61,7 @@ ENTRY_WRITABLE = fields_mask(f for f in rm.ENTRY if f.name not in ENTRY_READ_ONL
 ENTRY_RESET = sum(f.reset << f.lsb for f in rm.ENTRY if f.name not in ENTRY_READ_ONLY)
 ENTRY_RESET_WORD = ecc.encode(ENTRY_RESET)
 CHECK_MASK = ENTRY["check"].mask
-ROW_MASK = (1 << LANES) - 1
+ROW_MASK = (1 << BANKS) - 1
 WORD_MASK = (1 << rm.ENTRY_BITS) - 1
 
 
@@ -182,12 +186,12 @@ class SourceState:
 
     @staticmethod
     def bit(vector, source):
-        row, lane = divmod(source, LANES)
+        row, lane = divmod(source, BANKS)
         return (vector[row] >> lane) & 1
 
     @staticmethod
     def put(vector, source, value):
-        row, lane = divmod(source, LANES)
+        row, lane = divmod(source, BANKS)
         if value:
             vector[row] |= 1 << lane
         else:
@@ -240,33 +244,33 @@ class SourceTable:
 
     @staticmethod
     def location(source):
-        return source % LANES, source // LANES
+        return source % BANKS, source // BANKS
 
     def store(self, source, word, refresh=True):
         stuck_low, stuck_high = self.faults.get(source, (0, 0))
         self.words[source] = ((word & ~stuck_low) | stuck_high) & WORD_MASK
         if refresh:
-            self.refresh_row(source // LANES)
+            self.refresh_row(source // BANKS)
 
     def refresh_all(self):
         for row in range(ROWS):
             self.refresh_row(row)
 
     def refresh_row(self, row):
-        """Recompute what the sweep sees in one row: eligible lanes and ECC findings."""
+        """Recompute what the sweep sees in one row: eligible banks and ECC findings."""
         ready = 0
         errors = []
-        for lane in range(LANES):
-            source = row * LANES + lane
+        for bank in range(BANKS):
+            source = row * BANKS + bank
             data, status = decode(self.words[source])
             priority = get_field(data, ENTRY["priority"])
             self.priority[source] = priority
             self.target[source] = get_field(data, ENTRY["target"])
             if status != "ok":
-                errors.append((lane, status))
+                errors.append((bank, status))
             if status != "uncorrectable" and not get_field(data, ENTRY["mask"]) \
                     and priority != PRIORITY_NONE:
-                ready |= 1 << lane
+                ready |= 1 << bank
         self.row_ready[row] = ready
         self.row_errors[row] = tuple(errors)
 
@@ -274,13 +278,18 @@ class SourceTable:
 class Sweep:
     """Row counter, per-core accumulators and the result pipeline to the presenters."""
 
-    def __init__(self, timing):
+    def __init__(self, timing, lanes=LANES):
+        if lanes not in LANE_CHOICES:
+            raise ValueError("scan lanes must be one of %s, not %r" % (LANE_CHOICES, lanes))
         self.timing = timing
+        self.lanes = lanes
+        self.halves = BANKS // lanes
         self.stop()
 
     def stop(self):
         self.running = False
         self.row = 0
+        self.half = 0
         self.start_cycle = None
         self.best = {}
         self.results = deque()
@@ -293,16 +302,26 @@ class Sweep:
         """Stop reading rows; results already in the pipeline still arrive."""
         self.running = False
         self.row = 0
+        self.half = 0
         self.best = {}
 
+    def findings(self, table, row, half):
+        """ECC findings of the banks read in this cycle, lowest bank first."""
+        first = half * self.lanes
+        return tuple(item for item in table.row_errors[row]
+                     if first <= item[0] < first + self.lanes)
+
     def step(self, cycle, state, table):
+        """Read one row, or half a row at 12 lanes, and return the row and its findings."""
         row = self.row
-        if row == 0:
+        half = self.half
+        if row == 0 and half == 0:
             self.start_cycle = cycle
             self.best = {}
 
-        lanes = table.row_ready[row] & state.pending[row] & ~state.active[row]
-        base = row * LANES
+        read_mask = ((1 << self.lanes) - 1) << (half * self.lanes)
+        lanes = table.row_ready[row] & state.pending[row] & ~state.active[row] & read_mask
+        base = row * BANKS
         best = self.best
         while lanes:
             low = lanes & -lanes
@@ -314,12 +333,13 @@ class Sweep:
             if held is None or priority < held[0]:
                 best[core] = (priority, source)
 
-        if row == ROWS - 1:
+        last_half = half == self.halves - 1
+        if row == ROWS - 1 and last_half:
             self.results.append((cycle + self.timing.result_delay - 1, self.start_cycle, best))
-            self.row = 0
-        else:
-            self.row = row + 1
-        return row, table.row_errors[row]
+        self.half = 0 if last_half else half + 1
+        if last_half:
+            self.row = (row + 1) % ROWS
+        return row, self.findings(table, row, half)
 
     def due(self, cycle):
         if self.results and self.results[0][0] == cycle:
@@ -533,8 +553,8 @@ class UpdateEngine:
     def _init_row(self, op):
         table = self.model.table
         state = self.model.state
-        for lane in range(LANES):
-            table.store(op.row * LANES + lane, ENTRY_RESET_WORD, refresh=False)
+        for bank in range(BANKS):
+            table.store(op.row * BANKS + bank, ENTRY_RESET_WORD, refresh=False)
         table.refresh_row(op.row)
         state.trigger[op.row] = ROW_MASK if ENTRY["trigger"].reset else 0
         op.row += 1
@@ -651,8 +671,8 @@ class Bist:
         table = self.model.table
         kind, value = operation
         word = WORD_MASK if value else 0
-        for bank in range(LANES):
-            source = row * LANES + bank
+        for bank in range(BANKS):
+            source = row * BANKS + bank
             if kind == "w":
                 table.store(source, word, refresh=False)
             elif table.words[source] != word:
@@ -708,7 +728,7 @@ class Tap:
             return rm.TAP_IDCODE
         if name == "MBIST_STATUS":
             bist = self.model.bist
-            return bist.fail | (bist.done << LANES) | (bist.running << (LANES + 1))
+            return bist.fail | (bist.done << BANKS) | (bist.running << (BANKS + 1))
         return 0
 
     def clock(self, tms, tdi):
@@ -851,12 +871,12 @@ class AxiPort:
 class Intc:
     """The whole block, advanced one core clock cycle per step()."""
 
-    def __init__(self, timing=None, **overrides):
+    def __init__(self, timing=None, lanes=LANES, **overrides):
         self.timing = timing or Timing(**overrides)
         self.cycle = 0
         self.state = SourceState()
         self.table = SourceTable()
-        self.sweep = Sweep(self.timing)
+        self.sweep = Sweep(self.timing, lanes)
         self.presenters = [Presenter() for _ in range(CORES)]
         self.link = Link(self.timing.response_depth)
         self.ports = [EventPort(), EventPort()]
@@ -1038,7 +1058,7 @@ class Intc:
         sweep_started = False
         if self.sweep.running and not stalled:
             row, findings = self.sweep.step(cycle, self.state, self.table)
-            sweep_started = row == 0
+            sweep_started = self.sweep.start_cycle == cycle
             if findings:
                 self.reports.append((cycle + timing.report_delay, row, findings))
         self._error_reports(cycle)
@@ -1139,7 +1159,7 @@ class Intc:
     def _register_read(self, reg, index):
         if reg.name == "INFO":
             values = {f.name: f.reset for f in reg.fields}
-            values["lanes"] = LANES
+            values["lanes"] = self.sweep.lanes
             return pack(reg.fields, **values)
         if reg.name == "STATUS":
             return pack(reg.fields, init_busy=self.init_busy, bist_active=self.bist.running,
@@ -1174,19 +1194,22 @@ class Intc:
     def _set_error(self, name):
         self.errors |= field_of("ERRORS", name).mask
 
+    # Of the banks read in one cycle, the lowest correctable error is reported ahead of any
+    # uncorrectable one. Only a correctable report is scrubbed, so an uncorrectable entry
+    # reported first would hide the errors above it in every sweep.
     def _error_reports(self, cycle):
         while self.reports and self.reports[0][0] <= cycle:
             _, row, findings = self.reports.popleft()
-            lane, status = findings[0]
-            source = row * LANES + lane
-            uncorrectable = status == "uncorrectable"
+            corrected = [bank for bank, status in findings if status == "corrected"]
+            uncorrectable = not corrected
+            bank = min(corrected) if corrected else min(bank for bank, _ in findings)
+            source = row * BANKS + bank
             self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
             self.ecc_source = pack(REGISTER["ECC_SOURCE"].fields, source=source,
                                    uncorrectable=uncorrectable)
-            corrected = [lane for lane, status in findings if status == "corrected"]
-            if corrected and self.sweep.running and not self.engine.busy \
+            if not uncorrectable and self.sweep.running and not self.engine.busy \
                     and self.bridge.request is None:
-                self.engine.start(Operation("scrub", row * LANES + corrected[0]))
+                self.engine.start(Operation("scrub", source))
 
     # Test access port and back doors
 

@@ -263,6 +263,241 @@ def test_double_bit_error_is_never_presented(bench):
     assert bench.read_register("ECC_SOURCE") == (im.OKAY, source_field.mask | 301)
 
 
+# ECC reports of the banks read in one cycle
+
+CORRECTABLE_FLIP = 1 << 5
+UNCORRECTABLE_FLIP = (1 << 2) | (1 << 17)
+REPORTED_UNCORRECTABLE = im.field_of("ECC_SOURCE", "uncorrectable").mask
+ECC_CORRECTED = im.field_of("ERRORS", "ecc_corrected").mask
+ECC_UNCORRECTABLE = im.field_of("ERRORS", "ecc_uncorrectable").mask
+
+
+def record_error_reports(model):
+    """Log (cycle, ECC_SOURCE) of every sweep report as it lands."""
+    model.error_log = []
+    report = model._error_reports
+
+    def recording(cycle):
+        due = sum(1 for when, _, _ in model.reports if when <= cycle)
+        report(cycle)
+        assert due <= 1, f"{due} reports in cycle {cycle}"
+        if due:
+            model.error_log.append((cycle, model.ecc_source))
+
+    model._error_reports = recording
+
+
+def ecc_sweeps(flips, lanes=LANES, model_class=im.Intc, sweeps=4):
+    """Store masked entries with the given bit flips, then after every sweep read ECC_SOURCE
+    and ERRORS, clear ERRORS and note which entries hold their correct codeword again."""
+    model = model_class() if lanes == LANES else model_class(lanes=lanes)
+    bench = Bench(model=model).start()
+    assert model.sweep.start_cycle is None
+    data = entry(priority=6, target=4, mask=1)
+    for source, flip in flips.items():
+        model.preload(source, data, inject=flip)
+    record_error_reports(model)
+
+    # Registers are read once the last row's reports and scrub are through, and the reads
+    # must end before the next sweep reports the first row
+    read_row = max(source // LANES for source in flips) + 14
+    readings = []
+    start = None
+    for _ in range(sweeps):
+        bench.run_until(lambda: model.sweep.start_cycle != start
+                        and model.sweep.row == read_row, 4 * ROWS)
+        start = model.sweep.start_cycle
+        reports = len(model.error_log)
+        _, reported = bench.read_register("ECC_SOURCE")
+        _, errors = bench.read_register("ERRORS")
+        assert bench.write_register("ERRORS", errors) == im.OKAY
+        assert len(model.error_log) == reports, "a report met the register accesses"
+        rewritten = {source: model.table.words[source] == im.ecc.encode(data)
+                     for source in flips}
+        readings.append((reported, errors, rewritten))
+    return readings, [source for _, source in model.error_log], model
+
+
+def test_correctable_error_is_reported_ahead_of_a_lower_uncorrectable_one():
+    readings, reports, _ = ecc_sweeps({873: UNCORRECTABLE_FLIP, 880: CORRECTABLE_FLIP})
+    assert readings[0] == (880, ECC_CORRECTED, {873: False, 880: True})
+    for reading in readings[1:]:
+        assert reading == (REPORTED_UNCORRECTABLE | 873, ECC_UNCORRECTABLE,
+                           {873: False, 880: True})
+    assert reports == [880] + [REPORTED_UNCORRECTABLE | 873] * (len(readings) - 1)
+
+
+def test_lower_correctable_error_is_reported_ahead_of_an_uncorrectable_one():
+    readings, reports, _ = ecc_sweeps({873: CORRECTABLE_FLIP, 880: UNCORRECTABLE_FLIP})
+    assert readings[0] == (873, ECC_CORRECTED, {873: True, 880: False})
+    for reading in readings[1:]:
+        assert reading == (REPORTED_UNCORRECTABLE | 880, ECC_UNCORRECTABLE,
+                           {873: True, 880: False})
+    assert reports == [873] + [REPORTED_UNCORRECTABLE | 880] * (len(readings) - 1)
+
+
+def test_half_rows_report_apart_at_12_lanes():
+    readings, reports, model = ecc_sweeps({170: UNCORRECTABLE_FLIP, 185: UNCORRECTABLE_FLIP},
+                                          lanes=12)
+    _, info = Bench(model=im.Intc(lanes=12)).start().read_register("INFO")
+    assert get_field(info, im.field_of("INFO", "lanes")) == 12
+    for reading in readings:
+        assert reading == (REPORTED_UNCORRECTABLE | 185, ECC_UNCORRECTABLE,
+                           {170: False, 185: False})
+    assert reports == [REPORTED_UNCORRECTABLE | 170, REPORTED_UNCORRECTABLE | 185] * len(readings)
+    cycles = [cycle for cycle, _ in model.error_log]
+    assert {second - first for first, second in zip(cycles[::2], cycles[1::2])} == {1}
+    assert {second - first for first, second in zip(cycles[::2], cycles[2::2])} == {2 * ROWS}
+
+
+def test_correctable_error_goes_first_within_a_half_row_at_12_lanes():
+    readings, reports, _ = ecc_sweeps({182: UNCORRECTABLE_FLIP, 188: CORRECTABLE_FLIP}, lanes=12)
+    assert readings[0] == (188, ECC_CORRECTED, {182: False, 188: True})
+    for reading in readings[1:]:
+        assert reading == (REPORTED_UNCORRECTABLE | 182, ECC_UNCORRECTABLE,
+                           {182: False, 188: True})
+    assert reports == [188] + [REPORTED_UNCORRECTABLE | 182] * (len(readings) - 1)
+
+
+def test_banks_9_and_16_are_read_in_separate_cycles_at_12_lanes():
+    readings, reports, _ = ecc_sweeps({873: UNCORRECTABLE_FLIP, 880: CORRECTABLE_FLIP}, lanes=12)
+    assert readings[0] == (880, ECC_CORRECTED | ECC_UNCORRECTABLE, {873: False, 880: True})
+    assert reports[:2] == [REPORTED_UNCORRECTABLE | 873, 880]
+    assert reports[2:] == [REPORTED_UNCORRECTABLE | 873] * (len(readings) - 1)
+
+
+class FirstFindingModel(im.Intc):
+    """The earlier report: the lowest bank with any error, while the lowest correctable one
+    is scrubbed."""
+
+    def _error_reports(self, cycle):
+        while self.reports and self.reports[0][0] <= cycle:
+            _, row, findings = self.reports.popleft()
+            bank, status = findings[0]
+            uncorrectable = status == "uncorrectable"
+            self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
+            self.ecc_source = im.pack(REGISTER["ECC_SOURCE"].fields,
+                                      source=row * LANES + bank, uncorrectable=uncorrectable)
+            corrected = [bank for bank, status in findings if status == "corrected"]
+            if corrected and self.sweep.running and not self.engine.busy \
+                    and self.bridge.request is None:
+                self.engine.start(im.Operation("scrub", row * LANES + corrected[0]))
+
+
+class UncorrectableFirstModel(im.Intc):
+    """The lowest uncorrectable error reported ahead of any correctable one."""
+
+    def _error_reports(self, cycle):
+        for number, (when, row, findings) in enumerate(self.reports):
+            worst = tuple(item for item in findings if item[1] == "uncorrectable")
+            self.reports[number] = (when, row, worst or findings)
+        super()._error_reports(cycle)
+
+
+class WholeRowSweep(im.Sweep):
+    """Findings of a whole row reported once, with the row's second half."""
+
+    def findings(self, table, row, half):
+        return table.row_errors[row] if half == self.halves - 1 else ()
+
+
+class WholeRowModel(im.Intc):
+    def __init__(self, lanes=LANES, **overrides):
+        super().__init__(lanes=lanes, **overrides)
+        self.sweep.__class__ = WholeRowSweep
+
+
+def test_first_finding_report_hides_the_correctable_error():
+    readings, reports, _ = ecc_sweeps({873: UNCORRECTABLE_FLIP, 880: CORRECTABLE_FLIP},
+                                      model_class=FirstFindingModel)
+    assert readings[0] == (REPORTED_UNCORRECTABLE | 873, ECC_UNCORRECTABLE,
+                           {873: False, 880: True})
+    assert 880 not in reports
+
+
+def test_uncorrectable_first_report_never_scrubs_the_lower_correctable_error():
+    readings, reports, _ = ecc_sweeps({873: CORRECTABLE_FLIP, 880: UNCORRECTABLE_FLIP},
+                                      model_class=UncorrectableFirstModel)
+    assert {reading[0] for reading in readings} == {REPORTED_UNCORRECTABLE | 880}
+    assert not any(reading[2][873] for reading in readings)
+    assert 873 not in reports
+
+
+def test_first_finding_report_within_a_half_row_at_12_lanes():
+    readings, reports, _ = ecc_sweeps({182: UNCORRECTABLE_FLIP, 188: CORRECTABLE_FLIP},
+                                      lanes=12, model_class=FirstFindingModel)
+    assert 188 not in reports
+
+
+def test_whole_row_report_at_12_lanes_never_shows_the_upper_half():
+    readings, reports, _ = ecc_sweeps({170: UNCORRECTABLE_FLIP, 185: UNCORRECTABLE_FLIP},
+                                      lanes=12, model_class=WholeRowModel)
+    assert {source for source, _, _ in readings} == {REPORTED_UNCORRECTABLE | 170}
+    assert set(reports) == {REPORTED_UNCORRECTABLE | 170}
+
+
+# STATUS.table_busy during a scrub
+
+TABLE_BUSY = im.field_of("STATUS", "table_busy").mask
+
+
+def status_around_a_scrub(model_class=im.Intc):
+    """Read STATUS back to back over two sweeps with one correctable entry in the table, from
+    every start phase of a read. Return table_busy of every read with the engine's operation
+    and its stage when the read was taken."""
+    base = Bench(model=model_class()).start()
+    data = entry(priority=6, target=4, mask=1)
+    base.model.preload(880, data, inject=CORRECTABLE_FLIP)
+    samples = []
+    for offset in range(12):
+        bench = copy.deepcopy(base)
+        model = bench.model
+        operations = []
+        read = model._register_read
+
+        def sampling(reg, index, model=model, operations=operations, read=read):
+            op = model.engine.op
+            if reg.name == "STATUS":
+                operations.append((op.kind, op.stage) if op else None)
+            return read(reg, index)
+
+        model._register_read = sampling
+        bench.run(offset)
+        busy = []
+        end = model.cycle + 2 * ROWS
+        while model.cycle < end:
+            response, value = bench.read_register("STATUS")
+            assert response == im.OKAY
+            busy.append(value & TABLE_BUSY)
+        assert model.table.words[880] == im.ecc.encode(data)
+        samples += zip(busy, operations, strict=True)
+    return samples
+
+
+def test_table_busy_is_set_during_a_scrub():
+    samples = status_around_a_scrub()
+    operations = {operation for _, operation in samples}
+    assert {None, ("scrub", 1)} <= operations <= {None, ("scrub", 0), ("scrub", 1)}
+    for busy, operation in samples:
+        assert busy == (TABLE_BUSY if operation else 0), operation
+
+
+class AccessBusyModel(im.Intc):
+    """table_busy from a table access alone, without the scrub."""
+
+    def _register_read(self, reg, index):
+        value = super()._register_read(reg, index)
+        if reg.name == "STATUS":
+            value = (value & ~TABLE_BUSY) | (TABLE_BUSY if self.bridge.op is not None else 0)
+        return value
+
+
+def test_access_only_table_busy_misses_the_scrub():
+    samples = status_around_a_scrub(AccessBusyModel)
+    assert ("scrub", 1) in {operation for _, operation in samples}
+    assert not any(busy for busy, _ in samples)
+
+
 # Presenter link
 
 def test_link_answers_in_the_second_cycle(bench):
