@@ -594,10 +594,11 @@ is cleared by ``rst_n``, applies only to table writes from the AXI port (never t
 initialization), and the trigger copy takes the trigger bit as written.
 
 The sweep corrects a single-bit error on the fly, sets ``ERRORS.ecc_corrected`` and
-``ECC_SOURCE``, and the entry is rewritten corrected shortly after. An entry with an
-uncorrectable error is never presented, and sets ``ERRORS.ecc_uncorrectable``.
-``ECC_INJECT`` exists to test this: with it nonzero, every table write stores the
-codeword with those bits inverted.
+``ECC_SOURCE``, and the entry is rewritten corrected shortly after. A report that finds
+the update engine busy leads to no rewrite, and a later sweep reports the entry again. An
+entry with an uncorrectable error is never presented, and sets
+``ERRORS.ecc_uncorrectable``. ``ECC_INJECT`` exists to test this: with it nonzero, every
+table write stores the codeword with those bits inverted.
 
 Test access port
 ----------------
