@@ -2955,6 +2955,9 @@
 
     // Case ecc-check-lanes: a check bit flipped in every lane of one row, each source presented and its entry rewritten
     check_bit_every_lane(60, 24);
+
+    ecc_report_order();
+    scrub_busy();
   endtask
 
   // Written masked with the mask bit, its check bits and one more check bit inverted, so each entry
@@ -2990,6 +2993,166 @@
                    {4'h0, ecc_encode(entry(8'h20 + (bank * 5) % BANKS, core, 0))});
     end
     axi_write(ADDR_ERRORS, 32'h3);
+  endtask
+
+  // No error is left anywhere in the table once a whole sweep after clearing ERRORS reports none
+  task automatic expect_table_clean(string what);
+    bit [31:0] data;
+    axi_write(ADDR_ERRORS, 32'h3);
+    cycles(2 * ROWS);
+    read_register(ADDR_ERRORS, data);
+    if (data[1:0] != 0) fail($sformatf("%s: ERRORS read %08x with no error written", what, data));
+  endtask
+
+  // One uncorrectable and one correctable entry in one row, polled through ECC_SOURCE
+  task automatic report_order_row(int row, int bank_uncorrectable, int bank_correctable, bit [27:0] flip_double,
+                                  bit [27:0] flip_single, bit [21:0] value_uncorrectable, bit [21:0] value_correctable);
+    int uncorrectable;
+    int correctable;
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit [1:0] response;
+    bit corrected_seen;
+    bit unexpected;
+    bit unexpected_told;
+    longint settled_at;
+    longint deadline;
+    string pair;
+    uncorrectable = source_at(row, bank_uncorrectable);
+    correctable = source_at(row, bank_correctable);
+    pair = $sformatf("row %0d, uncorrectable %0d (bank %0d), correctable %0d (bank %0d)", row, uncorrectable,
+                     bank_uncorrectable, correctable, bank_correctable);
+    read_register(ADDR_ECC_SOURCE, previous);
+
+    // ERRORS is cleared ahead of the correctable write. Cleared after it, a sweep that passed the row
+    // in between would report and rewrite the entry with its flag already gone.
+    axi_write(ADDR_ECC_INJECT, 32'(flip_double));
+    table_write(uncorrectable, value_uncorrectable);
+    axi_write(ADDR_ECC_INJECT, 32'(flip_single));
+    axi_write(ADDR_ERRORS, 32'h7);
+    table_write(correctable, value_correctable);
+    axi_write(ADDR_ECC_INJECT, 0);
+
+    // Correctable source first, then the uncorrectable one in every later sweep
+    corrected_seen = 0;
+    unexpected_told = 0;
+    settled_at = -1;
+    deadline = cycle + 6 * ROWS;
+    while (cycle < deadline && (settled_at < 0 || cycle < settled_at + ROWS + 8)) begin
+      read_register(ADDR_ECC_SOURCE, data);
+      unexpected = 0;
+      if (!data[31] && data[10:0] == 11'(correctable)) begin
+        unexpected = settled_at >= 0;
+        corrected_seen = 1;
+      end else if (data[31] && data[10:0] == 11'(uncorrectable)) begin
+        if (corrected_seen && settled_at < 0) settled_at = cycle;
+      end else begin
+        unexpected = {data[31], data[10:0]} != {previous[31], previous[10:0]} || corrected_seen;
+      end
+      if (unexpected && !unexpected_told) fail($sformatf("ECC_SOURCE read %08x, %s", data, pair));
+      unexpected_told |= unexpected;
+    end
+    if (!corrected_seen) fail($sformatf("ECC_SOURCE never showed the correctable source, %s", pair));
+    else if (settled_at < 0) fail($sformatf("ECC_SOURCE never showed the uncorrectable source after the correctable one, %s", pair));
+
+    read_register(ADDR_ERRORS, data);
+    expect_equal($sformatf("ERRORS ECC bits, %s", pair), data & 3, 3);
+    table_read(correctable, data);
+    expect_equal($sformatf("correctable entry %0d, %s", correctable, pair), data & ~32'h8000,
+                 {4'h0, ecc_encode(value_correctable)});
+    axi_read(ADDR_TABLE + 16'(4 * uncorrectable), data, response);
+    expect_equal($sformatf("read of uncorrectable entry %0d", uncorrectable), response, SLVERR);
+    expect_equal($sformatf("stored bits of uncorrectable entry %0d", uncorrectable), data[27:0] & ~28'h8000,
+                 (ecc_encode(value_uncorrectable) ^ flip_double) & ~28'h8000);
+
+    // Both entries clean again, and any report of the old words landed
+    table_write(uncorrectable, RESET_DATA);
+    table_write(correctable, RESET_DATA);
+    cycles(ROWS);
+  endtask
+
+  task automatic ecc_report_order();
+    int rows [8];
+    int low [8];
+    int high [8];
+    bit [27:0] doubles [8];
+    bit [27:0] singles [8];
+    bit [21:0] values [8][2];
+    int first;
+    int second;
+    watchdog_cycles = cycle + 20000;
+
+    // Pairs drawn before any clock passes, so the draw does not depend on timing
+    void'($urandom(2601));
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = $urandom_range(ROWS - 1);
+      low[i] = $urandom_range(BANKS - 2);
+      high[i] = $urandom_range(BANKS - 1, low[i] + 1);
+      first = $urandom_range(27);
+      second = (first + $urandom_range(27, 1)) % 28;
+      doubles[i] = 28'((1 << first) | (1 << second));
+      singles[i] = 28'(1 << $urandom_range(27));
+      for (int k = 0; k < 2; k++) values[i][k] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+    end
+    expect_table_clean("ahead of the report order case");
+
+    // Case ecc-report-order: uncorrectable in bank 9, correctable in bank 16 of row 36
+    report_order_row(36, 9, 16, 28'h000_0003, 28'h040_0000, 22'h002243, 22'h002244);
+
+    // Random pairs, uncorrectable below and above in turn
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) report_order_row(rows[i], low[i], high[i], doubles[i], singles[i], values[i][0], values[i][1]);
+      else report_order_row(rows[i], high[i], low[i], doubles[i], singles[i], values[i][0], values[i][1]);
+    end
+    $display("ecc-report-order: 9 rows, the uncorrectable entry in the lower bank in 5 of them");
+    axi_write(ADDR_ERRORS, 32'h7);
+  endtask
+
+  // STATUS.table_busy must show the scrub of a check bit error, and be clear once the table is idle
+  task automatic scrub_busy();
+    int sources [48];
+    int flips [48];
+    bit [21:0] values [48];
+    bit [31:0] data;
+    longint poll_end;
+    int reads;
+    int busy_reads;
+    watchdog_cycles = cycle + 30000;
+
+    void'($urandom(2602));
+    for (int i = 0; i < 48; i++) begin
+      sources[i] = $urandom_range(SOURCES - 1);
+      flips[i] = $urandom_range(5);
+      values[i] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+    end
+    expect_table_clean("ahead of the scrub busy case");
+
+    // Case scrub-busy: one check bit flipped, STATUS read back to back while the sweep finds it
+    reads = 0;
+    busy_reads = 0;
+    for (int i = 0; i < 48; i++) begin
+      axi_write(ADDR_ECC_INJECT, 32'(1 << (22 + flips[i])));
+      table_write(sources[i], values[i]);
+      axi_write(ADDR_ECC_INJECT, 0);
+      poll_end = cycle + 2 * ROWS + 40;
+      while (cycle < poll_end) begin
+        read_register(ADDR_STATUS, data);
+        reads++;
+        if (data[2]) busy_reads++;
+      end
+      table_read(sources[i], data);
+      expect_equal($sformatf("entry %0d after its check bit %0d error", sources[i], flips[i]), data & ~32'h8000,
+                   {4'h0, ecc_encode(values[i])});
+
+      // With the entry rewritten, the table clean and no access open, nothing can hold the table
+      if ((data & ~32'h8000) == {4'h0, ecc_encode(values[i])}) begin
+        read_register(ADDR_STATUS, data);
+        if (data[2]) fail($sformatf("STATUS.table_busy set with the table idle, after entry %0d was rewritten", sources[i]));
+      end
+    end
+    $display("scrub-busy: table_busy in %0d of %0d STATUS reads over 48 scrubs", busy_reads, reads);
+    if (busy_reads == 0) fail($sformatf("STATUS.table_busy never set in %0d reads over 48 scrubs", reads));
+    axi_write(ADDR_ERRORS, 32'h7);
   endtask
 
   // ------------------------------------------------------------------------------------------
