@@ -57,6 +57,10 @@ What changed for the integrator (Integration notes, Resets and Test):
      - every one caught
      - 6 of 6, two of them by the synchronizer's unit bench
      - ``make eco4-mutants``
+   * - starting utilization
+     - 66%
+     - 65.57%
+     - own utilization check, s10
    * - sign-off in every mode at SS and FF
      - SIGNOFF PASS
      - SIGNOFF FAIL on the ir rows, not yet listed; open once listed (``--only ir``)
