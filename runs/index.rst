@@ -359,3 +359,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 90,451
      - :doc:`c05-c06-ci-release-1.4`
+   * - r13
+     - layout of release 2.0: RTL with releases 1.1 to 1.4 folded in and the ECC report mended, spare stage in the flow
+     - GDS, sign-off's timing, logic and layout checks
+     - +14.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 89,237
+     - :doc:`r13-release-2.0-layout`
