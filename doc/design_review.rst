@@ -493,3 +493,116 @@ stay open.
        rows comes first and stays closed while either reset holds it.
      - ``reset_test_mode / both-resets``: both orders, the AXI port's last edge and its
        opening after the later release
+
+Review of release 2.0
+---------------------
+
+Release 2.0 changes the sweep's ECC report so that, of the banks read in one cycle, the lowest
+correctable error goes ahead of any uncorrectable one, and it extends ``STATUS.table_busy`` to
+cover a scrub from the cycle the update engine takes it to its rewrite, or to its check when
+the word read back needs none (c42c87f). The change was reviewed from the interface (AXI4-Lite
+port) and the specification (Update engine) first, and the scanner, the update engine, the
+registers and their wiring in the top were read afterwards. Concrete cases were then run at
+``LANES`` = 24 and 12 in a short bench outside the repository, built from the RTL of the banks,
+scanner, update engine, registers and BIST, with the presenter trees replaced by a load five
+cycles after the last candidates and with the SRAM model's stuck-bit fault. The interface's
+examples hold, each at its own lane count: source 880 is reported and rewritten once and 873 is
+reported in every later sweep, and ``ECC_SOURCE`` reads 185 after every sweep. At 12 lanes
+the two halves of a row are reported in separate cycles, so the report rule never lets an error
+in one half hide one in the other, although its rewrite can still be starved (finding 2). ``table_busy`` was compared in every cycle with an open table access or an
+engine away from idle on a scrub, over random table traffic with 46 BIST runs (28 of them at 24
+lanes with an unmasked write waiting between its steps), 18 core resets and six scrubs whose
+read-back was made clean or uncorrectable. It matched at both lane counts, and the comparison
+failed on an engine whose scrub ended only at a rewrite. A scrub cannot write an older value
+over a newer table write, because it reads the entry again. The full testbench, the AXI path
+and the trees were not run. Findings 1 and 2 are faults of the RTL under a hard fault of an
+SRAM bit and stay open, with finding 3 that follows from them. Findings 4 to 6 are closed by
+the interface's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - An entry that stays correctable after every rewrite, because a bit of its word is stuck,
+       is reported ahead of every uncorrectable entry read in the same cycle. The uncorrectable
+       entry is never reported, ``ERRORS.ecc_uncorrectable`` stays clear, and the source is
+       never presented. For example, with bit 16 of source 243 (row 10, bank 3) stuck at 0 and
+       an uncorrectable source 247 in the same row, 243 is reported in every sweep and 247
+       never, over 20 sweeps at either lane count. With bit 3 of bank 3 stuck at 0, every reset entry of bank 3
+       is in error, so at 24 lanes no uncorrectable entry anywhere in the table is ever
+       reported (source 980 in 10 sweeps), and at 12 lanes none in banks 0 to 11. The
+       interface says that the other errors are found in later sweeps. The old rule hid only
+       the errors above the stuck entry.
+     - high
+     - None in the RTL. The report rule must not let one entry win every sweep, for example
+       by giving the lowest uncorrectable lane its turn in alternate sweeps, or by flagging a
+       scrub whose rewritten word is still in error.
+     - open: shown in simulation at 24 and 12 lanes
+   * - 2
+     - The scrub of such an entry takes the update engine at the same point of every sweep,
+       and the next eight reports find it busy. A correctable error there is
+       reported in every sweep and never rewritten. For example, with source 243 stuck,
+       source 284 (row 11, bank 20) at 24 lanes and source 255 (row 10, bank 15) at 12 lanes
+       were each reported 20 times in 20 sweeps and rewritten never. Errors in report slots
+       1 to 8 after the stuck entry were not rewritten in six sweeps, and those in slots 9 to 12
+       were rewritten in the first. The interface says that a later sweep reports such an
+       entry again, which a reader takes to mean that it is rewritten then.
+     - medium
+     - None in the RTL. A dropped correctable report needs a way in later, for example one
+       held report that the engine takes when it is free.
+     - open: shown in simulation at 24 and 12 lanes
+   * - 3
+     - A stuck bit makes the scrub traffic permanent. With bit 3 of bank 3 stuck at 0, 10
+       sweeps took 731 cycles instead of 640 at 24 lanes and 1,463 instead of 1,280 at 12
+       lanes, since the engine takes a bank in one cycle in eight, and ``table_busy`` was set in
+       686 of 731 cycles. By the specification's latency table a sweep of 73 cycles makes the
+       worst latency about 154 cycles against the limit of 140. The specification gives the
+       bound for an idle table but does not say that a hard fault keeps the table busy.
+     - medium
+     - None in the RTL. The specification (Latency) should state the effect, or findings 1 and 2
+       be fixed so that a stuck entry stops being scrubbed.
+     - open in the RTL: sweep time shown in simulation, latency argued from it; the
+       specification (Latency) states the effect
+   * - 4
+     - The scrub's own read-back sets ``ERRORS`` and ``ECC_SOURCE`` again, six cycles after the
+       sweep's report. An error found later in the same sweep is then overwritten in
+       ``ECC_SOURCE``. For example, a correctable source 480 followed by an uncorrectable 504
+       (24 lanes) or 492 (12 lanes) leaves ``ECC_SOURCE`` at 480 with bit 31 clear, while the
+       interface says that the flags and the source are set by the sweep and by table reads.
+       The same read-back sets ``ERRORS.ecc_corrected`` again after a clearing write taken in
+       those six cycles.
+     - low
+     - None in the RTL. The interface should name the scrub's read among the sources of a
+       report and give its delay.
+     - closed: the interface (AXI4-Lite port) names the scrub's read and its delay;
+       the source shown in simulation, the clearing write argued by reading
+   * - 5
+     - The interface gives ``table_busy`` as a table access or scrub in progress but not what a
+       testbench sees. Every ``STATUS`` read is itself the one access that the port serves, so
+       a table access never shows through the port. A scrub sets the bit from the cycle after
+       the sweep's report for 9 cycles when it rewrites the word and for 5 when the read-back is
+       clean or uncorrectable, longer when its grant waits for a free slot. A write waiting
+       between its two steps keeps the bit set across a BIST, where no read can see it.
+     - low
+     - None needed in the RTL, which matched the rule in every compared cycle. The interface
+       should give the window and say that through the port only a scrub shows.
+     - closed: the interface gives the window and the port's view; the window shown
+       in simulation, the port's view argued by reading
+   * - 6
+     - "Rewritten corrected shortly after" gives no time, and "finds the update engine busy"
+       does not say that a report is also dropped while a table access or the second step of
+       a write is waiting, during the table initialization and during a BIST. After a write
+       with ``ECC_INJECT``, a testbench cannot tell when a table read must return the corrected
+       check bits, since the entry is rewritten about one sweep plus 13 cycles later, and only
+       if no such event drops its report.
+     - low
+     - None in the RTL. The interface should bound the rewrite and list the cases that drop a
+       report.
+     - closed: the interface lists the cases that drop a report and gives the rewrite
+       time; argued by reading

@@ -579,24 +579,34 @@ can still hold the source under its old target when the new one takes effect; th
 response comes after the second step. Each entry resets to priority 0xFF, target 0,
 mask 1, edge, software 0.
 
-Error flags and the last error source are set by the sweep and by table reads. The sweep
-checks every entry, masked or not, and reports at most one error for the banks that it
-reads in one cycle, which are a whole row at LANES = 24 and half a row (banks 0 to 11 or
-12 to 23) at LANES = 12. Of those banks the lowest with a correctable error is reported,
-or the lowest with an uncorrectable error when none is correctable. The others are found
-in later sweeps. For example, with an uncorrectable entry in bank 9 and a correctable one
-in bank 16 of row 36 (sources 873 and 880) at LANES = 24, source 880 is reported and
-rewritten first, and source 873 is reported in every sweep after that. At LANES = 12 the
-two halves of a row are reported in separate cycles, so with uncorrectable entries in
-banks 2 and 17 of row 7 (sources 170 and 185) ``ECC_SOURCE`` reads source 185 after every
-sweep. A flag set in the same cycle as a write that clears it stays set. ``ECC_INJECT``
-is cleared by ``rst_n``, applies only to table writes from the AXI port (never to scrubs or
-initialization), and the trigger copy takes the trigger bit as written.
+Error flags and the last error source are set by the sweep, by the read of a scrub and by
+table reads. The sweep checks every entry, masked or not, and reports at most one error
+for the banks that it reads in one cycle, which are a whole row at LANES = 24 and half a
+row (banks 0 to 11 or 12 to 23, in that order) at LANES = 12. Of those banks the lowest
+with a correctable error is reported, or the lowest with an uncorrectable error when none
+is correctable. The others are found in later sweeps. For example, with an uncorrectable
+entry in bank 9 and a correctable one in bank 16 of row 36 (sources 873 and 880) at LANES
+= 24, source 880 is reported and rewritten first, and source 873 is reported in every
+sweep after that. At LANES = 12 the two halves of a row are reported in separate cycles,
+so with uncorrectable entries in banks 2 and 17 of row 7 (sources 170 and 185)
+``ECC_SOURCE`` reads source 185 after every sweep. A flag set in the same cycle as a write
+that clears it stays set. ``ECC_INJECT`` is cleared by ``rst_n``, applies only to table
+writes from the AXI port (never to scrubs or initialization), and the trigger copy takes
+the trigger bit as written.
 
 The sweep corrects a single-bit error on the fly, sets ``ERRORS.ecc_corrected`` and
-``ECC_SOURCE``, and the entry is rewritten corrected shortly after. A report that finds
-the update engine busy leads to no rewrite, and a later sweep reports the entry again. An
-entry with an uncorrectable error is never presented, and sets
+``ECC_SOURCE``, and the update engine then rereads the entry and writes it back corrected.
+That read sets the flag and ``ECC_SOURCE`` again about six cycles after the sweep's
+report, so it can set ``ecc_corrected`` again after a write that cleared it, and put its
+own source back after a later report of the same sweep. A report leads to no rewrite while
+the engine is busy, while a table access or the second step of a table write is due to
+start, during the table initialization and during a BIST, and a later sweep then reports
+the entry again. A correctable error stored by a table write is otherwise rewritten about
+one sweep and 13 cycles after that write. Through this port ``STATUS.table_busy`` shows
+only scrubs, because each ``STATUS`` read is itself the one access that the port serves. A
+scrub sets it from the cycle after the sweep's report, for 9 cycles when it writes the
+word back and for 5 when the word read again is clean or uncorrectable, longer when the
+engine waits for a bank. An entry with an uncorrectable error is never presented, and sets
 ``ERRORS.ecc_uncorrectable``. ``ECC_INJECT`` exists to test this: with it nonzero, every
 table write stores the codeword with those bits inverted.
 

@@ -361,7 +361,9 @@ one cycle after the sweep sampled row 0. It waits 64 cycles for the row to come 
      - 140
 
 At ``LANES`` = 12 the missed row costs 255 cycles, so the bound is 268. The bound holds
-without table traffic. Each engine stall inside the window adds a cycle,
+without table traffic. An entry with a stuck bit stays correctable after every rewrite, so
+it is scrubbed in every sweep, the sweep runs at 7/8 of its rate for good and the bound
+becomes about 154 cycles (Design review, release 2.0, finding 3). Each engine stall inside the window adds a cycle,
 at most one in eight, so the limit is measured with the table idle (finding 10). It also
 assumes that the same core has not accepted the source in the last two load intervals.
 Otherwise the stale-result rule can drop the first result once, and the event is
@@ -555,10 +557,11 @@ count. At 12 lanes a sweep takes 128 cycles, and the worst latency would be abou
 cycles against the limit of 140, so ``LANES`` is 24. The RTL frozen at 540fe1b synthesizes
 to 84,435 cells (r06).
 
-The flow then adds what placement, test and timing need. In r12, the release layout, that
+The flow then adds what placement, test and timing need. In r12, release 1.0's layout, that
 is the port buffers, 912 buffers in the ``scan_en`` tree, 2,226 hold buffers, one lockup
 latch, the clock trees and timing repair, which give 86,507 placed cells and 89,607 after
-routing. So the block is about 90,000 cells at 24 lanes. No function was cut to reach the
+routing. r13, the layout of release 2.0, has 88,460 placed cells after routing and 89,237
+with the spare cells. So the block is about 90,000 cells at 24 lanes. No function was cut to reach the
 plan's figure, and no cell was added beyond what the flow inserts.
 
 .. list-table::
@@ -663,10 +666,10 @@ common to the rows and the M4 tracks, so every bank pin lies on a track.
 Spare cells
 -----------
 
-From release 1.3 the layout carries spare gates, so that a small fix can be made in metal
-alone. They are planned here and inserted by a scripted stage on release 1.2's final
-database (``flow/spares.tcl``, plan ``eco/1.3/spares.tcl``), which places them on free sites
-and moves no cell of release 1.2.
+The layout carries spare gates, so that a small fix can be made in metal alone. They are
+planned here and placed by the flow's spare stage on the routed and filled layout
+(``flow/spares.tcl``, plan ``flow/settings/spares.tcl``), which puts them on free sites and
+moves no other cell.
 
 Every spare is RVT. A cluster holds the gates from which the fixes seen so far could have
 been built. Releases 1.1 and 1.2 gated a register's old input with an AND of a new term,
