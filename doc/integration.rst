@@ -8,34 +8,25 @@ SRAM macros, clocked at 1.175 GHz. Its west edge faces the I/O fabric and its ea
 faces the quadrant's mesh stop. The ports, handshakes and registers are specified in
 :doc:`interface`, and :doc:`spec` explains how the block works.
 
-Release 1.4 is the layout e04: release 1.3's layout, which is release 1.2's with 777 spare
-cells (e03), with the test-mode reset fix made in metal alone on three of those spares
-(Resets, Test). Releases 1.1 and 1.2 were functional ECOs on the layouts before them, and
-release 1.0 is the r12 layout at commit 6683eda. Each release was signed by one whole sign-off
-from a clean checkout on its own configuration: 1.0 by s03, 1.1 by s07, 1.2 by s08, 1.3 by
-s09 and 1.4 by s10. Each ended SIGNOFF OPEN with the static drop at sign-off's SRAM count
-failing on both rails, which the sign-off's pending list holds open because the command
-counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The block is therefore not
-signed off by the command, and the project's own drop analysis stands in at the
-specification's count. :doc:`release_history` gives what each release changed. Every figure
-here names the run that made it.
+Release 2.0 is the layout r13, built from RTL that holds every change of releases 1.1 to 1.4
+and the two mends of the ECC report, with 777 spare cells placed by the flow. Releases 1.1
+to 1.4 were ECOs on release 1.0's layout r12, and :doc:`release_history` gives what each
+release changed and the run that judged it. Release 2.0 was judged by s11, one whole
+sign-off from a clean checkout. It ended SIGNOFF OPEN, with the static drop at sign-off's
+SRAM count failing on both rails, which the pending list holds open because the command
+counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The block is therefore
+not signed off by the command, and the project's own drop analysis stands in at the
+specification's count. Every figure here names the run that made it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.4's views from the final layout of its metal fix into
+``make handoff`` builds the views from the final layout into
 ``build/adapazari_intc/handoff``, with a manifest that lists every file with its checksum
-and the commit it was built from. It builds release 1.3's views beside them
-(``handoff-1.3-base``), and the manifest says of each file whether it changed since release
-1.3. ``make handoff-1.3``, ``handoff-1.2`` and ``handoff-1.1`` build each earlier release's
-hand-off against the release before it, and ``make handoff-release`` release 1.0's alone.
-After s10, 7 of the 23 files of release 1.4's hand-off were byte for byte release 1.3's: the
-LEF abstract, the scan chain order, the TAP map and test-mode settings, and three files of
-the sign-off record, which the baseline takes from the same run. The GDS, netlists, SPEF,
-timing models, port timing tables and the SDC of every mode changed. After s09, release
-1.3's hand-off had the same 7 files unchanged since release 1.2. The hand-off's sign-off
-record of release 1.4 is s10's, which ended SIGNOFF FAIL on the ``ir`` rows that its
-commit did not yet list (:doc:`release_history`, Release 1.4).
+and the commit it was built from. Release 2.0 is a new layout, so its GDS, netlists, SPEF,
+timing models, abstract and port timing tables all differ from release 1.4's, and its scan
+chain order is new. The hand-offs of releases 1.0 to 1.4 are built at commit be4fdd9
+(``make handoff`` there). The hand-off's sign-off record is s11's.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +63,8 @@ commit did not yet list (:doc:`release_history`, Release 1.4).
 Each corner's model is written in a timing session that holds that corner alone, since a
 session with several corners gives the fast model the slow corner's clock-to-output delays,
 which would hide hold misses at the top. ``make handoff`` checks that every clock-to-output
-arc falls from SS through TT to FF (s06: 252 arcs, FF at a median 0.77 of TT and TT at 0.71
-of SS, the largest 450.6, 316.6 and 239.1 ps) and fails otherwise.
+arc falls from SS through TT to FF (s11: 252 arcs, FF at a median 0.77 of TT and TT at 0.71
+of SS, the largest 446.2, 313.6 and 239.6 ps) and fails otherwise.
 
 The model writer builds each arc from the cells' delays without the OCV derates, so the
 models are nominal, and each mode's SDC in the hand-off sets the block's derates (0.95
@@ -85,9 +76,8 @@ optimistic both ways (up to 16.3 ps in hold at FF).
 
 The models and the abstract were read back as the one macro of a small top, one corner a
 session, and its port timing compared with the routed block's own timing at the same ports
-and the same corner (release 1.1's hand-off after s07, ``timing/port_timing_ss.txt`` and
-``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic;
-the optimistic figures are those of release 1.0 in s06):
+and the same corner (release 2.0's hand-off after s11, ``timing/port_timing_ss.txt`` and
+``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic):
 
 .. list-table::
    :header-rows: 1
@@ -100,23 +90,24 @@ the optimistic figures are those of release 1.0 in s06):
    * - SS
      - setup
      - +4.5 ps, ``scan_in[5]``
-     - -25.9 ps, ``axi_rdata[10]``
+     - -31.4 ps, ``axi_rvalid``
    * - SS
      - hold
-     - +13.0 ps, ``tms``
-     - -26.0 ps, ``axi_bresp[1]``
+     - +11.6 ps, ``scan_out[0]``
+     - -31.3 ps, ``axi_arready``
    * - FF
      - setup
-     - +1.9 ps, ``tdi``
-     - -15.3 ps, ``axi_rdata[10]``
+     - +1.8 ps, ``scan_in[22]``
+     - -18.6 ps, ``axi_rdata[4]``
    * - FF
      - hold
-     - +5.4 ps, ``scan_out[0]``
-     - -15.0 ps, ``axi_bresp[1]``
+     - +5.3 ps, ``scan_out[0]``
+     - -18.4 ps, ``axi_rdata[4]``
 
 Setup binds at SS and hold at FF. Keep 5.4 ps of hold margin at the block's outputs at FF,
-and 4.5 ps of setup margin at SS, when timing the chip with the models. Flat timing of a block inside its top can read hold a
-few ps worse than the block alone, so more margin is better. The three reset inputs are bound by ``set_max_delay`` alone, which
+and 4.5 ps of setup margin at SS, when timing the chip with the models (release 1.0 needed
+5.4 and 4.5 ps in s06). Flat timing of a block inside its top can read hold a few ps worse
+than the block alone, so more margin is better. The three reset inputs are bound by ``set_max_delay`` alone, which
 the model turns into a setup arc against the clock, and only the block's own figure holds
 for them.
 
@@ -125,8 +116,8 @@ Placement on the die
 
 The outline is 176.58 x 117.72 um (20,787 um2), a 3:2 rectangle, and the core rows are
 inset 1.08 um from every side. Pins are 0.5 um long on the outline, and none is closer
-than 3.08 um to a corner. The pin positions below are those of r12, the release layout, and
-the same as in r08. The floorplan script places the pins clear of the M5 to M7 power straps,
+than 3.08 um to a corner. The pin positions below are those of r13, the layout of release 2.0,
+and the same as in r08 and r12. The floorplan script places the pins clear of the M5 to M7 power straps,
 and they move only if those straps do.
 
 .. list-table::
@@ -368,8 +359,8 @@ Resets
 ------
 
 Each clock has its own active-low reset, and each can be asserted alone. This section gives
-the reset behaviour of release 1.4. In functional mode it is that of release 1.2, and the
-changes of each release are listed at the end of the section.
+the reset behaviour of release 2.0, which is that of release 1.4. The changes of each
+release are listed at the end of the section.
 
 .. list-table::
    :header-rows: 1

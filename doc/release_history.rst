@@ -4,8 +4,91 @@ Release history
 Adapazari-INTC was first released as the r12 layout (release 1.0). Releases 1.1 and 1.2 are
 functional ECOs, each on the final database of the release before it. Release 1.3 adds
 spare cells and changes no function, and release 1.4 is a fix made in metal alone on those
-spares. Each release is judged on its own sign-off configuration. Releases are listed newest first, and every figure names the run
-that gave it (``runs/index.rst``).
+spares. Release 2.0 is a new layout of RTL that holds all of their changes. Each release is
+judged on its own sign-off configuration. Releases are listed newest first, and every figure
+names the run that gave it (``runs/index.rst``). The ECO steps of releases 1.1 to 1.4 run at
+commit be4fdd9.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout, r13, built from RTL that holds every change of releases 1.1 to
+1.4 and two mends of the ECC report, with the spare cells of release 1.3 placed by the
+flow's own spare stage. It was built and judged by run s11 (SIGNOFF OPEN, only ``ir`` open):
+one whole ``make signoff`` from a clean clone of commit 572617a on
+``signoff/adapazari_intc.toml``. Run records r13 (the layout) and s11 (its sign-off) give
+the figures.
+
+What changed for the integrator:
+
+- The sweep reports, of the banks that it reads in a cycle (a row, or a half-row at
+  ``LANES`` = 12), the lowest correctable error, or the lowest uncorrectable one when none is
+  correctable. Before, an uncorrectable entry hid every error above it in its row from the
+  report and the scrub for good (Interface, AXI4-Lite port).
+- ``STATUS.table_busy`` is 1 while a scrub runs. Before, it read 0 through the AXI port in
+  every read.
+- Every layout-derived file of the hand-off changed: GDS, netlists, SPEF, timing models,
+  abstract, port timing and scan chain order. Ports, pin positions, outline, modes and the
+  reset behaviour are release 1.4's.
+- The ECO scripts and patches of releases 1.1 to 1.4 are outside the build and run at commit
+  be4fdd9.
+
+.. list-table:: Targets that release 2.0 moved, s11 on r13 (commit 572617a)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - ECC report order
+     - the interface's rule, a row or half-row a cycle
+     - bench ``ecc_report_order`` passes, and fails on release 1.4's RTL
+     - bench ``ecc``, model tests
+   * - ``STATUS.table_busy`` during a scrub
+     - 1 while a scrub runs
+     - 1 in 20 of 528 reads over 48 scrubs, 0 on release 1.4's RTL
+     - bench ``ecc`` (``scrub_busy``)
+   * - core clock at SS, setup (every mode)
+     - 851 ps, slack >= 0
+     - +26.5 ps
+     - sign-off slack
+   * - hold at FF (every mode)
+     - slack >= 0
+     - +7.1 ps
+     - sign-off slack
+   * - spare cells
+     - 0.5% to 1% of the cells, every cell within about 20 um
+     - 777 cells (0.87%), farthest cell 19.45 um
+     - spare stage (r13)
+   * - static drop at sign-off's count
+     - 2.4%
+     - 4.7314% VDD, 5.1199% VSS
+     - sign-off ``ir``, open on ``tool:`` rows
+   * - sign-off in every mode at SS and FF
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: only ir open
+     - s11, 26 checks pass, own checks 8 of 8
+
+Weaknesses found in release 2.0:
+
+- The bench runs at ``LANES`` = 24 alone, so the report rule at 12 lanes is tested in the
+  reference model only, whose 12-lane pipeline delays are taken as the 24-lane ones.
+- The bench's case ``ecc_report_order`` cannot tell by a read-back whether an entry with a
+  data-bit error was rewritten, since a table read returns the corrected entry; there only
+  the uncorrectable report that follows shows the rewrite. It does not exercise two
+  correctable errors in one row, a report dropped while the engine is busy, or a table read
+  that finds an error.
+- ``scrub_busy`` checks that ``table_busy`` is seen during scrubs and reads 0 when the table
+  is idle, not the exact cycles, which the interface does not give.
+- Hold at FF is +7.1 ps, 3.4 ps under the ECO releases' +10.5 ps, in the event port to
+  source state paths.
+- An entry with a stuck SRAM bit stays correctable after every rewrite and is reported
+  first in every sweep, so an uncorrectable entry read in the same cycle is never reported
+  and its source is never presented, and the reports that follow its scrub find the engine
+  busy and are never rewritten. The sweep then runs at 7/8 of its rate for good, and the
+  latency bound becomes about 154 cycles (Design review, release 2.0, findings 1 to 3). The
+  memory BIST finds such a bit at test; in the field it is not handled.
 
 Release 1.4
 -----------

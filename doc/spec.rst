@@ -574,52 +574,52 @@ plan's figure, and no cell was added beyond what the flow inserts.
      - run
    * - synthesized cells
      - about 82,000 planned
-     - 84,435
-     - r06, RTL freeze
+     - 84,435 (r06, RTL freeze); 84,042 for release 2.0
+     - r06, s11
    * - cells after routing
      - about 90,000
-     - 89,607
-     - r12
+     - 88,460, and 89,237 with the spare cells
+     - r13
    * - flops
      -
-     - 14,009 scanned, of which 4,608 hold P, A and T, and 48 registers on ``tck``
-     - r12
+     - 14,011 scanned, of which 4,608 hold P, A and T, and 48 registers on ``tck``
+     - r13 (own scan shift)
    * - SRAM macros
      - 24
      - 24 of 14.63 x 6.00 um, 2,107 um2
      -
-   * - utilization at the start, placed, routed
+   * - utilization at the start, routed
      - 66% at the start
-     - 65.55%, 72.6%, 74.4%
-     - r12
+     - 65.47%, 74.0%
+     - s11 (own utilization check)
    * - SLVT share
      - at most 28% of cells
-     - 2.4%
-     - r12
+     - 5.3%
+     - s11 (own Vt check)
    * - worst setup slack at SS, hold slack at FF
      - 0 or more in every mode
-     - +24.2 ps, +10.5 ps
-     - s03 on r12 (the flow: +10.6 ps, +11.0 ps)
+     - +26.5 ps, +7.1 ps
+     - s11 on r13 (the flow: +14.8 ps, +8.3 ps)
    * - latency, event to interrupt
      - at most 140 cycles, table idle
      - 136 cycles
-     - s03, bench
+     - s11, bench
    * - event throughput
      - 2 events a cycle
      - 2,000 in 1,000 cycles
-     - s03, bench
+     - s11, bench
    * - static drop at 0.5 mW an SRAM
      - 3% at 1.25 times the heaviest workload, so 2.4% at its power
-     - 1.25% VDD, 1.23% VSS at 1.25 times
-     - s03 on r12, ``make check-drop``
+     - 1.33% VDD, 1.53% VSS at 1.25 times
+     - s11 on r13, ``make check-drop``
    * - static drop at 3.29 mW an SRAM
      - as above
-     - 4.73% VDD, 5.11% VSS
-     - s03 on r12, sign-off ``ir`` (open, see ``signoff/pending``)
+     - 4.73% VDD, 5.12% VSS
+     - s11 on r13, sign-off ``ir`` (open, see ``signoff/pending``)
 
 The measured latency of 136 cycles is the sum of the latency table without its spare, so the
-four spare cycles are still free. The utilization grows from 65.55% to 74.4% with the cells
-that the flow adds and with the tap cells.
+four spare cycles are still free. The utilization grows from 65.47% to 74.0% with the cells
+that the flow adds, the tap cells and the spare cells (r13).
 
 Floorplan
 ---------

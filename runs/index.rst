@@ -369,3 +369,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,237
      - :doc:`r13-release-2.0-layout`
+   * - s11
+     - whole sign-off of release 2.0 (r13), with --record
+     - sign-off, finished, SIGNOFF OPEN (ir on tool: rows)
+     - +26.5
+     - 0
+     - +7.1
+     -
+     - 0
+     - 89,237
+     - :doc:`s11-release-2.0-signoff`
