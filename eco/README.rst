@@ -1,6 +1,11 @@
 Release 1.1 ECO: AXI port closed ahead of a core reset
 ======================================================
 
+The ECOs of releases 1.1 to 1.4 under this folder (with ``flow/eco_function.tcl``,
+``flow/metal_eco.tcl``, ``tools/eco_equiv.mk`` and their sign-off configurations) are
+outside the build and CI. Their changes are in ``rtl/`` and ``tb/`` from release 2.0, and
+they run as written here at commit be4fdd9.
+
 Release 1.0 could take one AXI access on the first ``cfg_clk`` edge of a core reset, and
 answered it with SLVERR, although no port may accept a transfer while the logic behind it is
 in reset. This folder holds the change that closes the port in time, as patches on copies of
