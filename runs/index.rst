@@ -379,3 +379,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,237
      - :doc:`s11-release-2.0-signoff`
+   * - c07
+     - CI from a fresh clone of release 2.0, without the ECO legs: passed in 3,115 s
+     - GDS, function checks
+     - +14.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 89,237
+     - :doc:`c07-ci-release-2.0`
