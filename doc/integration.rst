@@ -757,8 +757,8 @@ cycles, runs the March for 640 cycles (ten operations on each of 64 words), drai
 compare in 2 cycles and ends in 1. Done is set 660 ``clk`` cycles after the synchronized
 start. With the table idle, the event ports' ready outputs fall on the fourth ``clk`` edge
 from the first one that samples the start pulse high, counting that edge as the first, and
-stay low for 659 edges. The AXI port opens 65 cycles after they rise, when the table
-initialization that follows has ended. The wait is longer if the engine is
+stay low for 659 edges. The AXI port opens 65 or 66 cycles after they rise, by the phase
+of ``cfg_clk``, when the table initialization that follows has ended. The wait is longer if the engine is
 busy at the start, for example during the 64-cycle initialization after ``rst_n``.
 
 Done reaches ``tck`` through two flops, in 2 to 3 ``tck`` cycles. From the falling edge of
