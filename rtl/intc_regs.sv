@@ -283,11 +283,13 @@ module intc_regs
     end
   end
 
-  // Last reported ECC error; the engine's report wins when both come in one cycle
+  // Last reported ECC error. The sweep's report wins when both come in one cycle: a scrub's
+  // read-back comes a fixed time after its own sweep report, so with an entry scrubbed in
+  // every sweep it would otherwise hide the same later report in every sweep.
   assign ecc_report = engine_ecc_valid || sweep_ecc_valid;
-  assign report_uncorrectable = engine_ecc_valid ? engine_ecc_uncorrectable : sweep_ecc_uncorrectable;
-  assign report_row = engine_ecc_valid ? engine_ecc_row : sweep_ecc_row;
-  assign report_bank = engine_ecc_valid ? engine_ecc_bank : sweep_ecc_bank;
+  assign report_uncorrectable = sweep_ecc_valid ? sweep_ecc_uncorrectable : engine_ecc_uncorrectable;
+  assign report_row = sweep_ecc_valid ? sweep_ecc_row : engine_ecc_row;
+  assign report_bank = sweep_ecc_valid ? sweep_ecc_bank : engine_ecc_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -56,8 +56,8 @@ module intc_scanner
   logic [LANES-1:0]      error_uncorrectable;
   logic [5:0]            error_row;
   logic                  error_half;
-  logic [LANES-1:0]      correctable_lanes;
-  logic [LANES-1:0]      report_set;
+  logic [4:0]            report_start;
+  logic                  report_down;
   logic [4:0]            report_lane;
   logic                  report_uncorrectable;
 
@@ -236,23 +236,56 @@ module intc_scanner
     assign error_half = 1'b0;
   end
 
-  // A correctable error goes first, since only a correctable report leads to a scrub: the
-  // lowest correctable lane if there is one, else the lowest uncorrectable lane. An
-  // uncorrectable entry is never rewritten, so reporting it ahead would hide every
-  // correctable error above it in the banks read in that cycle.
-  assign correctable_lanes = error_lanes & ~error_uncorrectable;
-  assign report_set = correctable_lanes != '0 ? correctable_lanes : error_lanes;
-
-  always_comb begin
-    report_lane = 5'd0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (report_set[lane]) begin
-        report_lane = 5'(lane);
-      end
+  // Report order. One error is reported for the banks read in a cycle, and the order turns
+  // from sweep to sweep so that no entry whose error outlasts its rewrite, such as one with a
+  // stuck bit, wins every sweep. Sweep k after reset searches from lane k mod LANES: upwards
+  // when that lane is even, downwards when it is odd, wrapping round. Each lane is thus the
+  // first searched in one sweep of every LANES, and of two errors each is reported at least
+  // once in three sweeps. The start steps as row 0 enters the report stage, so every row of a
+  // sweep sees the same start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_start <= 5'(LANES - 1);
+    end else if (data_valid && data_row == 6'd0 && !data_half) begin
+      report_start <= report_start == 5'(LANES - 1) ? 5'd0 : report_start + 5'd1;
     end
   end
 
-  assign report_uncorrectable = error_lanes != '0 && correctable_lanes == '0;
+  assign report_down = report_start[0];
+
+  // The first loop gives the lane where the search wraps round, the second overrides it with
+  // the first lane from the start in the search direction
+  always_comb begin
+    report_lane = 5'd0;
+    report_uncorrectable = 1'b0;
+    if (!report_down) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (error_lanes[lane]) begin
+          report_lane = 5'(lane);
+          report_uncorrectable = error_uncorrectable[lane];
+        end
+      end
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (error_lanes[lane] && 5'(lane) >= report_start) begin
+          report_lane = 5'(lane);
+          report_uncorrectable = error_uncorrectable[lane];
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (error_lanes[lane]) begin
+          report_lane = 5'(lane);
+          report_uncorrectable = error_uncorrectable[lane];
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (error_lanes[lane] && 5'(lane) <= report_start) begin
+          report_lane = 5'(lane);
+          report_uncorrectable = error_uncorrectable[lane];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

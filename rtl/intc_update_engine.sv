@@ -1,6 +1,8 @@
 // Update engine: the one writer of the source table besides the BIST. It serves one operation
 // at a time (table read, table write, scrub, initialization) and takes a bank only in a cycle
 // that the scanner grants, so the sweep never reads an entry in the cycle it is written. A
+// scrub that finds the engine busy waits in a hold of one, taken as soon as the engine is
+// free, so that a scrub at the same point of every sweep cannot starve the reports after it. A
 // write of an unmasked entry is stored masked first and as written after the next sweep has
 // loaded its results; the engine counts as idle while it waits for that, so a BIST can run.
 
@@ -98,7 +100,14 @@ module intc_update_engine
   logic                  granted;
   logic                  retarget_ready;
   logic                  table_start;
+  logic                  scrub_take;
   logic                  scrub_start;
+  logic                  scrub_held;
+  logic                  scrub_held_next;
+  logic [5:0]            held_row;
+  logic [4:0]            held_bank;
+  logic [5:0]            next_scrub_row;
+  logic [4:0]            next_scrub_bank;
   logic                  scrub_end;
   logic                  access_busy;
   logic                  access_busy_next;
@@ -143,7 +152,7 @@ module intc_update_engine
         ENGINE_IDLE: begin
           if (init_busy) begin
             state <= ENGINE_INIT;
-          end else if (table_start || scrub_valid) begin
+          end else if (table_start || scrub_valid || scrub_held) begin
             state <= ENGINE_ACCESS;
           end
         end
@@ -188,7 +197,7 @@ module intc_update_engine
         engine_addr <= pending_row;
         engine_wdata <= store_word;
       end else begin
-        engine_addr <= scrub_row;
+        engine_addr <= next_scrub_row;
       end
     end else if (state == ENGINE_CORRECT) begin
       engine_wdata <= corrected_word;
@@ -215,8 +224,8 @@ module intc_update_engine
       end else begin
         op_scrub <= 1'b1;
         op_final <= 1'b1;
-        op_row <= scrub_row;
-        op_bank <= scrub_bank;
+        op_row <= next_scrub_row;
+        op_bank <= next_scrub_bank;
       end
     end
   end
@@ -230,6 +239,33 @@ module intc_update_engine
   assign engine_request = state == ENGINE_ACCESS;
   assign engine_select = state == ENGINE_INIT ? '1 : op_select & {BANKS{granted}};
   assign engine_write = state == ENGINE_INIT || op_write;
+
+  // Scrub hold. The engine takes a scrub when idle with no table access due and the
+  // initialization over: the held one first, and a report arriving in that cycle then takes
+  // the hold. A report that finds the engine busy and the hold empty is held; one that finds
+  // the hold full leads to no rewrite. The engine is not idle while a scrub is held, so none
+  // is held when a BIST starts, and the sweep makes no report during a BIST or the
+  // initialization after it.
+  assign scrub_take = state == ENGINE_IDLE && !init_busy && !table_start;
+  assign scrub_start = scrub_take && (scrub_held || scrub_valid);
+  assign scrub_held_next = scrub_valid ? scrub_held || !scrub_take : scrub_held && !scrub_take;
+  assign next_scrub_row = scrub_held ? held_row : scrub_row;
+  assign next_scrub_bank = scrub_held ? held_bank : scrub_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrub_held <= 1'b0;
+    end else begin
+      scrub_held <= scrub_held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_valid && scrub_held == scrub_take) begin
+      held_row <= scrub_row;
+      held_bank <= scrub_bank;
+    end
+  end
 
   // Initialization after reset and after each BIST
   always_ff @(posedge clk) begin
@@ -313,10 +349,9 @@ module intc_update_engine
   assign corrected_word = read_word ^ flip;
   assign uncorrectable = syndrome != '0 && flip == '0;
 
-  // Busy: a table access from its request to its response, and a scrub from the cycle the
-  // engine takes it to its last cycle, which is the granted rewrite, or the check when the
-  // word read back needs none
-  assign scrub_start = state == ENGINE_IDLE && !init_busy && !table_start && scrub_valid;
+  // Busy: a table access from its request to its response, and a scrub from the cycle it is
+  // held or taken to its last cycle, which is the granted rewrite, or the check when the word
+  // read back needs none
   assign scrub_end = op_scrub && ((granted && op_write) || (state == ENGINE_CORRECT && flip == '0));
   assign access_busy_next = (access_busy || table_request) && !table_response;
   assign scrub_busy_next = scrub_start || (scrub_busy && !scrub_end);
@@ -333,7 +368,7 @@ module intc_update_engine
     end else begin
       access_busy <= access_busy_next;
       scrub_busy <= scrub_busy_next;
-      table_busy <= access_busy_next || scrub_busy_next;
+      table_busy <= access_busy_next || scrub_busy_next || scrub_held_next;
       table_response <= (granted && op_write && !op_scrub && op_final) || (state == ENGINE_CORRECT && !op_scrub);
       ecc_valid <= state == ENGINE_CORRECT && syndrome != '0;
       trigger_write <= granted && op_write && !op_scrub;
@@ -356,7 +391,8 @@ module intc_update_engine
     trigger_value <= pending_data[ENTRY_TRIGGER_LSB];
   end
 
-  // Idle while nothing runs or waits to run; a write waiting for its sweep loads counts as idle
-  assign idle = state == ENGINE_IDLE && !init_busy && !table_pending && !(retarget_wait && retarget_step >= RETARGET_DELAY1);
+  // Idle while nothing runs or waits to run, a held scrub included; a write waiting for its sweep loads counts as idle
+  assign idle = state == ENGINE_IDLE && !init_busy && !table_pending && !scrub_held
+                && !(retarget_wait && retarget_step >= RETARGET_DELAY1);
 
 endmodule
