@@ -2958,12 +2958,13 @@
 
     ecc_report_order();
     scrub_busy();
+    ecc_stuck_bit();
   endtask
 
   // Written masked with the mask bit, its check bits and one more check bit inverted, so each entry
-  // is stored unmasked in one step with a single check bit wrong. The sweep reports the lowest
-  // bank of a row first and the scrub rewrites one entry a sweep, so writing from bank 23 down
-  // leaves most lanes in error while their sources are pending.
+  // is stored unmasked in one step with a single check bit wrong. The sweep reports one bank of a
+  // row a sweep and the scrub rewrites that entry, so most lanes are still in error while their
+  // sources are pending.
   task automatic check_bit_every_lane(int row, int core);
     int order [BANKS];
     int n;
@@ -3033,7 +3034,7 @@
     table_write(correctable, value_correctable);
     axi_write(ADDR_ECC_INJECT, 0);
 
-    // Correctable source first, then the uncorrectable one in every later sweep
+    // Correctable source reported and rewritten, then the uncorrectable one in every later sweep
     corrected_seen = 0;
     unexpected_told = 0;
     settled_at = -1;
@@ -3152,6 +3153,276 @@
     end
     $display("scrub-busy: table_busy in %0d of %0d STATUS reads over 48 scrubs", busy_reads, reads);
     if (busy_reads == 0) fail($sformatf("STATUS.table_busy never set in %0d reads over 48 scrubs", reads));
+    axi_write(ADDR_ERRORS, 32'h7);
+  endtask
+
+  // Stuck SRAM bits under the turning report order. A sweep of 64 rows keeps at least 7/8 of its
+  // rate, and a held scrub can wait for the scrub ahead of it and then for a bank.
+  localparam longint SWEEP_CYCLES_MAX = (ROWS * 8 + 6) / 7;
+  localparam longint SCRUB_CYCLES_MAX = 32;
+  localparam longint REPORT_CYCLES = 8;
+  localparam bit [31:0] NO_SOURCE = 32'hffff_ffff;
+
+  int stuck_values [bit [31:0]];
+  int stuck_polls;
+
+  task automatic stuck_fault(int bank, int bit_index, bit value);
+    fakeram_fault_pkg::fault_instance = bank < 0 ? "" : $sformatf("gen_bank[%0d].", bank);
+    fakeram_fault_pkg::fault_bit = bit_index;
+    fakeram_fault_pkg::fault_value = value;
+    cycles(2);
+  endtask
+
+  // Earlier cases leave written entries behind, and a stuck bit must meet only those that a draw writes
+  task automatic stuck_table_reset();
+    for (int n = 0; n < SOURCES; n++) begin
+      if (word_now[n] != ecc_encode(RESET_DATA)) table_write(n, RESET_DATA);
+    end
+  endtask
+
+  task automatic read_register_at(bit [15:0] address, output bit [31:0] data, output longint taken);
+    axi_access access;
+    access = axi_post_read(address);
+    while (!(access.done)) @(negedge clk);
+    data = access.rdata;
+    taken = access.taken;
+    if (access.response != OKAY) fail($sformatf("read of %04x answered %0d", address, access.response));
+  endtask
+
+  // ERRORS and ECC_SOURCE read in turn until each has been read once at or after its deadline.
+  // A read taken at the deadline samples no earlier, so what is due by then must show in it.
+  task automatic stuck_poll(longint flag_deadline, longint source_deadline, bit [31:0] wanted,
+                            output bit flag_in_time, output bit wanted_in_time, output longint flag_at,
+                            output longint wanted_at);
+    bit [31:0] data;
+    longint errors_taken;
+    longint source_taken;
+    bit due;
+    flag_in_time = 0;
+    wanted_in_time = 0;
+    flag_at = -1;
+    wanted_at = -1;
+    errors_taken = -1;
+    source_taken = -1;
+    while (errors_taken < flag_deadline || source_taken < source_deadline) begin
+      due = errors_taken < flag_deadline;
+      read_register_at(ADDR_ERRORS, data, errors_taken);
+      if (data[1] && flag_at < 0) flag_at = errors_taken;
+      if (due) flag_in_time = flag_at >= 0;
+
+      due = source_taken < source_deadline;
+      read_register_at(ADDR_ECC_SOURCE, data, source_taken);
+      if (data == wanted && wanted_at < 0) wanted_at = source_taken;
+      if (due) wanted_in_time = wanted_at >= 0;
+      if (stuck_values.exists(data)) stuck_values[data]++;
+      else stuck_values[data] = 1;
+      stuck_polls++;
+    end
+  endtask
+
+  function automatic string stuck_values_text();
+    string text;
+    text = "";
+    foreach (stuck_values[value]) text = {text, $sformatf(" %08x x%0d", value, stuck_values[value])};
+    return text;
+  endfunction
+
+  function automatic bit stuck_values_within(bit [31:0] first, bit [31:0] second, bit [31:0] third = NO_SOURCE,
+                                             bit [31:0] fourth = NO_SOURCE);
+    foreach (stuck_values[value]) begin
+      if (value != first && value != second && value != third && value != fourth) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic ecc_stuck_bit();
+    bit [27:0] reset_word;
+    bit [27:0] word;
+    int banks [8];
+    int bits [8];
+    bit levels [8];
+    int rows [8];
+    int other_rows [8];
+    int other_banks [8];
+    bit [21:0] stuck_entries [8];
+    bit [21:0] other_entries [8];
+    bit [27:0] flips [8];
+    int first;
+    int second;
+    int stuck;
+    int other;
+    string draw;
+    bit [31:0] data;
+    bit [31:0] previous;
+    longint written_at;
+    longint cleared_at;
+    longint read_at;
+    bit flag_in_time;
+    bit wanted_in_time;
+    longint flag_at;
+    longint wanted_at;
+    watchdog_cycles = cycle + 30000;
+    reset_word = ecc_encode(RESET_DATA);
+
+    // Draws before any clock passes. The stuck level is the reset word's, so that of the
+    // stuck bank only the drawn entry is in error, and the other error sits in another bank.
+    void'($urandom(6));
+    for (int i = 0; i < 8; i++) begin
+      banks[i] = $urandom_range(BANKS - 1);
+      do bits[i] = $urandom_range(27);
+      while (bits[i] inside {13, 14, 15});
+      levels[i] = reset_word[bits[i]];
+      rows[i] = $urandom_range(ROWS - 1);
+      do begin
+        stuck_entries[i] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+        word = ecc_encode(stuck_entries[i]);
+      end while (word[bits[i]] == levels[i]);
+      other_rows[i] = (i / 2) % 2 == 0 ? rows[i] : (rows[i] + $urandom_range(8, 1)) % ROWS;
+      do other_banks[i] = $urandom_range(BANKS - 1);
+      while (other_banks[i] == banks[i]);
+      other_entries[i] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+      do first = $urandom_range(27);
+      while (first == 15);
+      do second = $urandom_range(27);
+      while (second == 15 || second == first);
+      flips[i] = i % 2 == 0 ? 28'((1 << first) | (1 << second)) : 28'(1 << first);
+    end
+    stuck_table_reset();
+    expect_table_clean("ahead of the stuck bit case");
+
+    // Case ecc-stuck-bit: bit 16 of bank 3 stuck at 0 under source 243, an uncorrectable
+    // source 247 in its row and a check bit error in source 284 of the next row
+    read_register(ADDR_ECC_SOURCE, previous);
+    stuck_fault(3, 16, 0);
+    table_write(243, 22'h012040);
+    axi_write(ADDR_ECC_INJECT, 32'h000_0003);
+    table_write(247, 22'h002010);
+    axi_write(ADDR_ECC_INJECT, 32'h080_0000);
+    table_write(284, 22'h002011);
+    written_at = cycle;
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+    cleared_at = cycle;
+
+    // 247 is reported in any three sweeps, and 284 is rewritten within three with the table idle
+    stuck_values.delete();
+    stuck_poll(cleared_at + 4 * SWEEP_CYCLES_MAX + REPORT_CYCLES, written_at + 4 * SWEEP_CYCLES_MAX + SCRUB_CYCLES_MAX,
+               NO_SOURCE, flag_in_time, wanted_in_time, flag_at, wanted_at);
+    if (!flag_in_time)
+      fail($sformatf("ecc-stuck-bit: ERRORS.ecc_uncorrectable clear three sweeps after the clear at cycle %0d (first set at %0d), ECC_SOURCE read%s",
+                     cleared_at, flag_at, stuck_values_text()));
+    if (!stuck_values_within(previous, 32'h0000_00f3, 32'h8000_00f7, 32'h0000_011c))
+      fail($sformatf("ecc-stuck-bit: ECC_SOURCE read%s", stuck_values_text()));
+    table_read(284, data);
+    expect_equal("ecc-stuck-bit: entry 284 three sweeps after its write", data, {4'h0, ecc_encode(22'h002011)});
+    read_at = cycle;
+
+    // With 284 clean nothing else overwrites ECC_SOURCE in a sweep that reports 247
+    stuck_values.delete();
+    stuck_poll(0, read_at + 4 * SWEEP_CYCLES_MAX + REPORT_CYCLES, 32'h8000_00f7, flag_in_time, wanted_in_time, flag_at,
+               wanted_at);
+    if (!wanted_in_time)
+      fail($sformatf("ecc-stuck-bit: ECC_SOURCE not 800000f7 within three sweeps of cycle %0d (first at %0d), read%s",
+                     read_at, wanted_at, stuck_values_text()));
+    stuck_poll(0, read_at + 7 * SWEEP_CYCLES_MAX, NO_SOURCE, flag_in_time, wanted_in_time, flag_at, wanted_at);
+    if (!stuck_values_within(32'h0000_00f3, 32'h8000_00f7) || !stuck_values.exists(32'h0000_00f3))
+      fail($sformatf("ecc-stuck-bit: ECC_SOURCE read%s once 284 was clean", stuck_values_text()));
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ecc-stuck-bit: ERRORS ECC bits", data & 3, 3);
+    $display("ecc-stuck-bit: ECC_SOURCE over 7 sweeps after 284 was read clean:%s", stuck_values_text());
+    stuck_fault(-1, 0, 0);
+    table_write(243, RESET_DATA);
+    table_write(247, RESET_DATA);
+    table_write(284, RESET_DATA);
+
+    // Case ecc-stuck-readback: the scrub of 243 reads it back in the cycle of the report five
+    // slots later, that of an uncorrectable source 369 (row 15, bank 9). The sweep's report
+    // takes ECC_SOURCE in that cycle, so 369 shows there in every sweep.
+    stuck_fault(3, 16, 0);
+    table_write(243, 22'h012040);
+    axi_write(ADDR_ECC_INJECT, 32'h000_0003);
+    table_write(369, 22'h002012);
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+    cleared_at = cycle;
+    stuck_values.delete();
+    stuck_poll(cleared_at + 2 * SWEEP_CYCLES_MAX + REPORT_CYCLES, cleared_at + 4 * SWEEP_CYCLES_MAX, 32'h8000_0171,
+               flag_in_time, wanted_in_time, flag_at, wanted_at);
+    if (!flag_in_time)
+      fail($sformatf("ecc-stuck-readback: ERRORS.ecc_uncorrectable clear two sweeps after the clear at cycle %0d", cleared_at));
+    if (!wanted_in_time)
+      fail($sformatf("ecc-stuck-readback: ECC_SOURCE never read 80000171 in four sweeps after the clear at cycle %0d, read%s",
+                     cleared_at, stuck_values_text()));
+    stuck_fault(-1, 0, 0);
+    table_write(243, RESET_DATA);
+    table_write(369, RESET_DATA);
+
+    // Random stuck bits, each with an uncorrectable or a correctable error in turn, in the
+    // stuck entry's row or in one of the eight rows after it
+    for (int i = 0; i < 8; i++) begin
+      stuck = source_at(rows[i], banks[i]);
+      other = source_at(other_rows[i], other_banks[i]);
+      draw = $sformatf("bank %0d bit %0d stuck at %0d under source %0d, %s source %0d (flip %07x)", banks[i], bits[i],
+                       levels[i], stuck, i % 2 == 0 ? "uncorrectable" : "correctable", other, flips[i]);
+      stuck_fault(banks[i], bits[i], levels[i]);
+      table_write(stuck, stuck_entries[i]);
+      axi_write(ADDR_ECC_INJECT, 32'(flips[i]));
+      table_write(other, other_entries[i]);
+      written_at = cycle;
+      axi_write(ADDR_ECC_INJECT, 0);
+      axi_write(ADDR_ERRORS, 32'h7);
+      cleared_at = cycle;
+
+      // In another row the stuck entry's scrub can read it back after the other report, so
+      // ECC_SOURCE shows the uncorrectable source only when it shares the stuck entry's row
+      if (i % 2 == 0) begin
+        stuck_values.delete();
+        stuck_poll(cleared_at + 4 * SWEEP_CYCLES_MAX + REPORT_CYCLES,
+                   other_rows[i] == rows[i] ? cleared_at + 5 * SWEEP_CYCLES_MAX : 0, 32'h8000_0000 | 32'(other),
+                   flag_in_time, wanted_in_time, flag_at, wanted_at);
+        if (!flag_in_time) fail($sformatf("ecc-stuck-bit: ERRORS.ecc_uncorrectable clear three sweeps after the clear, %s", draw));
+        if (other_rows[i] == rows[i] && !wanted_in_time)
+          fail($sformatf("ecc-stuck-bit: ECC_SOURCE never showed the uncorrectable source in four sweeps, %s, read%s", draw,
+                         stuck_values_text()));
+      end else begin
+        cycles(int'(written_at + 4 * SWEEP_CYCLES_MAX + SCRUB_CYCLES_MAX - cycle));
+        table_read(other, data);
+        expect_equal($sformatf("ecc-stuck-bit: correctable entry three sweeps after its write, %s", draw), data,
+                     {4'h0, ecc_encode(other_entries[i])});
+      end
+      stuck_fault(-1, 0, 0);
+      table_write(stuck, RESET_DATA);
+      table_write(other, RESET_DATA);
+    end
+    expect_table_clean("after the random stuck bits");
+
+    // Case ecc-stuck-column: bit 3 of bank 3 stuck at 0, so every reset entry of bank 3 is in
+    // error, with an uncorrectable source 490 in row 20. A correctable source 1000 shows whether
+    // a scrub still gets through, for which the interface gives no bound.
+    stuck_fault(3, 3, 0);
+    axi_write(ADDR_ECC_INJECT, 32'h000_0003);
+    table_write(490, entry(8'h50, 5, 1));
+    axi_write(ADDR_ECC_INJECT, 32'h100_0000);
+    table_write(1000, entry(8'h51, 6, 1));
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+    cleared_at = cycle;
+    stuck_values.delete();
+    stuck_polls = 0;
+    stuck_poll(cleared_at + 4 * SWEEP_CYCLES_MAX + REPORT_CYCLES, cleared_at + BANKS * SWEEP_CYCLES_MAX, 32'h8000_01ea,
+               flag_in_time, wanted_in_time, flag_at, wanted_at);
+    if (!flag_in_time)
+      fail($sformatf("ecc-stuck-column: ERRORS.ecc_uncorrectable clear three sweeps after the clear at cycle %0d (first set at %0d)",
+                     cleared_at, flag_at));
+    table_read(1000, data);
+    $display("ecc-stuck-column: 490 flagged %0d cycles after the clear; ECC_SOURCE read 800001ea in %0d of %0d polls over %0d cycles, first %0d cycles after the clear; entry 1000 %s",
+             flag_at - cleared_at, stuck_values.exists(32'h8000_01ea) ? stuck_values[32'h8000_01ea] : 0,
+             stuck_polls, cycle - cleared_at, wanted_at < 0 ? -1 : wanted_at - cleared_at,
+             data[27:0] == ecc_encode(entry(8'h51, 6, 1)) ? "rewritten" : $sformatf("not rewritten (%08x)", data));
+    stuck_fault(-1, 0, 0);
+    table_write(490, RESET_DATA);
+    table_write(1000, RESET_DATA);
+    expect_table_clean("after the stuck bank");
     axi_write(ADDR_ERRORS, 32'h7);
   endtask
 
