@@ -236,6 +236,7 @@ class SourceTable:
     def __init__(self):
         self.words = [0] * SOURCES
         self.faults = {}
+        self.stuck = None
         self.priority = [PRIORITY_NONE] * SOURCES
         self.target = [0] * SOURCES
         self.row_ready = [0] * ROWS
@@ -252,6 +253,18 @@ class SourceTable:
         if refresh:
             self.refresh_row(source // BANKS)
 
+    def read(self, source):
+        word = self.words[source]
+        if self.stuck is not None and source % BANKS == self.stuck[0]:
+            _, bit, value = self.stuck
+            word = word | (1 << bit) if value else word & ~(1 << bit)
+        return word
+
+    # Test hook like the SRAM model's fault: one bit of every word of a bank reads as value
+    def stick(self, bank, bit, value):
+        self.stuck = (bank, bit, value & 1)
+        self.refresh_all()
+
     def refresh_all(self):
         for row in range(ROWS):
             self.refresh_row(row)
@@ -262,7 +275,7 @@ class SourceTable:
         errors = []
         for bank in range(BANKS):
             source = row * BANKS + bank
-            data, status = decode(self.words[source])
+            data, status = decode(self.read(source))
             priority = get_field(data, ENTRY["priority"])
             self.priority[source] = priority
             self.target[source] = get_field(data, ENTRY["target"])
@@ -284,6 +297,11 @@ class Sweep:
         self.timing = timing
         self.lanes = lanes
         self.halves = BANKS // lanes
+        self.reset()
+
+    def reset(self):
+        """Core reset; the sweep number counts from 0 again."""
+        self.number = -1
         self.stop()
 
     def stop(self):
@@ -317,6 +335,7 @@ class Sweep:
         half = self.half
         if row == 0 and half == 0:
             self.start_cycle = cycle
+            self.number += 1
             self.best = {}
 
         read_mask = ((1 << self.lanes) - 1) << (half * self.lanes)
@@ -477,6 +496,8 @@ class UpdateEngine:
     def reset(self):
         self.op = None
         self.parked = None
+        self.aside = None
+        self.held = None
         self.last_stall = -(1 << 30)
         self.inject = 0
 
@@ -490,12 +511,34 @@ class UpdateEngine:
 
     @property
     def quiet(self):
-        """Idle as the BIST sees it: a write waiting for its sweep loads counts as idle."""
-        return self.op is None or self.op.waiting
+        """Idle as the BIST sees it: a write waiting for its sweep loads counts as idle, and
+        a held scrub does not."""
+        return (self.op is None or self.op.waiting) and self.held is None
 
     def start(self, op):
         assert self.op is None
         self.op = op
+
+    # Between the two steps of a write the engine is free for a scrub until the second step
+    # is due, so a scrub can run while the write waits for its sweep loads
+    def between_steps(self, cycle):
+        op = self.op
+        return op is not None and op.kind == "write" and op.stage == 1 \
+            and (op.waiting or cycle < op.resume)
+
+    def second_step_due(self, cycle):
+        op = self.op
+        return op is not None and op.kind == "write" and op.stage == 1 \
+            and not self.between_steps(cycle)
+
+    def free_for_scrub(self, cycle):
+        return self.op is None or self.between_steps(cycle)
+
+    def scrub(self, source, cycle):
+        if self.op is not None:
+            assert self.aside is None and self.between_steps(cycle)
+            self.aside = self.op
+        self.op = Operation("scrub", source)
 
     # A write waiting for its second phase is set aside while a BIST initializes the table
     def park(self):
@@ -506,17 +549,23 @@ class UpdateEngine:
         if self.parked is not None:
             self.op, self.parked = self.parked, None
 
+    def waiting_write(self):
+        for op in (self.op, self.aside):
+            if op is not None and op.waiting:
+                return op
+        return None
+
     # The second phase waits for a sweep start and then two result loads. The first load
     # is normally the result of the sweep before, so the second is that of a sweep that
     # began after the first phase.
     def sweep_started(self):
-        op = self.op
-        if op is not None and op.waiting and op.loads is None:
+        op = self.waiting_write()
+        if op is not None and op.loads is None:
             op.loads = 0
 
     def sweep_loaded(self, cycle):
-        op = self.op
-        if op is None or not op.waiting or op.loads is None:
+        op = self.waiting_write()
+        if op is None or op.loads is None:
             return
         op.loads += 1
         if op.loads == 2:
@@ -541,6 +590,8 @@ class UpdateEngine:
 
     def finish(self):
         op, self.op = self.op, None
+        if self.aside is not None:
+            self.op, self.aside = self.aside, None
         return op
 
     # Bank accesses
@@ -561,7 +612,7 @@ class UpdateEngine:
         op.done = op.row == ROWS
 
     def _read(self, op, cycle):
-        word = self.model.table.words[op.source]
+        word = self.model.table.read(op.source)
         data, status = decode(word)
         if status == "uncorrectable":
             op.result = (SLVERR, word)
@@ -586,7 +637,7 @@ class UpdateEngine:
         # Stage 0 reads the entry again by {row, bank}, so a table write that landed
         # after the sweep's read is what gets corrected, never the older value.
         if op.stage == 0:
-            data, status = decode(self.model.table.words[op.source])
+            data, status = decode(self.model.table.read(op.source))
             if status != "corrected":
                 op.done = True
                 return
@@ -675,7 +726,7 @@ class Bist:
             source = row * BANKS + bank
             if kind == "w":
                 table.store(source, word, refresh=False)
-            elif table.words[source] != word:
+            elif table.read(source) != word:
                 self.fail |= 1 << bank
 
 
@@ -999,7 +1050,7 @@ class Intc:
 
     def _reset_core(self):
         self.state.reset()
-        self.sweep.stop()
+        self.sweep.reset()
         for presenter in self.presenters:
             presenter.reset()
         self.link.reset()
@@ -1060,7 +1111,8 @@ class Intc:
             row, findings = self.sweep.step(cycle, self.state, self.table)
             sweep_started = self.sweep.start_cycle == cycle
             if findings:
-                self.reports.append((cycle + timing.report_delay, row, findings))
+                self.reports.append((cycle + timing.report_delay, row, self.sweep.number,
+                                     findings))
         self._error_reports(cycle)
 
         # Sweep result load, after this cycle's request; a BIST keeps the candidates empty
@@ -1162,8 +1214,10 @@ class Intc:
             values["lanes"] = self.sweep.lanes
             return pack(reg.fields, **values)
         if reg.name == "STATUS":
+            engine = self.engine
+            table_busy = (engine.busy and not engine.initializing) or engine.held is not None
             return pack(reg.fields, init_busy=self.init_busy, bist_active=self.bist.running,
-                        table_busy=self.engine.busy and not self.engine.initializing)
+                        table_busy=table_busy)
         if reg.name == "ERRORS":
             return self.errors
         if reg.name == "ECC_SOURCE":
@@ -1194,22 +1248,50 @@ class Intc:
     def _set_error(self, name):
         self.errors |= field_of("ERRORS", name).mask
 
-    # Of the banks read in one cycle, the lowest correctable error is reported ahead of any
-    # uncorrectable one. Only a correctable report is scrubbed, so an uncorrectable entry
-    # reported first would hide the errors above it in every sweep.
+    # Report order. Sweep k searches the banks read in one cycle from lane k mod LANES,
+    # upwards when that lane is even and downwards when it is odd, so that an entry whose
+    # error outlasts every rewrite cannot hide the others read with it.
+    def _reported(self, number, findings):
+        lanes = self.sweep.lanes
+        start = number % lanes
+
+        def distance(item):
+            lane = item[0] % lanes
+            return (lane - start) % lanes if start % 2 == 0 else (start - lane) % lanes
+
+        return min(findings, key=distance)
+
     def _error_reports(self, cycle):
+        engine = self.engine
+        if engine.held is not None and self._scrub_can_start(cycle):
+            engine.scrub(engine.held, cycle)
+            engine.held = None
         while self.reports and self.reports[0][0] <= cycle:
-            _, row, findings = self.reports.popleft()
-            corrected = [bank for bank, status in findings if status == "corrected"]
-            uncorrectable = not corrected
-            bank = min(corrected) if corrected else min(bank for bank, _ in findings)
+            _, row, number, findings = self.reports.popleft()
+            bank, status = self._reported(number, findings)
+            uncorrectable = status == "uncorrectable"
             source = row * BANKS + bank
             self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
             self.ecc_source = pack(REGISTER["ECC_SOURCE"].fields, source=source,
                                    uncorrectable=uncorrectable)
-            if not uncorrectable and self.sweep.running and not self.engine.busy \
-                    and self.bridge.request is None:
-                self.engine.start(Operation("scrub", source))
+            if not uncorrectable and self.sweep.running:
+                self._scrub_report(source, cycle)
+
+    # A BIST holds back the table access that the port has passed on, so the access is not
+    # due then and a held scrub goes first, which the BIST waits for
+    def _scrub_can_start(self, cycle):
+        access_due = self.bridge.request is not None and not self.bist.running
+        return self.engine.free_for_scrub(cycle) and not access_due
+
+    # A report that the engine cannot take at once, because it is busy or a table access or
+    # a write's second step is due to start, waits in a hold of one. It leads to no rewrite
+    # when the hold is full.
+    def _scrub_report(self, source, cycle):
+        engine = self.engine
+        if self._scrub_can_start(cycle):
+            engine.scrub(source, cycle)
+        elif engine.held is None:
+            engine.held = source
 
     # Test access port and back doors
 

@@ -273,17 +273,32 @@ ECC_UNCORRECTABLE = im.field_of("ERRORS", "ecc_uncorrectable").mask
 
 
 def record_error_reports(model):
-    """Log (cycle, ECC_SOURCE) of every sweep report as it lands."""
+    """Log (cycle, ECC_SOURCE, sweep) of every sweep report as it lands. The sweeps are
+    counted here from the first read of row 0 after the call, which must come before the
+    first sweep after a core reset for the count to be the sweep number."""
     model.error_log = []
+    model.sweeps_seen = 0
+    read_sweeps = {}
+    step = model.sweep.step
+
+    def stepping(cycle, state, table_):
+        if model.sweep.row == 0 and model.sweep.half == 0:
+            model.sweeps_seen += 1
+        row, findings = step(cycle, state, table_)
+        if findings:
+            read_sweeps[cycle + model.timing.report_delay] = model.sweeps_seen - 1
+        return row, findings
+
     report = model._error_reports
 
     def recording(cycle):
-        due = sum(1 for when, _, _ in model.reports if when <= cycle)
+        due = sum(1 for item in model.reports if item[0] <= cycle)
         report(cycle)
         assert due <= 1, f"{due} reports in cycle {cycle}"
         if due:
-            model.error_log.append((cycle, model.ecc_source))
+            model.error_log.append((cycle, model.ecc_source, read_sweeps.pop(cycle)))
 
+    model.sweep.step = stepping
     model._error_reports = recording
 
 
@@ -315,19 +330,24 @@ def ecc_sweeps(flips, lanes=LANES, model_class=im.Intc, sweeps=4):
         rewritten = {source: model.table.words[source] == im.ecc.encode(data)
                      for source in flips}
         readings.append((reported, errors, rewritten))
-    return readings, [source for _, source in model.error_log], model
+    return readings, [source for _, source, _ in model.error_log], model
 
 
-def test_correctable_error_is_reported_ahead_of_a_lower_uncorrectable_one():
+def test_upper_correctable_error_is_reported_in_the_downward_sweep_1():
+    # Sweep 0 searches row 36 upwards from bank 0 and finds bank 9, sweep 1 downwards from
+    # bank 1 through bank 23 and finds bank 16
     readings, reports, _ = ecc_sweeps({873: UNCORRECTABLE_FLIP, 880: CORRECTABLE_FLIP})
-    assert readings[0] == (880, ECC_CORRECTED, {873: False, 880: True})
-    for reading in readings[1:]:
+    assert readings[0] == (REPORTED_UNCORRECTABLE | 873, ECC_UNCORRECTABLE,
+                           {873: False, 880: False})
+    assert readings[1] == (880, ECC_CORRECTED, {873: False, 880: True})
+    for reading in readings[2:]:
         assert reading == (REPORTED_UNCORRECTABLE | 873, ECC_UNCORRECTABLE,
                            {873: False, 880: True})
-    assert reports == [880] + [REPORTED_UNCORRECTABLE | 873] * (len(readings) - 1)
+    assert reports == [REPORTED_UNCORRECTABLE | 873, 880] + \
+        [REPORTED_UNCORRECTABLE | 873] * (len(readings) - 2)
 
 
-def test_lower_correctable_error_is_reported_ahead_of_an_uncorrectable_one():
+def test_lower_correctable_error_is_reported_in_the_upward_sweep_0():
     readings, reports, _ = ecc_sweeps({873: CORRECTABLE_FLIP, 880: UNCORRECTABLE_FLIP})
     assert readings[0] == (873, ECC_CORRECTED, {873: True, 880: False})
     for reading in readings[1:]:
@@ -345,18 +365,22 @@ def test_half_rows_report_apart_at_12_lanes():
         assert reading == (REPORTED_UNCORRECTABLE | 185, ECC_UNCORRECTABLE,
                            {170: False, 185: False})
     assert reports == [REPORTED_UNCORRECTABLE | 170, REPORTED_UNCORRECTABLE | 185] * len(readings)
-    cycles = [cycle for cycle, _ in model.error_log]
+    cycles = [cycle for cycle, _, _ in model.error_log]
     assert {second - first for first, second in zip(cycles[::2], cycles[1::2])} == {1}
     assert {second - first for first, second in zip(cycles[::2], cycles[2::2])} == {2 * ROWS}
 
 
-def test_correctable_error_goes_first_within_a_half_row_at_12_lanes():
+def test_order_turns_within_a_half_row_at_12_lanes():
+    # Banks 14 and 20 are lanes 2 and 8 of the second half of row 7
     readings, reports, _ = ecc_sweeps({182: UNCORRECTABLE_FLIP, 188: CORRECTABLE_FLIP}, lanes=12)
-    assert readings[0] == (188, ECC_CORRECTED, {182: False, 188: True})
-    for reading in readings[1:]:
+    assert readings[0] == (REPORTED_UNCORRECTABLE | 182, ECC_UNCORRECTABLE,
+                           {182: False, 188: False})
+    assert readings[1] == (188, ECC_CORRECTED, {182: False, 188: True})
+    for reading in readings[2:]:
         assert reading == (REPORTED_UNCORRECTABLE | 182, ECC_UNCORRECTABLE,
                            {182: False, 188: True})
-    assert reports == [188] + [REPORTED_UNCORRECTABLE | 182] * (len(readings) - 1)
+    assert reports == [REPORTED_UNCORRECTABLE | 182, 188] + \
+        [REPORTED_UNCORRECTABLE | 182] * (len(readings) - 2)
 
 
 def test_banks_9_and_16_are_read_in_separate_cycles_at_12_lanes():
@@ -367,12 +391,12 @@ def test_banks_9_and_16_are_read_in_separate_cycles_at_12_lanes():
 
 
 class FirstFindingModel(im.Intc):
-    """The earlier report: the lowest bank with any error, while the lowest correctable one
-    is scrubbed."""
+    """A fixed order: the lowest bank with any error, while the lowest correctable one is
+    scrubbed."""
 
     def _error_reports(self, cycle):
         while self.reports and self.reports[0][0] <= cycle:
-            _, row, findings = self.reports.popleft()
+            _, row, _, findings = self.reports.popleft()
             bank, status = findings[0]
             uncorrectable = status == "uncorrectable"
             self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
@@ -385,12 +409,12 @@ class FirstFindingModel(im.Intc):
 
 
 class UncorrectableFirstModel(im.Intc):
-    """The lowest uncorrectable error reported ahead of any correctable one."""
+    """An uncorrectable error reported ahead of any correctable one."""
 
     def _error_reports(self, cycle):
-        for number, (when, row, findings) in enumerate(self.reports):
+        for number, (when, row, sweep, findings) in enumerate(self.reports):
             worst = tuple(item for item in findings if item[1] == "uncorrectable")
-            self.reports[number] = (when, row, worst or findings)
+            self.reports[number] = (when, row, sweep, worst or findings)
         super()._error_reports(cycle)
 
 
@@ -429,11 +453,277 @@ def test_first_finding_report_within_a_half_row_at_12_lanes():
     assert 188 not in reports
 
 
-def test_whole_row_report_at_12_lanes_never_shows_the_upper_half():
+def test_whole_row_report_at_12_lanes_shows_one_half_a_sweep():
+    # Banks 2 and 17 are lanes 2 and 5, and only the downward sweep 1 reaches lane 5 first
     readings, reports, _ = ecc_sweeps({170: UNCORRECTABLE_FLIP, 185: UNCORRECTABLE_FLIP},
                                       lanes=12, model_class=WholeRowModel)
-    assert {source for source, _, _ in readings} == {REPORTED_UNCORRECTABLE | 170}
-    assert set(reports) == {REPORTED_UNCORRECTABLE | 170}
+    shown = [REPORTED_UNCORRECTABLE | source for source in (170, 185, 170, 170)]
+    assert [source for source, _, _ in readings] == shown
+    assert reports == shown
+
+
+# Turning report order and the scrub hold, with a stuck SRAM bit
+
+BANKS = im.BANKS
+STUCK_BIT = 16
+ROW_10_UNCORRECTABLE_SWEEPS = {1, 4, 6, 7} | set(range(9, 24, 2))
+EXAMPLE_SWEEPS = 27
+SOURCE_FIELD = im.field_of("ECC_SOURCE", "source")
+
+
+class CorrectableFirstModel(im.Intc):
+    """The earlier rule: the lowest correctable error ahead of any uncorrectable one, and a
+    report that finds the engine busy dropped."""
+
+    def _error_reports(self, cycle):
+        while self.reports and self.reports[0][0] <= cycle:
+            _, row, _, findings = self.reports.popleft()
+            corrected = [bank for bank, status in findings if status == "corrected"]
+            uncorrectable = not corrected
+            bank = min(corrected) if corrected else min(bank for bank, _ in findings)
+            source = row * LANES + bank
+            self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
+            self.ecc_source = im.pack(REGISTER["ECC_SOURCE"].fields, source=source,
+                                      uncorrectable=uncorrectable)
+            if not uncorrectable and self.sweep.running and not self.engine.busy \
+                    and self.bridge.request is None:
+                self.engine.start(im.Operation("scrub", source))
+
+
+class NoHoldModel(im.Intc):
+    """The turning order without the hold: a report that finds the engine busy is dropped."""
+
+    def _scrub_report(self, source, cycle):
+        if self._scrub_can_start(cycle):
+            self.engine.scrub(source, cycle)
+
+
+def reported_sweeps(model):
+    """Sweeps in which each source was reported."""
+    sweeps = defaultdict(list)
+    for _, value, sweep in model.error_log:
+        sweeps[get_field(value, SOURCE_FIELD)].append(sweep)
+    return sweeps
+
+
+def longest_gap(sweeps, total, first=0):
+    """Most consecutive sweeps from first to total - 1 without a report."""
+    marks = [first - 1] + sorted(set(s for s in sweeps if first <= s < total)) + [total]
+    return max(after - before - 1 for before, after in zip(marks, marks[1:]))
+
+
+def stuck_row_example(lanes, correctable, model_class=im.Intc):
+    """Bit 16 of bank 3 stuck at 0 under source 243, an uncorrectable source 247 and one
+    correctable source, all written through the AXI port. The correctable one is written once
+    sweep 1 has read it, so that sweep 2, which reports source 243, is the first to find it.
+    Return the model and every value that the scrub hold took."""
+    model = model_class(lanes=lanes)
+    bench = Bench(model=model).start()
+    record_error_reports(model)
+    model.table.stick(3, STUCK_BIT, 0)
+    assert bench.axi_write(table(243), 0x00012040) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0x3) == im.OKAY
+    assert bench.axi_write(table(247), 0x00002010) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+    assert model.sweeps_seen == 1 or (model.sweeps_seen == 2 and model.sweep.row < 10), \
+        "the writes ran past row 10 of sweep 1"
+    row = correctable // BANKS
+    bench.run_until(lambda: model.sweeps_seen == 2 and model.sweep.row > row, 4 * ROWS)
+    assert bench.write_register("ECC_INJECT", 0x0800000) == im.OKAY
+    assert bench.axi_write(table(correctable), 0x00002011) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+    held = set()
+    while model.sweeps_seen <= EXAMPLE_SWEEPS:
+        bench.step()
+        held.add(model.engine.held)
+    bench.run(ROWS)
+    return model, held - {None}
+
+
+def check_stuck_row_example(lanes, correctable):
+    model, held = stuck_row_example(lanes, correctable)
+    sweeps = EXAMPLE_SWEEPS
+    row_10 = {}
+    for _, value, sweep in model.error_log:
+        source = get_field(value, SOURCE_FIELD)
+        if source in (243, 247):
+            assert sweep not in row_10, f"two reports of row 10 in sweep {sweep}"
+            row_10[sweep] = value
+    expected = {sweep: REPORTED_UNCORRECTABLE | 247
+                if sweep % lanes in ROW_10_UNCORRECTABLE_SWEEPS else 243
+                for sweep in range(1, sweeps)}
+    assert {sweep: row_10.get(sweep) for sweep in expected} == expected
+    reported = reported_sweeps(model)
+    for source in (243, 247):
+        assert longest_gap(reported[source], sweeps, first=1) < 3
+    assert reported[correctable] == [2]
+    assert held == {correctable}
+    assert model.table.words[correctable] == im.ecc.encode(0x00002011)
+
+
+def test_stuck_entry_and_uncorrectable_entry_of_row_10_take_turns():
+    assert REPORTED_UNCORRECTABLE == 1 << 31
+    check_stuck_row_example(24, 284)
+
+
+def test_stuck_entry_and_uncorrectable_entry_take_turns_at_12_lanes():
+    # Source 255 is bank 15, lane 3 of the second half, reported in the cycle after the
+    # first half while the scrub of source 243 holds the engine
+    check_stuck_row_example(12, 255)
+
+
+def test_correctable_first_rule_hides_source_247_and_starves_source_284():
+    model, held = stuck_row_example(24, 284, CorrectableFirstModel)
+    reported = reported_sweeps(model)
+    assert 247 not in reported
+    assert len(reported[284]) > 20
+    assert model.table.words[284] != im.ecc.encode(0x00002011)
+
+
+def test_without_the_hold_source_284_waits_for_a_sweep_of_source_247():
+    # Sweeps 2 and 3 report source 243 and its scrub holds the engine, sweep 4 reports 247
+    model, held = stuck_row_example(24, 284, NoHoldModel)
+    assert reported_sweeps(model)[284] == [2, 3, 4]
+
+
+# Bounds of the report order and the scrub hold, by random draws
+
+PLAIN = entry(priority=6, target=4, mask=1)
+OVER_STUCK_BIT = entry(priority=6, target=4, mask=1, software=1)
+FLIP_BITS = [bit for bit in range(im.rm.ENTRY_BITS) if bit != STUCK_BIT]
+
+
+def group_sources(rng, lanes):
+    """Sources of one group of banks read in one cycle: a row, or half a row at 12 lanes."""
+    row = rng.randrange(ROWS)
+    half = rng.randrange(BANKS // lanes)
+    return [row * BANKS + half * lanes + lane for lane in range(lanes)]
+
+
+def double_flip(rng):
+    first, second = rng.sample(FLIP_BITS, 2)
+    return (1 << first) | (1 << second)
+
+
+def run_sweeps(lanes, entries, stuck=None, sweeps=None, until=None, model_class=im.Intc):
+    """Preload {source: (data, flip)} before sweep 0, with one entry over a stuck bit if given,
+    and run until the sweep count is passed or until() holds at the start of a sweep."""
+    model = model_class(lanes=lanes)
+    bench = Bench(model=model).start()
+    record_error_reports(model)
+    if stuck is not None:
+        model.table.stick(stuck % BANKS, STUCK_BIT, 0)
+        model.preload(stuck, OVER_STUCK_BIT)
+    for source, (data, flip) in entries.items():
+        model.preload(source, data, inject=flip)
+    for source in list(entries) + ([stuck] if stuck is not None else []):
+        assert im.decode(model.table.read(source))[1] != "ok"
+    seen = 0
+    while sweeps is None or model.sweeps_seen <= sweeps:
+        bench.step()
+        if model.sweeps_seen != seen:
+            seen = model.sweeps_seen
+            if until is not None and until(model):
+                break
+    bench.run(4)
+    return model
+
+
+def persistent_group(rng, lanes, count):
+    """count errors in one group that outlast every rewrite: uncorrectable entries, and half
+    the time one entry over a stuck bit. Two uncorrectable entries elsewhere besides."""
+    group = group_sources(rng, lanes)
+    chosen = rng.sample(group, count)
+    stuck = chosen[0] if rng.random() < 0.5 else None
+    entries = {source: (PLAIN, double_flip(rng)) for source in chosen if source != stuck}
+    others = [s for s in range(SOURCES) if s not in group]
+    for source in rng.sample(others, 2):
+        entries[source] = (PLAIN, double_flip(rng))
+    return chosen, entries, stuck
+
+
+def report_gaps(lanes, draws, count, seed, model_class=im.Intc):
+    """Longest run of sweeps without a report of each persistent error in its group."""
+    rng = random.Random(seed)
+    gaps = []
+    for _ in range(draws):
+        chosen, entries, stuck = persistent_group(rng, lanes, rng.randint(*count))
+        sweeps = 2 * lanes + 2
+        model = run_sweeps(lanes, entries, stuck, sweeps, model_class=model_class)
+        reported = reported_sweeps(model)
+        gaps += [(source, longest_gap(reported[source], sweeps)) for source in chosen]
+    return gaps
+
+
+@pytest.mark.parametrize("lanes", im.LANE_CHOICES)
+def test_every_error_is_reported_in_any_lanes_consecutive_sweeps(lanes):
+    gaps = report_gaps(lanes, 12, (3, 8), 30 + lanes)
+    assert [gap for gap in gaps if gap[1] >= lanes] == []
+
+
+@pytest.mark.parametrize("lanes", im.LANE_CHOICES)
+def test_two_errors_of_a_group_are_each_reported_in_any_three_sweeps(lanes):
+    gaps = report_gaps(lanes, 20, (2, 2), 40 + lanes)
+    assert [gap for gap in gaps if gap[1] >= 3] == []
+
+
+def test_correctable_first_rule_hides_errors_for_good():
+    gaps = report_gaps(24, 12, (3, 8), 54, CorrectableFirstModel)
+    assert [gap for gap in gaps if gap[1] >= 24]
+
+
+def rewrite_runs(lanes, draws, seed, model_class=im.Intc):
+    """One entry over a stuck bit and C correctable errors, half of them in the rows that
+    the sweep reads next. Return C, the sweeps in which each error was reported and whether
+    it holds its correct codeword at the end."""
+    rng = random.Random(seed)
+    runs = []
+    for _ in range(draws):
+        count = rng.randint(1, 8)
+        stuck = rng.randrange(SOURCES)
+        row = stuck // BANKS
+        sources = set()
+        while len(sources) < count:
+            if rng.random() < 0.5:
+                near = (row + rng.randrange(11)) % ROWS
+                source = near * BANKS + rng.randrange(BANKS)
+            else:
+                source = rng.randrange(SOURCES)
+            if source != stuck:
+                sources.add(source)
+        entries = {source: (PLAIN, 1 << rng.choice(FLIP_BITS)) for source in sources}
+
+        def clean(model):
+            return all(model.table.words[s] == im.ecc.encode(PLAIN) for s in sources)
+
+        model = run_sweeps(lanes, entries, stuck, count * lanes + 1, clean, model_class)
+        reported = reported_sweeps(model)
+        runs.append((count, {s: reported[s] for s in sources}, clean(model)))
+    return runs
+
+
+def rewrite_misses(runs, lanes):
+    misses = []
+    for count, reported, clean in runs:
+        last = max((max(sweeps, default=-1) for sweeps in reported.values()))
+        if not clean or last >= count * lanes:
+            misses.append(("bound", count, last, clean))
+        if count == 1:
+            (sweeps,) = reported.values()
+            if len(sweeps) != 1 or sweeps[0] >= 3:
+                misses.append(("alone", sweeps))
+    return misses
+
+
+@pytest.mark.parametrize("lanes", im.LANE_CHOICES)
+def test_correctable_errors_beside_a_stuck_entry_are_all_rewritten(lanes):
+    runs = rewrite_runs(lanes, 16, 60 + lanes)
+    assert sum(1 for count, _, _ in runs if count == 1) >= 2
+    assert rewrite_misses(runs, lanes) == []
+
+
+def test_without_the_hold_errors_beside_a_stuck_entry_wait():
+    assert rewrite_misses(rewrite_runs(24, 16, 84, NoHoldModel), 24)
 
 
 # STATUS.table_busy during a scrub
@@ -496,6 +786,68 @@ def test_access_only_table_busy_misses_the_scrub():
     samples = status_around_a_scrub(AccessBusyModel)
     assert ("scrub", 1) in {operation for _, operation in samples}
     assert not any(busy for busy, _ in samples)
+
+
+def status_around_a_held_scrub(model_class=im.Intc):
+    """Read STATUS back to back through sweep 0 with bit 16 of bank 3 stuck under source 243
+    and a correctable source 284, from every start phase of a read. Return table_busy of
+    every read with the engine's operation and the held scrub when the read was taken."""
+    base = Bench(model=model_class()).start()
+    base.model.table.stick(3, STUCK_BIT, 0)
+    base.model.preload(243, 0x00012040)
+    base.model.preload(284, 0x00002011, inject=0x0800000)
+    samples = []
+    for offset in range(12):
+        bench = copy.deepcopy(base)
+        model = bench.model
+        states = []
+        read = model._register_read
+
+        def sampling(reg, index, model=model, states=states, read=read):
+            if reg.name == "STATUS":
+                op = model.engine.op
+                states.append((op.kind if op else None, model.engine.held))
+            return read(reg, index)
+
+        model._register_read = sampling
+        bench.run(offset)
+        busy = []
+        end = model.cycle + ROWS + 16
+        while model.cycle < end:
+            response, value = bench.read_register("STATUS")
+            assert response == im.OKAY
+            busy.append(value & TABLE_BUSY)
+        assert model.table.words[284] == im.ecc.encode(0x00002011)
+        samples += zip(busy, states, strict=True)
+    return samples
+
+
+def test_table_busy_is_set_while_a_scrub_is_held():
+    samples = status_around_a_held_scrub()
+    assert {held for _, (_, held) in samples} == {None, 284}
+    for busy, (operation, held) in samples:
+        assert busy == (TABLE_BUSY if operation or held is not None else 0), (operation, held)
+
+
+def test_bist_waits_for_a_held_scrub_and_then_serves_the_access():
+    # The port passes on a table write around the hold of source 284, just before the BIST
+    # start. The BIST holds the write back and waits for the held scrub, so the scrub must
+    # not wait for the write.
+    base = Bench().start()
+    base.model.table.stick(3, STUCK_BIT, 0)
+    base.model.preload(243, 0x00012040)
+    base.model.preload(284, 0x00002011, inject=0x0800000)
+    held = 0
+    for offset in range(40):
+        bench = copy.deepcopy(base)
+        bench.run(offset)
+        write = bench.axi(True, table(500), entry(priority=3, target=1, mask=offset % 2))
+        bench.run(offset % 13)
+        held += bench.model.engine.held is not None
+        start_bist(bench)
+        bench.run_until(lambda: bench.model.bist.done, 3000)
+        assert bench.wait(write, 3000)["response"] == im.OKAY
+    assert held
 
 
 # Presenter link
