@@ -543,7 +543,8 @@ the interface's text.
      - None in the RTL. The report rule must not let one entry win every sweep, for example
        by giving the lowest uncorrectable lane its turn in alternate sweeps, or by flagging a
        scrub whose rewritten word is still in error.
-     - open: shown in simulation at 24 and 12 lanes
+     - closed in release 2.1: the report order turns from sweep to sweep (bench case
+       ``ecc_stuck_bit``); shown in simulation at 24 and 12 lanes
    * - 2
      - The scrub of such an entry takes the update engine at the same point of every sweep,
        and the next eight reports find it busy. A correctable error there is
@@ -556,7 +557,8 @@ the interface's text.
      - medium
      - None in the RTL. A dropped correctable report needs a way in later, for example one
        held report that the engine takes when it is free.
-     - open: shown in simulation at 24 and 12 lanes
+     - closed in release 2.1 for one stuck entry by a hold of one (bench case
+       ``ecc_stuck_bit``); open for two or more (review of release 2.1, finding 1)
    * - 3
      - A stuck bit makes the scrub traffic permanent. With bit 3 of bank 3 stuck at 0, 10
        sweeps took 731 cycles instead of 640 at 24 lanes and 1,463 instead of 1,280 at 12
@@ -606,3 +608,132 @@ the interface's text.
        report.
      - closed: the interface lists the cases that drop a report and gives the rewrite
        time; argued by reading
+
+Review of release 2.1
+---------------------
+
+Release 2.1 makes the sweep's ECC report turn from sweep to sweep, starting the search at lane k
+mod ``LANES`` in sweep k, and gives the update engine a hold of one for a correctable report
+that finds it busy. The change was reviewed from the interface (AXI4-Lite port) and the
+specification (Update engine, Latency) first, and the scanner, the update engine, the registers,
+the BIST controller and their wiring in the top were read afterwards. Cases were then run at
+``LANES`` = 24 and 12 in a short bench outside the repository, built like the one of release 2.0
+from the RTL of the banks, scanner, update engine, registers and BIST, with the SRAM model's
+stuck-bit fault and errors placed directly in the macro contents. The bench compared every sweep
+report with the interface's rule, using its own count of the sweeps started since the core
+reset, and matched it in 3,956 to 5,925 reports a run over two random runs at each lane count
+with 47 to 60 BIST runs and 15 to 17 core resets each. In those runs every scrub matched an
+outstanding report in order and no report was lost with the hold empty. Every BIST finished,
+none began its March or its end pulse with a scrub held, and no scrub started during a March or
+an initialization. Held scrubs were taken in the BIST's wait 13 to 16 times a run. Every scrub
+write-back equalled the entry's latest value except once a run, where the bench had given an
+entry a double error before a stuck bit in its bank made it a triple error, which SEC-DED can
+miscorrect. ``table_busy`` matched an open access, a scrub away from idle or a held scrub (taken
+from the engine's own register) in every compared cycle, and fell once the table was quiet. The
+interface's example holds at 24 lanes. Source 247 is reported in the sweeps 1, 4, 6, 7 and odd 9
+to 23 modulo 24 and 243 in the others, and 284 is rewritten in the first sweep. At 12 lanes 247
+is reported in sweeps 1, 4, 6, 7, 9 and 11 modulo 12. A computation of the rule over every pair
+and triple of lanes gives a longest gap of two sweeps for two errors and ``LANES`` minus one for
+more, so the bounds of three and ``LANES`` reports hold. The latency text was checked by
+reasoning only. The full testbench, the AXI path and the trees were not run. Findings 1 and 2
+are faults of the RTL against the aim of the change, and findings 3 to 6 are faults of the
+interface's text. Finding 2 is mended in the registers, where the sweep's report now takes
+``ECC_SOURCE`` when both come in one cycle, and findings 3 to 6 are closed by the interface's
+text. Finding 1 stays open in the RTL, and the interface now gives its bounds for one stuck
+entry and says what more of them do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The hold of one covers exactly one stuck entry. A stuck SRAM column puts every entry of
+       its bank that stores the other value in error, so two or more stuck entries are the
+       usual case. With bit 16 of bank 3 stuck at 0 under 243 and 267 (rows 10 and 11), source
+       308 (row 12, bank 20) at 24 lanes was reported in 47 of 48 sweeps and never rewritten.
+       At 12 lanes source 278 (row 11, bank 14) was reported in 23 of 24 sweeps and never
+       rewritten. With bit 3 of bank 3 stuck at 0 and every bank 16 entry correctable, 32 of
+       the 64 (the odd rows) were never rewritten in 200 sweeps at 24 lanes, although each was
+       reported about 99 times. At 12 lanes all 64 were rewritten, but source 487 (row 20,
+       bank 7, in the stuck bank's half) was not rewritten in 36 sweeps. Under that column
+       the bank 3 scrubs take one bank cycle in eight, 323 rewrites in about 5,150 cycles that
+       all read back in error. A sweep then takes 73 cycles at 24 lanes and 146 at 12, and
+       ``table_busy`` is set in every cycle. The uncorrectable source 490 (row 20, bank 10) is
+       now reported, 34 times in about 72 sweeps at 24 lanes and 12 times in about 36 at 12.
+       The BIST still finishes, with bank 3 failing. The interface states its bounds for one
+       stuck entry and says nothing about more.
+     - medium
+     - None in the RTL. The interface should say that the bounds need exactly one stuck entry,
+       and that with more of them a correctable error in the report slots that follow can stay
+       unrewritten for good, though it is still corrected on the fly and flagged. Otherwise the
+       engine needs a way to stop rescrubbing an entry whose rewritten word reads back in error.
+     - open in the RTL: shown in simulation at 24 and 12 lanes; the interface states that its
+       bounds are for one stuck entry and what two or more do
+   * - 2
+     - When the scrub's read-back and a sweep report come in the same cycle, the read-back
+       takes ``ECC_SOURCE`` and the sweep's report never shows there. The interface does not
+       state this. A stuck entry is scrubbed in every sweep that reports it, and its read-back
+       comes in the cycle of the report five slots later, so an error there loses
+       ``ECC_SOURCE`` to the same entry in every sweep. With 243 stuck, the uncorrectable
+       source 369 (row 15, bank 9) at 24 lanes and 309 (row 12, bank 21) at 12 lanes was
+       reported in every sweep, and ``ECC_SOURCE`` named it in no cycle of five sweeps.
+       ``ERRORS.ecc_uncorrectable`` was set. Sources in slots 1 to 4 were named for only 10 to
+       30 cycles in five sweeps before the read-back put 243 back. Slots 6 and later were
+       named for over 300.
+     - medium
+     - None in the RTL. The interface should give the same-cycle rule and this consequence, or
+       the registers should keep a sweep report that meets a read-back for the next free cycle.
+     - closed: the sweep's report takes ``ECC_SOURCE`` when both come in one cycle
+       (``intc_regs.sv``), and the interface states the rule; bench case ``ecc_stuck_bit``
+   * - 3
+     - The interface says that a report leads to no rewrite while a table access or the second
+       step of a table write is due to start. The RTL holds such a report when the hold is
+       empty and scrubs it after the access. In a case that timed a table read against a
+       correctable report, two such reports at each lane count were held and rewritten after
+       the read. In the random runs 29 to 64 reports a run met a due access, and one to five
+       of them found the hold empty and were rewritten. The others found it full and were
+       dropped.
+     - low
+     - None in the RTL. The interface should say that such a report is held like one that finds
+       the engine busy, and dropped only when the hold is full.
+     - closed: the interface holds such a report like one that finds the engine busy
+   * - 4
+     - A scrub held for an entry runs after a table write to that entry that is waiting when
+       the engine comes free. The scrub then rereads and corrects the word just written, so an
+       ``ECC_INJECT`` error is removed 16 cycles after the write's response rather than one
+       sweep and 13 cycles after the write. Source 284 was held behind the scrub of 243 and
+       written with check bit 22 inverted. A table read 30 cycles after the write's response
+       returned check bits 0 instead of the stored 1, at both lane counts. No older value is
+       written back.
+     - low
+     - None in the RTL. The interface should give the earlier rewrite as a case of the
+       injected-error timing.
+     - closed: the interface gives the earlier rewrite of a scrub held across the write
+   * - 5
+     - "Within ``LANES`` sweeps in any case" reads as a rewrite bound for every placement, but
+       only the report bound holds for every placement. With 243 stuck and correctable errors
+       in all 24 banks of rows 11 and 12 at 24 lanes, each row 12 entry was dropped at its
+       first report (243's scrub running, a row 11 entry held) and rewritten 24 sweeps later.
+       The last one (288) was rewritten 48 sweeps after it was stored. At 12 lanes, with errors in
+       banks 12 to 23 of row 10 and banks 0 to 11 of row 11, the last (264) was first reported
+       in sweep 12 and rewritten in sweep 24. The bound of C times ``LANES`` sweeps held in both
+       cases.
+     - low
+     - None in the RTL. The interface should say "reported within ``LANES`` sweeps" and keep
+       the bound of C times ``LANES`` for rewrites.
+     - closed: the interface gives the first-report bound of ``LANES`` sweeps for one other
+       correctable error only, and C times ``LANES`` for more
+   * - 6
+     - The interface numbers the sweeps from 0 after each core reset but does not say what a
+       BIST does to the count. The RTL counts a sweep cut short by a BIST start as one sweep,
+       and the sweep that starts from row 0 after the initialization takes the next number. A
+       testbench needs this to predict the report after a BIST.
+     - low
+     - None in the RTL. The interface should state it.
+     - closed: the interface counts a sweep that a BIST cuts short; the rule shown in
+       simulation over 47 to 60 BIST runs a run

@@ -580,33 +580,59 @@ response comes after the second step. Each entry resets to priority 0xFF, target
 mask 1, edge, software 0.
 
 Error flags and the last error source are set by the sweep, by the read of a scrub and by
-table reads. The sweep checks every entry, masked or not, and reports at most one error
-for the banks that it reads in one cycle, which are a whole row at LANES = 24 and half a
-row (banks 0 to 11 or 12 to 23, in that order) at LANES = 12. Of those banks the lowest
-with a correctable error is reported, or the lowest with an uncorrectable error when none
-is correctable. The others are found in later sweeps. For example, with an uncorrectable
-entry in bank 9 and a correctable one in bank 16 of row 36 (sources 873 and 880) at LANES
-= 24, source 880 is reported and rewritten first, and source 873 is reported in every
-sweep after that. At LANES = 12 the two halves of a row are reported in separate cycles,
-so with uncorrectable entries in banks 2 and 17 of row 7 (sources 170 and 185)
-``ECC_SOURCE`` reads source 185 after every sweep. A flag set in the same cycle as a write
+table reads. The sweep checks every entry, masked or not, and reports at most one error for
+the banks that it reads in one cycle, which are a whole row at LANES = 24 and half a row
+(banks 0 to 11 or 12 to 23, in that order) at LANES = 12. Which of those banks is reported
+turns from sweep to sweep, and correctable and uncorrectable errors count alike. The sweeps
+are numbered from 0 after each core reset, a sweep that a BIST cuts short included, and
+sweep k searches the banks from lane k mod LANES (lane l is bank l, or bank 12 + l in the
+second half at LANES = 12): upwards when that lane is even and downwards when it is odd,
+wrapping round at the ends, and the first bank found with an error is reported. Each error
+is therefore reported at least once in any LANES consecutive sweeps (24 at LANES = 24, 12
+at LANES = 12), whatever the other entries of its banks hold, and at least once in any
+three when its banks hold one other error. For example, at LANES = 24, with bit 16 of bank
+3 stuck at 0 under a source 243 (row 10, bank 3) whose bit 16 is 1, so that its entry is
+correctable after every rewrite, and an uncorrectable entry in source 247 of the same row,
+source 247 is reported in the sweeps whose number modulo 24 is 1, 4, 6, 7 or odd from 9 to
+23, and source 243 in the others. At LANES = 12 the two halves of a row are reported in
+separate cycles, so with uncorrectable entries in banks 2 and 17 of row 7 (sources 170 and
+185) ``ECC_SOURCE`` reads source 185 after every sweep. A flag set in the same cycle as a write
 that clears it stays set. ``ECC_INJECT`` is cleared by ``rst_n``, applies only to table
 writes from the AXI port (never to scrubs or initialization), and the trigger copy takes
 the trigger bit as written.
 
 The sweep corrects a single-bit error on the fly, sets ``ERRORS.ecc_corrected`` and
 ``ECC_SOURCE``, and the update engine then rereads the entry and writes it back corrected.
-That read sets the flag and ``ECC_SOURCE`` again about six cycles after the sweep's
-report, so it can set ``ecc_corrected`` again after a write that cleared it, and put its
-own source back after a later report of the same sweep. A report leads to no rewrite while
-the engine is busy, while a table access or the second step of a table write is due to
-start, during the table initialization and during a BIST, and a later sweep then reports
+That read sets the flag and ``ECC_SOURCE`` again about six cycles after the sweep's report,
+later when the scrub waited, so it can set ``ecc_corrected`` again after a write that
+cleared it, and put its own source back after a later report of the same sweep. When the
+sweep and the engine report in the same cycle, both set their flags and ``ECC_SOURCE``
+takes the sweep's report. A correctable report that the engine cannot take at once, because
+it is busy or a table access or the second step of a table write is due to start, is held,
+one at a time, and the engine takes the held scrub as soon as it is free, ahead of any
+later report. A report leads to no rewrite when it finds a scrub already held that the
+engine does not take in that cycle, or comes during a BIST, and a later sweep then reports
 the entry again. A correctable error stored by a table write is otherwise rewritten about
-one sweep and 13 cycles after that write. Through this port ``STATUS.table_busy`` shows
-only scrubs, because each ``STATUS`` read is itself the one access that the port serves. A
-scrub sets it from the cycle after the sweep's report, for 9 cycles when it writes the
-word back and for 5 when the word read again is clean or uncorrectable, longer when the
-engine waits for a bank. An entry with an uncorrectable error is never presented, and sets
+one sweep and 13 cycles after that write, or sooner when a scrub of that entry was held
+across the write.
+
+While one entry keeps its error through every rewrite, as with a stuck bit, and the table
+takes no access from this port or the links, a correctable error elsewhere that is the only
+other correctable one is rewritten in the first sweep that reports it. That sweep comes
+within three sweeps when its banks hold no other error than the stuck entry's, and within
+LANES sweeps in any case. C such errors are all rewritten within C times LANES sweeps,
+since in every LANES sweeps at least one of them is. In the example above, a correctable
+source 284 (row 11, bank 20) is rewritten in the first sweep, although the scrub of source
+243 holds the engine when row 11 is reported. These bounds are for one such entry. With two
+or more, as a bit stuck in a whole bank gives, the scrubs of the stuck entries can keep the
+hold full whenever a given row is reported, so a correctable error elsewhere is still
+reported within LANES sweeps but may never be rewritten.
+
+Through this port ``STATUS.table_busy`` shows only scrubs, because each ``STATUS`` read is
+itself the one access that the port serves. A scrub sets it from the cycle after the
+sweep's report, for 9 cycles when it writes the word back and for 5 when the word read
+again is clean or uncorrectable, longer when it waits in the hold or the engine waits for a
+bank. An entry with an uncorrectable error is never presented, and sets
 ``ERRORS.ecc_uncorrectable``. ``ECC_INJECT`` exists to test this: with it nonzero, every
 table write stores the codeword with those bits inverted.
 

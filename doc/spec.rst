@@ -323,14 +323,23 @@ any table traffic. In a stalled cycle the sweep reads nothing and its row counte
 a table write and a sweep read never meet on an entry: the sweep reads the entry after the
 write.
 
-Of the banks read in one cycle, the sweep reports a correctable error ahead of an
-uncorrectable one, because only a correctable report leads to a rewrite, and an entry that
-is never rewritten would otherwise hide every error above it. A sweep that finds a
-correctable error reports the bank and row alone. The engine re-reads
-that entry, corrects it and writes it back, and nothing else writes that entry between the
-read and the write, because the engine serves one operation at a time. A scrub therefore
-cannot write back an older value over a newer table write (second review, case 5). A
-report that finds the engine busy is dropped, and the next sweep finds the error again.
+Of the banks read in one cycle the sweep reports one error, and the order in which it
+searches them turns from sweep to sweep. A fixed order would let an entry whose error
+outlasts its rewrite, such as one over a stuck SRAM bit, win every sweep and hide the
+errors read with it for good. The sweep counts its sweeps modulo ``LANES`` and starts the
+search at that lane, upwards in even sweeps and downwards in odd ones, so every lane is
+searched first once in ``LANES`` sweeps, and of two errors each is reported at least once
+in three. The interface (AXI4-Lite port) gives the rule and its bounds. A sweep that
+finds a correctable error reports the bank and row alone. The engine re-reads that entry,
+corrects it and writes it back, and nothing else writes that entry between the read and
+the write, because the engine serves one operation at a time. A scrub therefore cannot
+write back an older value over a newer table write (second review, case 5).
+
+A report that finds the engine busy waits in a hold of one, which the engine takes as soon
+as it is free. Without it the scrub of a stuck entry, which comes at the same point of
+every sweep, would make the reports of the next few rows find the engine busy in every
+sweep. A report that finds the hold full is dropped, and a later sweep finds the error
+again. The engine counts as busy while a scrub is held, so a BIST waits for it.
 
 After ``rst_n`` and after a BIST the engine writes the reset value into every row of every
 bank at once, 64 cycles with the sweep stopped, and clears T.
@@ -361,14 +370,16 @@ one cycle after the sweep sampled row 0. It waits 64 cycles for the row to come 
      - 140
 
 At ``LANES`` = 12 the missed row costs 255 cycles, so the bound is 268. The bound holds
-without table traffic. An entry with a stuck bit stays correctable after every rewrite, so
-it is scrubbed in every sweep, the sweep runs at 7/8 of its rate for good and the bound
-becomes about 154 cycles (Design review, release 2.0, finding 3). Each engine stall inside the window adds a cycle,
-at most one in eight, so the limit is measured with the table idle (finding 10). It also
-assumes that the same core has not accepted the source in the last two load intervals.
-Otherwise the stale-result rule can drop the first result once, and the event is
-presented one sweep later, at up to about 200 cycles. The testbench measures the worst
-case over every row phase with fresh sources (``latency_max_cycles``).
+without table traffic. A scrub takes the banks for two cycles, its read and its rewrite. An
+entry with a stuck bit stays correctable after every rewrite, so it is scrubbed in every
+sweep that reports it. That adds up to four cycles to the window, as many as the spare
+above. A bit stuck in a whole bank keeps the engine busy, so that the sweep runs at 7/8 of
+its rate and the bound becomes about 154 cycles. Each engine stall inside the window adds a
+cycle, at most one in eight, so the limit is measured with the table idle (finding 10). It
+also assumes that the same core has not accepted the source in the last two load intervals.
+Otherwise the stale-result rule can drop the first result once, and the event is presented
+one sweep later, at up to about 200 cycles. The testbench measures the worst case over
+every row phase with fresh sources (``latency_max_cycles``).
 
 Configuration
 -------------
