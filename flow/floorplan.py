@@ -190,7 +190,8 @@ def main():
     utilization = settings["floorplan_utilization"]
     aspect = settings["floorplan_aspect"]
     needed = (cell_area + macro_area) / utilization
-    rows = 2
+    fixed_rows = int(settings.get("floorplan_rows", 0))
+    rows = fixed_rows or 2
     while True:
         die_height = rows * row_height + 2 * margin
         die_width = aspect * die_height
@@ -198,6 +199,9 @@ def main():
         core_height = rows * row_height
         if core_width * core_height >= needed:
             break
+        if fixed_rows:
+            sys.exit(f"floorplan: {fixed_rows} rows give {core_width * core_height:.1f} um2 of core, "
+                     f"under the {needed:.1f} um2 that a utilization of {utilization} needs")
         rows += 2
     die_width = round(die_width, 3)
     die_height = round(die_height, 3)

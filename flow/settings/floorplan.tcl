@@ -4,6 +4,10 @@
 set floorplan_utilization 0.66
 set floorplan_aspect 1.5
 set core_margin 1.08
+# Rows of the outline that release 2.0 handed off (176.58 x 117.72 um). A fixed count keeps
+# the outline, banks, pins and bumps where they are when the netlist's area moves; the
+# utilization above is then an upper bound that the floorplan checks.
+set floorplan_rows 428
 
 # Banks: two columns of twelve at the west, pins facing east
 set bank_master fakeram7_64x28

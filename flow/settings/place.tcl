@@ -1,7 +1,9 @@
 # Placement
 
 set place_threads 8
-set place_density 0.80
+# At 0.80 the placer packed the bank mouths and the source state to the limit, and
+# the global route of release 2.1's netlists overflowed by 1 to 4 tracks there
+set place_density 0.75
 set place_seed 1
 set route_adjustment 0.25
 set setup_margin 0
