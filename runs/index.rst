@@ -389,3 +389,23 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,237
      - :doc:`c07-ci-release-2.0`
+   * - r14
+     - layout of release 2.1: the ECC report under a stuck bit, outline held at release 2.0's, placement density 0.75
+     - GDS (seven global routes, the first six over by 1 to 53 tracks)
+     - +13.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 89,665
+     - :doc:`r14-release-2.1-layout`
+   * - s12
+     - whole sign-off of release 2.1 (r14), with --record
+     - sign-off, finished, SIGNOFF OPEN (ir on tool: rows)
+     - +20.7
+     - 0
+     - +9.4
+     -
+     - 0
+     - 89,665
+     - :doc:`s12-release-2.1-signoff`

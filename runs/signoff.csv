@@ -4,19 +4,19 @@ adapazari_intc,bench_events_per_kcycle,2000
 adapazari_intc,bench_latency_max_cycles,136
 adapazari_intc,bench_window_end_ns,22469
 adapazari_intc,bench_window_start_ns,5448
-adapazari_intc,cell_area_um2,12723.7
+adapazari_intc,cell_area_um2,12774
 adapazari_intc,core_area_um2,20156
 adapazari_intc,die_area_um2,20787
-adapazari_intc,excepted_endpoints,24386
+adapazari_intc,excepted_endpoints,24410
 adapazari_intc,exceptions,20
-adapazari_intc,hold_slack_ns,0.007133
+adapazari_intc,hold_slack_ns,0.009438
 adapazari_intc,max_delays_ns,12.553
 adapazari_intc,period_ns,0.851
-adapazari_intc,power_mw,98.2582
-adapazari_intc,setup_slack_ns,0.026512
-adapazari_intc,synth_cells,84042
-adapazari_intc,timed_endpoints,146080
-adapazari_intc,wire_length_um,571407
+adapazari_intc,power_mw,98.658
+adapazari_intc,setup_slack_ns,0.020656
+adapazari_intc,synth_cells,83747
+adapazari_intc,timed_endpoints,146250
+adapazari_intc,wire_length_um,586441
 adapazari_intc_eco,bench_cycles,19999
 adapazari_intc_eco,bench_events_per_kcycle,2000
 adapazari_intc_eco,bench_latency_max_cycles,136
