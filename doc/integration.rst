@@ -8,25 +8,28 @@ SRAM macros, clocked at 1.175 GHz. Its west edge faces the I/O fabric and its ea
 faces the quadrant's mesh stop. The ports, handshakes and registers are specified in
 :doc:`interface`, and :doc:`spec` explains how the block works.
 
-Release 2.0 is the layout r13, built from RTL that holds every change of releases 1.1 to 1.4
-and the two mends of the ECC report, with 777 spare cells placed by the flow. Releases 1.1
-to 1.4 were ECOs on release 1.0's layout r12, and :doc:`release_history` gives what each
-release changed and the run that judged it. Release 2.0 was judged by s11, one whole
-sign-off from a clean checkout. It ended SIGNOFF OPEN, with the static drop at sign-off's
-SRAM count failing on both rails, which the pending list holds open because the command
-counts each SRAM at 3.29 mW where the specification counts 0.5 mW. The block is therefore
-not signed off by the command, and the project's own drop analysis stands in at the
-specification's count. Every figure here names the run that made it.
+Release 2.1 is the layout r14, built from RTL that holds every change of releases 1.1 to
+1.4, the two mends of the ECC report of release 2.0 and the report order and scrub hold of
+release 2.1, with 777 spare cells placed by the flow. Its outline, banks, pins and bumps
+are release 2.0's. Releases 1.1 to 1.4 were ECOs on release 1.0's layout r12, and
+:doc:`release_history` gives what each release changed and the run that judged it. Release
+2.1 was judged by s12, one whole sign-off from a clean checkout. It ended SIGNOFF OPEN,
+with the static drop at sign-off's SRAM count failing on both rails, which the pending list
+holds open because the command counts each SRAM at 3.29 mW where the specification counts
+0.5 mW. The block is therefore not signed off by the command, and the project's own drop
+analysis stands in at the specification's count. Every figure here names the run that made
+it.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout into
 ``build/adapazari_intc/handoff``, with a manifest that lists every file with its checksum
-and the commit it was built from. Release 2.0 is a new layout, so its GDS, netlists, SPEF,
-timing models, abstract and port timing tables all differ from release 1.4's, and its scan
-chain order is new. The hand-offs of releases 1.0 to 1.4 are built at commit be4fdd9
-(``make handoff`` there). The hand-off's sign-off record is s11's.
+and the commit it was built from. Release 2.1 is a new layout, so its GDS, netlists, SPEF,
+timing models, abstract and port timing tables all differ from release 2.0's, and its scan
+chain order is new. Its outline and pin positions are release 2.0's. The hand-offs of
+releases 1.0 to 1.4 are built at commit be4fdd9 and that of release 2.0 at commit 572617a
+(``make handoff`` there). The hand-off's sign-off record is s12's.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +66,8 @@ chain order is new. The hand-offs of releases 1.0 to 1.4 are built at commit be4
 Each corner's model is written in a timing session that holds that corner alone, since a
 session with several corners gives the fast model the slow corner's clock-to-output delays,
 which would hide hold misses at the top. ``make handoff`` checks that every clock-to-output
-arc falls from SS through TT to FF (s11: 252 arcs, FF at a median 0.77 of TT and TT at 0.71
-of SS, the largest 446.2, 313.6 and 239.6 ps) and fails otherwise.
+arc falls from SS through TT to FF (s12: 252 arcs, FF at a median 0.77 of TT and TT at 0.71
+of SS, the largest 485.0, 355.3 and 281.4 ps) and fails otherwise.
 
 The model writer builds each arc from the cells' delays without the OCV derates, so the
 models are nominal, and each mode's SDC in the hand-off sets the block's derates (0.95
@@ -76,7 +79,7 @@ optimistic both ways (up to 16.3 ps in hold at FF).
 
 The models and the abstract were read back as the one macro of a small top, one corner a
 session, and its port timing compared with the routed block's own timing at the same ports
-and the same corner (release 2.0's hand-off after s11, ``timing/port_timing_ss.txt`` and
+and the same corner (release 2.1's hand-off after s12, ``timing/port_timing_ss.txt`` and
 ``timing/port_timing_ff.txt``, model minus block, positive where the model is optimistic):
 
 .. list-table::
@@ -89,20 +92,20 @@ and the same corner (release 2.0's hand-off after s11, ``timing/port_timing_ss.t
      - most pessimistic
    * - SS
      - setup
-     - +4.5 ps, ``scan_in[5]``
-     - -31.4 ps, ``axi_rvalid``
+     - +4.5 ps, ``link_req_data[8]``
+     - -31.8 ps, ``axi_rdata[26]``
    * - SS
      - hold
-     - +11.6 ps, ``scan_out[0]``
-     - -31.3 ps, ``axi_arready``
+     - +12.5 ps, ``tdi``
+     - -31.8 ps, ``axi_rdata[11]``
    * - FF
      - setup
      - +1.8 ps, ``scan_in[22]``
-     - -18.6 ps, ``axi_rdata[4]``
+     - -18.0 ps, ``axi_awready``
    * - FF
      - hold
-     - +5.3 ps, ``scan_out[0]``
-     - -18.4 ps, ``axi_rdata[4]``
+     - +5.1 ps, ``scan_out[0]``
+     - -17.9 ps, ``axi_awready``
 
 Setup binds at SS and hold at FF. Keep 5.4 ps of hold margin at the block's outputs at FF,
 and 4.5 ps of setup margin at SS, when timing the chip with the models (release 1.0 needed
@@ -116,8 +119,8 @@ Placement on the die
 
 The outline is 176.58 x 117.72 um (20,787 um2), a 3:2 rectangle, and the core rows are
 inset 1.08 um from every side. Pins are 0.5 um long on the outline, and none is closer
-than 3.08 um to a corner. The pin positions below are those of r13, the layout of release 2.0,
-and the same as in r08 and r12. The floorplan script places the pins clear of the M5 to M7 power straps,
+than 3.08 um to a corner. The pin positions below are those of r14, the layout of release 2.1,
+and the same as in r08, r12 and r13. The floorplan script places the pins clear of the M5 to M7 power straps,
 and they move only if those straps do.
 
 .. list-table::

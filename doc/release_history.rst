@@ -4,10 +4,89 @@ Release history
 Adapazari-INTC was first released as the r12 layout (release 1.0). Releases 1.1 and 1.2 are
 functional ECOs, each on the final database of the release before it. Release 1.3 adds
 spare cells and changes no function, and release 1.4 is a fix made in metal alone on those
-spares. Release 2.0 is a new layout of RTL that holds all of their changes. Each release is
+spares. Release 2.0 is a new layout of RTL that holds all of their changes, and release 2.1
+is a new layout of RTL that mends the ECC report under a stuck SRAM bit. Each release is
 judged on its own sign-off configuration. Releases are listed newest first, and every figure
 names the run that gave it (``runs/index.rst``). The ECO steps of releases 1.1 to 1.4 run at
 commit be4fdd9.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the sweep's ECC report under an SRAM bit that a rewrite cannot clear, in
+a new layout, r14, with release 2.0's outline, banks, pins and bumps. It was built and
+judged by run s12 (SIGNOFF OPEN, only ``ir`` open): one whole ``make signoff`` from a clean
+clone of commit 07728aa on ``signoff/adapazari_intc.toml``. Run records r14 (the layout)
+and s12 (its sign-off) give the figures.
+
+What changed for the integrator (Interface, AXI4-Lite port):
+
+- Of the banks read in a cycle the sweep reports one error in an order that turns from
+  sweep to sweep, correctable and uncorrectable alike. Every error is reported in any
+  ``LANES`` sweeps, and of two in any three. Before, an entry with a stuck bit won the
+  report of its row in every sweep and hid every other error read with it.
+- A correctable report that the update engine cannot take at once is held, one at a time,
+  and scrubbed when the engine is free. Before, the scrub of a stuck entry made the reports
+  of the next rows find the engine busy in every sweep, and they were never rewritten.
+  ``STATUS.table_busy`` covers a held scrub, and a BIST waits for it.
+- When the sweep and a read of the engine report in the same cycle, ``ECC_SOURCE`` takes the
+  sweep's report. Before, the read-back of a stuck entry's scrub hid the report five slots
+  after it in every sweep.
+- Every layout-derived file of the hand-off changed: GDS, netlists, SPEF, timing models,
+  abstract, port timing and scan chain order. Outline, pin positions (all 317 pins), ports,
+  modes and the reset behaviour are release 2.0's.
+
+.. list-table:: Targets that release 2.1 moved, s12 on r14 (commit 07728aa)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - ECC report with a stuck bit
+     - the interface's bounds
+     - ``ecc_stuck_bit`` passes; it fails on release 2.0's RTL with 11 errors
+     - bench ``ecc``, model tests
+   * - core clock at SS, setup (every mode)
+     - 851 ps, slack >= 0
+     - +20.7 ps
+     - sign-off slack
+   * - hold at FF (every mode)
+     - slack >= 0
+     - +9.4 ps
+     - sign-off slack
+   * - placed cells
+     - about 82,000 (plan)
+     - 89,665, of which 777 spare and tie cells
+     - placement
+   * - static drop at sign-off's count
+     - 2.4%
+     - 4.7169% VDD, 5.1449% VSS
+     - sign-off ``ir``, open on ``tool:`` rows
+   * - sign-off in every mode at SS and FF
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, only ``ir`` open
+     - s12, 26 checks pass, own checks 8 of 8
+
+Weaknesses found in release 2.1:
+
+- With two or more entries whose error outlasts the rewrite, as a bit stuck in a whole bank
+  gives, the scrubs of those entries can keep the hold full whenever a given row is
+  reported, and a correctable error there is then never rewritten, although it is reported
+  and corrected on the fly. A column stuck at bit 3 of bank 3 left 32 of 64 correctable
+  entries of bank 16 unrewritten over 200 sweeps (Design review, release 2.1, finding 1).
+- The bench checks the bounds as deadlines of whole sweeps, not the sweep numbers of the
+  interface's example, which the ports do not show; those are checked in the model alone.
+- The reference model sets no error flag from a scrub's read or a table read, so the
+  same-cycle rule of ``ECC_SOURCE`` is tested in the bench alone.
+- ``make mutant-units`` fails at this release and at release 2.0: the miters of mutants 21 and
+  102 end in counterexamples, since their harness and mutant scripts predate the reset
+  changes of releases 1.1 to 1.4. The three survivors of sign-off's mutant check are not
+  proved invisible for the current RTL (s12).
+- The flow's placement density is 0.75 after 0.80 left the global route 1 to 4 tracks over
+  on three netlists of this release, with the second bank column's pin edge the tightest
+  place; the margin there is small.
 
 Release 2.0
 -----------
@@ -88,7 +167,9 @@ Weaknesses found in release 2.0:
   and its source is never presented, and the reports that follow its scrub find the engine
   busy and are never rewritten. The sweep then runs at 7/8 of its rate for good, and the
   latency bound becomes about 154 cycles (Design review, release 2.0, findings 1 to 3). The
-  memory BIST finds such a bit at test; in the field it is not handled.
+  memory BIST finds such a bit at test; in the field it is not handled. Release 2.1 mends
+  the report for any number of such entries and the rewrites for one; a whole stuck bank
+  still keeps the engine busy.
 
 Release 1.4
 -----------

@@ -571,7 +571,7 @@ to 84,435 cells (r06).
 The flow then adds what placement, test and timing need. In r12, release 1.0's layout, that
 is the port buffers, 912 buffers in the ``scan_en`` tree, 2,226 hold buffers, one lockup
 latch, the clock trees and timing repair, which give 86,507 placed cells and 89,607 after
-routing. r13, the layout of release 2.0, has 88,460 placed cells after routing and 89,237
+routing. r14, the layout of release 2.1, has 88,888 placed cells after routing and 89,665
 with the spare cells. So the block is about 90,000 cells at 24 lanes. No function was cut to reach the
 plan's figure, and no cell was added beyond what the flow inserts.
 
@@ -585,52 +585,52 @@ plan's figure, and no cell was added beyond what the flow inserts.
      - run
    * - synthesized cells
      - about 82,000 planned
-     - 84,435 (r06, RTL freeze); 84,042 for release 2.0
-     - r06, s11
+     - 84,435 (r06, RTL freeze); 83,747 for release 2.1
+     - r06, s12
    * - cells after routing
      - about 90,000
-     - 88,460, and 89,237 with the spare cells
-     - r13
+     - 88,888, and 89,665 with the spare cells
+     - r14
    * - flops
      -
-     - 14,011 scanned, of which 4,608 hold P, A and T, and 48 registers on ``tck``
-     - r13 (own scan shift)
+     - 14,028 scanned, of which 4,608 hold P, A and T, and 48 registers on ``tck``
+     - r14 (own scan shift)
    * - SRAM macros
      - 24
      - 24 of 14.63 x 6.00 um, 2,107 um2
      -
    * - utilization at the start, routed
      - 66% at the start
-     - 65.47%, 74.0%
-     - s11 (own utilization check)
+     - 65.37%, 74.2%
+     - s12 (own utilization check)
    * - SLVT share
      - at most 28% of cells
-     - 5.3%
-     - s11 (own Vt check)
+     - 6.6%
+     - s12 (own Vt check)
    * - worst setup slack at SS, hold slack at FF
      - 0 or more in every mode
-     - +26.5 ps, +7.1 ps
-     - s11 on r13 (the flow: +14.8 ps, +8.3 ps)
+     - +20.7 ps, +9.4 ps
+     - s12 on r14 (the flow: +13.1 ps, +9.5 ps)
    * - latency, event to interrupt
      - at most 140 cycles, table idle
      - 136 cycles
-     - s11, bench
+     - s12, bench
    * - event throughput
      - 2 events a cycle
      - 2,000 in 1,000 cycles
-     - s11, bench
+     - s12, bench
    * - static drop at 0.5 mW an SRAM
      - 3% at 1.25 times the heaviest workload, so 2.4% at its power
-     - 1.33% VDD, 1.53% VSS at 1.25 times
-     - s11 on r13, ``make check-drop``
+     - 1.19% VDD, 1.22% VSS at 1.25 times
+     - s12 on r14, ``make check-drop``
    * - static drop at 3.29 mW an SRAM
      - as above
-     - 4.73% VDD, 5.12% VSS
-     - s11 on r13, sign-off ``ir`` (open, see ``signoff/pending``)
+     - 4.72% VDD, 5.14% VSS
+     - s12 on r14, sign-off ``ir`` (open, see ``signoff/pending``)
 
 The measured latency of 136 cycles is the sum of the latency table without its spare, so the
-four spare cycles are still free. The utilization grows from 65.47% to 74.0% with the cells
-that the flow adds, the tap cells and the spare cells (r13).
+four spare cycles are still free. The utilization grows from 65.37% to 74.2% with the cells
+that the flow adds, the tap cells and the spare cells (r14).
 
 Floorplan
 ---------
@@ -638,7 +638,10 @@ Floorplan
 The outline follows from the synthesized netlist. Its 84,435 cells take 11,106 um2 and the
 24 banks 2,107 um2, 13,213 um2 in all, which at 66% needs 20,020 um2 of core. The core is
 174.42 x 115.56 um (428 rows of 0.27 um), 20,156 um2 or 65.55%, and a margin of 1.08 um on
-every side gives the die of 176.58 x 117.72 um, exactly 3:2 (r06, the same in r12).
+every side gives the die of 176.58 x 117.72 um, exactly 3:2 (r06, the same in r12). From
+release 2.1 the floorplan holds those 428 rows whatever the netlist's area, so the outline,
+banks and pins stay where the chip placed them, and it fails if they fall short of the
+utilization (r14, 65.37% at the start).
 
 .. image:: ../runs/pictures/r12-final.png
    :width: 480
@@ -737,7 +740,7 @@ core reset's synchronizer and beside the TAP and the BIST controller. The config
 reset's synchronizer lies at the west bank column, and one of the five west clusters stands
 beside it. The clusters at the two synchronizers are planned at the cell that drives each
 reset, so they follow the placement. The 37 clusters hold 703 spares and 74 tie cells, 777
-cells, 0.87% of the block's 89,237 placed cells in r13.
+cells, 0.87% of the block's 89,665 placed cells in r14.
 
 The spare stage runs on the routed and filled layout and writes the final database. It
 takes for each cluster the free sites nearest its planned point, found by a query of the
