@@ -84,6 +84,8 @@ Weaknesses found in release 2.1:
   102 end in counterexamples, since their harness and mutant scripts predate the reset
   changes of releases 1.1 to 1.4. The three survivors of sign-off's mutant check are not
   proved invisible for the current RTL (s12).
+- CI takes 3,526 s (c08), 411 s more than c07, set by sign-off's mutant check, whose bench now
+  has the case ``ecc_stuck_bit``; the aim is 30 minutes.
 - The flow's placement density is 0.75 after 0.80 left the global route 1 to 4 tracks over
   on three netlists of this release, with the second bank column's pin edge the tightest
   place; the margin there is small.

@@ -409,3 +409,13 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,665
      - :doc:`s12-release-2.1-signoff`
+   * - c08
+     - CI from a fresh clone of release 2.1: passed in 3,526 s
+     - GDS, function checks
+     - +13.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 89,665
+     - :doc:`c08-ci-release-2.1`
