@@ -251,6 +251,7 @@ module adapazari_intc
   logic [4:0] cand_target [LANES];
   logic       sweep_ecc_valid;
   logic       sweep_ecc_uncorrectable;
+  logic       sweep_ecc_claim;
   logic [5:0] sweep_ecc_row;
   logic [4:0] sweep_ecc_bank;
 
@@ -278,6 +279,7 @@ module adapazari_intc
     .sweep_start       (sweep_start),
     .ecc_valid         (sweep_ecc_valid),
     .ecc_uncorrectable (sweep_ecc_uncorrectable),
+    .ecc_claim         (sweep_ecc_claim),
     .ecc_row           (sweep_ecc_row),
     .ecc_bank          (sweep_ecc_bank)
   );
@@ -433,6 +435,7 @@ module adapazari_intc
     .table_data                   (table_data),
     .inject                       (ecc_inject),
     .scrub_valid                  (sweep_ecc_valid && !sweep_ecc_uncorrectable && !bist_active),
+    .scrub_claim                  (sweep_ecc_claim),
     .scrub_row                    (sweep_ecc_row),
     .scrub_bank                   (sweep_ecc_bank),
     .engine_grant                 (engine_grant),

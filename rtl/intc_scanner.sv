@@ -30,12 +30,15 @@ module intc_scanner
   output logic                  sweep_start,
   output logic                  ecc_valid,
   output logic                  ecc_uncorrectable,
+  output logic                  ecc_claim,
   output logic [5:0]            ecc_row,
   output logic [4:0]            ecc_bank
 );
 
   localparam int HALVES = BANKS / LANES;
   localparam logic [2:0] ENGINE_GAP = 3'd7;
+  // Report slots between claim slots: more cycles than a scrub can last, and prime to LANES
+  localparam int CLAIM_SLOTS = 17;
 
   logic                  issue;
   logic                  row_step;
@@ -54,6 +57,8 @@ module intc_scanner
   logic [LANES-1:0]      lane_uncorrectable;
   logic [LANES-1:0]      error_lanes;
   logic [LANES-1:0]      error_uncorrectable;
+  logic                  error_valid;
+  logic [4:0]            claim_phase;
   logic [5:0]            error_row;
   logic                  error_half;
   logic [4:0]            report_start;
@@ -218,8 +223,10 @@ module intc_scanner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_lanes <= '0;
+      error_valid <= 1'b0;
     end else begin
       error_lanes <= lane_error;
+      error_valid <= data_valid;
     end
   end
 
@@ -295,7 +302,22 @@ module intc_scanner
     end
   end
 
+  // Claim slots. The report slots, one per cycle that the report stage holds banks read, are
+  // numbered from 0 after reset, across sweeps and their stops, and every CLAIM_SLOTS-th is a
+  // claim slot, whose correctable report the update engine keeps in a hold of its own. The
+  // slots of a sweep (64, or 128 at LANES = 12) are not a multiple of CLAIM_SLOTS, so a slot
+  // is a claim slot once in CLAIM_SLOTS sweeps, and since CLAIM_SLOTS is prime to LANES, once
+  // in CLAIM_SLOTS * LANES sweeps in a sweep that searches from any given lane first.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_phase <= '0;
+    end else if (error_valid) begin
+      claim_phase <= claim_phase == 5'(CLAIM_SLOTS - 1) ? 5'd0 : claim_phase + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_claim <= claim_phase == 5'd0;
     ecc_uncorrectable <= report_uncorrectable;
     ecc_row <= error_row;
     ecc_bank <= report_lane + (error_half ? 5'(LANES) : 5'd0);

@@ -1,10 +1,13 @@
 // Update engine: the one writer of the source table besides the BIST. It serves one operation
 // at a time (table read, table write, scrub, initialization) and takes a bank only in a cycle
 // that the scanner grants, so the sweep never reads an entry in the cycle it is written. A
-// scrub that finds the engine busy waits in a hold of one, taken as soon as the engine is
-// free, so that a scrub at the same point of every sweep cannot starve the reports after it. A
-// write of an unmasked entry is stored masked first and as written after the next sweep has
-// loaded its results; the engine counts as idle while it waits for that, so a BIST can run.
+// scrub that finds the engine busy waits in a hold: a report in one of the scanner's claim
+// slots in a claim hold, any other in the scrub hold. The engine takes the claim hold first,
+// and a scrub lasts fewer cycles than the slots between two claim slots, so without table
+// traffic every claim is rewritten, however many entries keep their errors through their
+// rewrites and keep the engine busy. A write of an unmasked entry is stored masked first and
+// as written after the next sweep has loaded its results; the engine counts as idle while it
+// waits for that, so a BIST can run.
 
 module intc_update_engine
   import intc_pkg::*;
@@ -24,6 +27,7 @@ module intc_update_engine
   input  logic [DATA_BITS-1:0]  table_data,
   input  logic [ENTRY_BITS-1:0] inject,
   input  logic                  scrub_valid,
+  input  logic                  scrub_claim,
   input  logic [5:0]            scrub_row,
   input  logic [4:0]            scrub_bank,
   input  logic                  engine_grant,
@@ -106,6 +110,15 @@ module intc_update_engine
   logic                  scrub_held_next;
   logic [5:0]            held_row;
   logic [4:0]            held_bank;
+  logic                  claim_held;
+  logic                  claim_held_next;
+  logic [5:0]            claim_row;
+  logic [4:0]            claim_bank;
+  logic                  take_claim;
+  logic                  take_held;
+  logic                  take_report;
+  logic                  to_claim;
+  logic                  to_held;
   logic [5:0]            next_scrub_row;
   logic [4:0]            next_scrub_bank;
   logic                  scrub_end;
@@ -152,7 +165,7 @@ module intc_update_engine
         ENGINE_IDLE: begin
           if (init_busy) begin
             state <= ENGINE_INIT;
-          end else if (table_start || scrub_valid || scrub_held) begin
+          end else if (table_start || scrub_valid || scrub_held || claim_held) begin
             state <= ENGINE_ACCESS;
           end
         end
@@ -240,28 +253,46 @@ module intc_update_engine
   assign engine_select = state == ENGINE_INIT ? '1 : op_select & {BANKS{granted}};
   assign engine_write = state == ENGINE_INIT || op_write;
 
-  // Scrub hold. The engine takes a scrub when idle with no table access due and the
-  // initialization over: the held one first, and a report arriving in that cycle then takes
-  // the hold. A report that finds the engine busy and the hold empty is held; one that finds
-  // the hold full leads to no rewrite. The engine is not idle while a scrub is held, so none
-  // is held when a BIST starts, and the sweep makes no report during a BIST or the
-  // initialization after it.
+  // Scrub holds. The engine takes a scrub when idle with no table access due and the
+  // initialization over: the claim hold first, then the scrub hold, then a report arriving in
+  // that cycle. A report not taken goes to the claim hold if it comes in a claim slot and that
+  // hold is free after the cycle, and otherwise to the scrub hold if that one is; one that
+  // finds both full leads to no rewrite. A claim waits at most for the scrub under way, which
+  // ends within 16 cycles because the scanner grants the banks at most one cycle in eight, and
+  // the next claim slot is 17 report slots later, so without table traffic the claim hold is
+  // always free for it. The engine is not idle while a scrub is held, so none is held when a
+  // BIST starts, and the sweep makes no report during a BIST or the initialization after it.
   assign scrub_take = state == ENGINE_IDLE && !init_busy && !table_start;
-  assign scrub_start = scrub_take && (scrub_held || scrub_valid);
-  assign scrub_held_next = scrub_valid ? scrub_held || !scrub_take : scrub_held && !scrub_take;
-  assign next_scrub_row = scrub_held ? held_row : scrub_row;
-  assign next_scrub_bank = scrub_held ? held_bank : scrub_bank;
+  assign take_claim = scrub_take && claim_held;
+  assign take_held = scrub_take && !claim_held && scrub_held;
+  assign take_report = scrub_take && !claim_held && !scrub_held && scrub_valid;
+  assign scrub_start = take_claim || take_held || take_report;
+  assign to_claim = scrub_valid && !take_report && scrub_claim && (!claim_held || take_claim);
+  assign to_held = scrub_valid && !take_report && !to_claim && (!scrub_held || take_held);
+  assign claim_held_next = (claim_held && !take_claim) || to_claim;
+  assign scrub_held_next = (scrub_held && !take_held) || to_held;
+  assign next_scrub_row = claim_held ? claim_row : scrub_held ? held_row : scrub_row;
+  assign next_scrub_bank = claim_held ? claim_bank : scrub_held ? held_bank : scrub_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      claim_held <= 1'b0;
       scrub_held <= 1'b0;
     end else begin
+      claim_held <= claim_held_next;
       scrub_held <= scrub_held_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scrub_valid && scrub_held == scrub_take) begin
+    if (to_claim) begin
+      claim_row <= scrub_row;
+      claim_bank <= scrub_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_held) begin
       held_row <= scrub_row;
       held_bank <= scrub_bank;
     end
@@ -368,7 +399,7 @@ module intc_update_engine
     end else begin
       access_busy <= access_busy_next;
       scrub_busy <= scrub_busy_next;
-      table_busy <= access_busy_next || scrub_busy_next || scrub_held_next;
+      table_busy <= access_busy_next || scrub_busy_next || scrub_held_next || claim_held_next;
       table_response <= (granted && op_write && !op_scrub && op_final) || (state == ENGINE_CORRECT && !op_scrub);
       ecc_valid <= state == ENGINE_CORRECT && syndrome != '0;
       trigger_write <= granted && op_write && !op_scrub;
@@ -392,7 +423,7 @@ module intc_update_engine
   end
 
   // Idle while nothing runs or waits to run, a held scrub included; a write waiting for its sweep loads counts as idle
-  assign idle = state == ENGINE_IDLE && !init_busy && !table_pending && !scrub_held
+  assign idle = state == ENGINE_IDLE && !init_busy && !table_pending && !scrub_held && !claim_held
                 && !(retarget_wait && retarget_step >= RETARGET_DELAY1);
 
 endmodule
