@@ -299,9 +299,15 @@ class Sweep:
         self.halves = BANKS // lanes
         self.reset()
 
+    # Every CLAIM_SLOTS-th report slot is a claim slot. A scrub ends within 16 cycles, and
+    # the count is prime to LANES and to the slots of a sweep.
+    CLAIM_SLOTS = 17
+
     def reset(self):
-        """Core reset; the sweep number counts from 0 again."""
+        """Core reset; the sweep number and the report slots count from 0 again."""
         self.number = -1
+        self.slots = 0
+        self.slot = None
         self.stop()
 
     def stop(self):
@@ -352,6 +358,8 @@ class Sweep:
             if held is None or priority < held[0]:
                 best[core] = (priority, source)
 
+        self.slot = self.slots
+        self.slots += 1
         last_half = half == self.halves - 1
         if row == ROWS - 1 and last_half:
             self.results.append((cycle + self.timing.result_delay - 1, self.start_cycle, best))
@@ -359,6 +367,10 @@ class Sweep:
         if last_half:
             self.row = (row + 1) % ROWS
         return row, self.findings(table, row, half)
+
+    def claim(self):
+        """Whether the read just made is reported in a claim slot."""
+        return self.slot % self.CLAIM_SLOTS == 0
 
     def due(self, cycle):
         if self.results and self.results[0][0] == cycle:
@@ -497,6 +509,7 @@ class UpdateEngine:
         self.op = None
         self.parked = None
         self.aside = None
+        self.claim = None
         self.held = None
         self.last_stall = -(1 << 30)
         self.inject = 0
@@ -512,8 +525,12 @@ class UpdateEngine:
     @property
     def quiet(self):
         """Idle as the BIST sees it: a write waiting for its sweep loads counts as idle, and
-        a held scrub does not."""
-        return (self.op is None or self.op.waiting) and self.held is None
+        a scrub in either hold does not."""
+        return (self.op is None or self.op.waiting) and not self.holding
+
+    @property
+    def holding(self):
+        return self.claim is not None or self.held is not None
 
     def start(self, op):
         assert self.op is None
@@ -1112,7 +1129,7 @@ class Intc:
             sweep_started = self.sweep.start_cycle == cycle
             if findings:
                 self.reports.append((cycle + timing.report_delay, row, self.sweep.number,
-                                     findings))
+                                     findings, self.sweep.claim()))
         self._error_reports(cycle)
 
         # Sweep result load, after this cycle's request; a BIST keeps the candidates empty
@@ -1215,7 +1232,7 @@ class Intc:
             return pack(reg.fields, **values)
         if reg.name == "STATUS":
             engine = self.engine
-            table_busy = (engine.busy and not engine.initializing) or engine.held is not None
+            table_busy = (engine.busy and not engine.initializing) or engine.holding
             return pack(reg.fields, init_busy=self.init_busy, bist_active=self.bist.running,
                         table_busy=table_busy)
         if reg.name == "ERRORS":
@@ -1263,11 +1280,15 @@ class Intc:
 
     def _error_reports(self, cycle):
         engine = self.engine
-        if engine.held is not None and self._scrub_can_start(cycle):
-            engine.scrub(engine.held, cycle)
-            engine.held = None
+        if engine.holding and self._scrub_can_start(cycle):
+            if engine.claim is not None:
+                engine.scrub(engine.claim, cycle)
+                engine.claim = None
+            else:
+                engine.scrub(engine.held, cycle)
+                engine.held = None
         while self.reports and self.reports[0][0] <= cycle:
-            _, row, number, findings = self.reports.popleft()
+            _, row, number, findings, claim = self.reports.popleft()
             bank, status = self._reported(number, findings)
             uncorrectable = status == "uncorrectable"
             source = row * BANKS + bank
@@ -1275,7 +1296,7 @@ class Intc:
             self.ecc_source = pack(REGISTER["ECC_SOURCE"].fields, source=source,
                                    uncorrectable=uncorrectable)
             if not uncorrectable and self.sweep.running:
-                self._scrub_report(source, cycle)
+                self._scrub_report(source, cycle, claim)
 
     # A BIST holds back the table access that the port has passed on, so the access is not
     # due then and a held scrub goes first, which the BIST waits for
@@ -1284,12 +1305,16 @@ class Intc:
         return self.engine.free_for_scrub(cycle) and not access_due
 
     # A report that the engine cannot take at once, because it is busy or a table access or
-    # a write's second step is due to start, waits in a hold of one. It leads to no rewrite
-    # when the hold is full.
-    def _scrub_report(self, source, cycle):
+    # a write's second step is due to start, waits in a hold. One from a claim slot takes the
+    # claim hold if that is free, and any report the scrub hold otherwise. A hold that the
+    # engine emptied in this cycle is free, and a report that finds its holds full leads to
+    # no rewrite.
+    def _scrub_report(self, source, cycle, claim=False):
         engine = self.engine
         if self._scrub_can_start(cycle):
             engine.scrub(source, cycle)
+        elif claim and engine.claim is None:
+            engine.claim = source
         elif engine.held is None:
             engine.held = source
 

@@ -396,7 +396,7 @@ class FirstFindingModel(im.Intc):
 
     def _error_reports(self, cycle):
         while self.reports and self.reports[0][0] <= cycle:
-            _, row, _, findings = self.reports.popleft()
+            _, row, _, findings, _ = self.reports.popleft()
             bank, status = findings[0]
             uncorrectable = status == "uncorrectable"
             self._set_error("ecc_uncorrectable" if uncorrectable else "ecc_corrected")
@@ -412,9 +412,9 @@ class UncorrectableFirstModel(im.Intc):
     """An uncorrectable error reported ahead of any correctable one."""
 
     def _error_reports(self, cycle):
-        for number, (when, row, sweep, findings) in enumerate(self.reports):
+        for number, (when, row, sweep, findings, claim) in enumerate(self.reports):
             worst = tuple(item for item in findings if item[1] == "uncorrectable")
-            self.reports[number] = (when, row, sweep, worst or findings)
+            self.reports[number] = (when, row, sweep, worst or findings, claim)
         super()._error_reports(cycle)
 
 
@@ -477,7 +477,7 @@ class CorrectableFirstModel(im.Intc):
 
     def _error_reports(self, cycle):
         while self.reports and self.reports[0][0] <= cycle:
-            _, row, _, findings = self.reports.popleft()
+            _, row, _, findings, _ = self.reports.popleft()
             corrected = [bank for bank, status in findings if status == "corrected"]
             uncorrectable = not corrected
             bank = min(corrected) if corrected else min(bank for bank, _ in findings)
@@ -493,7 +493,7 @@ class CorrectableFirstModel(im.Intc):
 class NoHoldModel(im.Intc):
     """The turning order without the hold: a report that finds the engine busy is dropped."""
 
-    def _scrub_report(self, source, cycle):
+    def _scrub_report(self, source, cycle, claim=False):
         if self._scrub_can_start(cycle):
             self.engine.scrub(source, cycle)
 
@@ -726,6 +726,198 @@ def test_without_the_hold_errors_beside_a_stuck_entry_wait():
     assert rewrite_misses(rewrite_runs(24, 16, 84, NoHoldModel), 24)
 
 
+# Claim slots and the claim hold
+
+CLAIM_SLOTS = 17
+CLAIM_EXAMPLE = {243: 0x00012040, 267: 0x00012041}
+SOURCE_308 = 0x00002011
+
+
+class OneHoldModel(im.Intc):
+    """Release 2.1's rule: every report that the engine cannot take waits in the one scrub
+    hold."""
+
+    def _scrub_report(self, source, cycle, claim=False):
+        super()._scrub_report(source, cycle)
+
+
+def record_slots(model):
+    """Number the report slots here, one for each read of the sweep since the core reset, and
+    keep the slot of every read by (sweep, row, half). Call after record_error_reports."""
+    model.slot_count = 0
+    model.slot_log = {}
+    step = model.sweep.step
+
+    def stepping(cycle, state, table_):
+        half = model.sweep.half
+        row, findings = step(cycle, state, table_)
+        model.slot_log[(model.sweeps_seen - 1, row, half)] = model.slot_count
+        model.slot_count += 1
+        return row, findings
+
+    model.sweep.step = stepping
+
+
+def claim_setup(lanes, model_class=im.Intc):
+    """Bit 16 of bank 3 stuck at 0 under sources 243 and 267, and a correctable source 308,
+    all written through the AXI port. Return the bench and the first whole sweep after the
+    writes."""
+    model = model_class(lanes=lanes)
+    bench = Bench(model=model).start()
+    record_error_reports(model)
+    record_slots(model)
+    model.table.stick(3, STUCK_BIT, 0)
+    for source, data in CLAIM_EXAMPLE.items():
+        assert bench.axi_write(table(source), data) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0x0800000) == im.OKAY
+    assert bench.axi_write(table(308), SOURCE_308) == im.OKAY
+    assert bench.write_register("ECC_INJECT", 0) == im.OKAY
+    return bench, model.sweeps_seen
+
+
+def claim_example(lanes, model_class=im.Intc):
+    bench, first = claim_setup(lanes, model_class)
+    model = bench.model
+    while model.sweeps_seen <= first + CLAIM_SLOTS:
+        bench.step()
+    bench.run(ROWS)
+    return model, first
+
+
+@pytest.mark.parametrize("lanes", im.LANE_CHOICES)
+def test_source_308_is_rewritten_by_its_first_claim_slot(lanes):
+    model, first = claim_example(lanes)
+    reported = reported_sweeps(model)
+    half = 20 // lanes
+    claims = [sweep for sweep in range(first, first + CLAIM_SLOTS)
+              if model.slot_log[(sweep, 12, half)] % CLAIM_SLOTS == 0]
+    assert claims
+    assert model.table.words[308] == im.ecc.encode(SOURCE_308)
+    sweeps = reported[308]
+    assert sweeps == list(range(sweeps[0], sweeps[-1] + 1))
+    assert sweeps[-1] <= claims[0] < first + CLAIM_SLOTS
+    for source in CLAIM_EXAMPLE:
+        assert set(range(first, first + CLAIM_SLOTS)) <= set(reported[source])
+
+
+def test_one_hold_never_rewrites_source_308():
+    model, first = claim_example(24, OneHoldModel)
+    assert model.table.words[308] != im.ecc.encode(SOURCE_308)
+    assert set(range(first, first + CLAIM_SLOTS)) <= set(reported_sweeps(model)[308])
+
+
+def group_of(source, lanes):
+    return source // BANKS, source % BANKS // lanes
+
+
+def claim_draw(rng, lanes, column=None):
+    """Entries that keep their errors (a stuck column or none, up to six entries over a stuck
+    bit, up to two uncorrectable entries) and two to eight correctable errors elsewhere, half
+    of them in the groups of the others. Half the time the entries that keep their errors are
+    in consecutive rows, one a row, and the correctable errors elsewhere in the rows just
+    after them, as in the claim example. Return the column, the faults of the stuck entries,
+    {source: (data, flip)} to preload and the correctable sources."""
+    if column is None and rng.random() < 0.3:
+        bit = rng.randrange(im.rm.ENTRY_BITS)
+        column = (rng.randrange(BANKS), bit, 1 - (ENTRY_RESET_WORD >> bit & 1))
+    free = [s for s in range(SOURCES) if column is None or s % BANKS != column[0]]
+    count = rng.randint(0, 6) + rng.randint(0, 2)
+    if rng.random() < 0.5:
+        first_row = rng.randrange(ROWS)
+        rows = [(first_row + offset) % ROWS for offset in range(count + 4)]
+        persistent = [rng.choice([s for s in free if s // BANKS == row]) for row in rows[:count]]
+        free = [s for s in free if s // BANKS in rows[count:]]
+    else:
+        persistent = rng.sample(free, count)
+    stuck = persistent[:len(persistent) // 2 + 1] if persistent else []
+    faults = {}
+    entries = {}
+    plain_word = im.ecc.encode(PLAIN)
+    for source in persistent:
+        if source in stuck:
+            bit = rng.randrange(im.rm.ENTRY_BITS)
+            faults[source] = (1 << bit, 0) if plain_word >> bit & 1 else (0, 1 << bit)
+            entries[source] = (PLAIN, 0)
+        else:
+            entries[source] = (PLAIN, double_flip(rng))
+    groups = {group_of(s, lanes) for s in persistent}
+    if column is not None:
+        groups |= {(row, column[0] // lanes) for row in range(ROWS)}
+    near = [s for s in free if group_of(s, lanes) in groups and s not in entries]
+    correctable = []
+    for _ in range(rng.randint(2, 8)):
+        pool = near if near and rng.random() < 0.5 else free
+        source = rng.choice(pool)
+        while source in entries:
+            source = rng.choice(free)
+        entries[source] = (PLAIN, 1 << rng.choice(FLIP_BITS))
+        correctable.append(source)
+    return column, faults, entries, correctable
+
+
+def run_claim_draw(lanes, draw, model_class=im.Intc):
+    """Preload a draw before sweep 0 and run until its correctable errors all hold their
+    correct codewords at the start of a sweep, or for 17 times LANES sweeps."""
+    column, faults, entries, correctable = draw
+    model = model_class(lanes=lanes)
+    bench = Bench(model=model).start()
+    record_error_reports(model)
+    if column is not None:
+        model.table.stick(*column)
+    model.table.faults.update(faults)
+    for source, (data, flip) in entries.items():
+        model.preload(source, data, inject=flip)
+    for source in entries:
+        assert im.decode(model.table.read(source))[1] != "ok", source
+    good = im.ecc.encode(PLAIN)
+    seen = 0
+    while model.sweeps_seen <= CLAIM_SLOTS * lanes:
+        bench.step()
+        if model.sweeps_seen != seen:
+            seen = model.sweeps_seen
+            if all(model.table.words[s] == good for s in correctable):
+                break
+    bench.run(4)
+    for source in faults:
+        assert im.decode(model.table.read(source))[1] == "corrected", source
+    return model
+
+
+def claim_misses(lanes, draws, seed, model_class=im.Intc):
+    """Correctable errors not rewritten within 17 sweeps when alone in their groups, and
+    within 17 times LANES sweeps in any case. The first draw has bit 3 of bank 3 stuck at 0.
+    Return the misses and how many errors were alone and not."""
+    rng = random.Random(seed)
+    good = im.ecc.encode(PLAIN)
+    misses = []
+    alone_count = shared_count = 0
+    for number in range(draws):
+        column = (3, 3, 0) if number == 0 else None
+        draw = claim_draw(rng, lanes, column)
+        column, _, entries, correctable = draw
+        model = run_claim_draw(lanes, draw, model_class)
+        reported = reported_sweeps(model)
+        for source in correctable:
+            group = group_of(source, lanes)
+            alone = all(group_of(other, lanes) != group for other in entries if other != source)
+            if column is not None and column[0] // lanes == group[1]:
+                alone = False
+            alone_count += alone
+            shared_count += not alone
+            bound = CLAIM_SLOTS if alone else CLAIM_SLOTS * lanes
+            last = max(reported[source], default=None)
+            if model.table.words[source] != good or last is None or last >= bound:
+                misses.append((number, source, alone, last, sorted(entries), column))
+    return misses, alone_count, shared_count
+
+
+@pytest.mark.parametrize("lanes", im.LANE_CHOICES)
+def test_every_correctable_error_is_rewritten_within_the_claim_bounds(lanes):
+    misses, alone, shared = claim_misses(lanes, 16, 90 + lanes)
+    assert alone >= 10 and shared >= 10
+    assert misses == []
+
+
 # STATUS.table_busy during a scrub
 
 TABLE_BUSY = im.field_of("STATUS", "table_busy").mask
@@ -827,6 +1019,54 @@ def test_table_busy_is_set_while_a_scrub_is_held():
     assert {held for _, (_, held) in samples} == {None, 284}
     for busy, (operation, held) in samples:
         assert busy == (TABLE_BUSY if operation or held is not None else 0), (operation, held)
+
+
+def status_around_a_claim():
+    """Read STATUS back to back, from every start phase of a read, through the sweep of the
+    claim example in which the read of source 308 is a claim slot. Return table_busy of every
+    read with the source of the engine's scrub and both holds when the read was taken."""
+    samples = []
+    for offset in range(12):
+        # Set up afresh each time, because a copy would share the recording closures
+        bench, first = claim_setup(24)
+        model = bench.model
+        bench.run_until(lambda: model.sweeps_seen > first and model.sweep.row == 0
+                        and (model.slot_count + 12) % CLAIM_SLOTS == 0, 20 * 2 * ROWS)
+        states = []
+        read = model._register_read
+
+        def sampling(reg, index, model=model, states=states, read=read):
+            if reg.name == "STATUS":
+                engine = model.engine
+                scrub = engine.op.source if engine.op else None
+                states.append((scrub, getattr(engine, "claim", None), engine.held))
+            return read(reg, index)
+
+        model._register_read = sampling
+        bench.run(offset)
+        busy = []
+        end = model.cycle + ROWS + 32
+        while model.cycle < end:
+            response, value = bench.read_register("STATUS")
+            assert response == im.OKAY
+            busy.append(value & TABLE_BUSY)
+        assert model.table.words[308] == im.ecc.encode(SOURCE_308)
+        samples += zip(busy, states, strict=True)
+    return samples
+
+
+def test_table_busy_is_set_while_a_scrub_waits_in_the_claim_hold():
+    samples = status_around_a_claim()
+    assert {claim for _, (_, claim, _) in samples} == {None, 308}
+    assert {held for _, (_, _, held) in samples} == {None, 267}
+    for busy, (scrub, claim, held) in samples:
+        waiting = scrub is not None or claim is not None or held is not None
+        assert busy == (TABLE_BUSY if waiting else 0), (scrub, claim, held)
+    order = []
+    for _, (scrub, _, _) in samples[:len(samples) // 12]:
+        if scrub is not None and scrub not in order:
+            order.append(scrub)
+    assert order == [243, 308, 267]
 
 
 def test_bist_waits_for_a_held_scrub_and_then_serves_the_access():
