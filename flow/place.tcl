@@ -91,6 +91,8 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+# The router writes no report when nothing overflows, so an earlier run's must go first
+file delete $reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 set overflowing 0
 if {![file exists $reports/congestion.rpt]} {
