@@ -31,8 +31,47 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Source state anchors. Each lane's read gathers one bit of every row, so the rows are held
+# in order from west to east, and each lane at its own height, through the first placement,
+# and the gathers then run side by side. Left free, the placer can lay the rows out in a
+# ring, and the gathers then all meet in its middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set anchor_west [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set anchor_west [expr {max($anchor_west, [[$inst getBBox] xMax])}]
+  }
+}
+set row_pitch [expr {$source_state_anchor_width * $dbu / 64}]
+set lane_pitch [expr {double([$core dy]) / $anchor_lanes}]
+set kinds {row_pending row_active row_trigger}
+set anchored {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_source_state\.g_row\\?\[([0-9]+)\\?\]\.(.*)$} [$inst getName] -> row rest]} {
+    continue
+  }
+  set y [expr {[$core yMin] + [$core dy] / 2}]
+  if {[regexp {^(row_[a-z]+)\\?\[([0-9]+)\\?\]} $rest -> kind lane]} {
+    set step [expr {2 * [[$inst getMaster] getHeight]}]
+    set y [expr {[$core yMin] + ($lane + 0.5) * $lane_pitch + [lsearch -exact $kinds $kind] * $step}]
+  }
+  set x [expr {$anchor_west + ($row + 0.5) * $row_pitch}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+}
+puts "place: [llength $anchored] source state cells anchored"
+if {[llength $anchored] == 0} {
+  error "place: no source state cells to anchor"
+}
+
 # First placement, for the chains
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 source $flow_dir/scan_stitch.tcl
 
