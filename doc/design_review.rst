@@ -558,7 +558,8 @@ the interface's text.
      - None in the RTL. A dropped correctable report needs a way in later, for example one
        held report that the engine takes when it is free.
      - closed in release 2.1 for one stuck entry by a hold of one (bench case
-       ``ecc_stuck_bit``); open for two or more (review of release 2.1, finding 1)
+       ``ecc_stuck_bit``), and in release 2.2 for any number by the claim slots (review of
+       release 2.1, finding 1)
    * - 3
      - A stuck bit makes the scrub traffic permanent. With bit 3 of bank 3 stuck at 0, 10
        sweeps took 731 cycles instead of 640 at 24 lanes and 1,463 instead of 1,280 at 12
@@ -639,8 +640,7 @@ reasoning only. The full testbench, the AXI path and the trees were not run. Fin
 are faults of the RTL against the aim of the change, and findings 3 to 6 are faults of the
 interface's text. Finding 2 is mended in the registers, where the sweep's report now takes
 ``ECC_SOURCE`` when both come in one cycle, and findings 3 to 6 are closed by the interface's
-text. Finding 1 stays open in the RTL, and the interface now gives its bounds for one stuck
-entry and says what more of them do.
+text. Finding 1 was left open in release 2.1 and is closed in release 2.2 by the claim slots.
 
 .. list-table::
    :header-rows: 1
@@ -672,8 +672,9 @@ entry and says what more of them do.
        and that with more of them a correctable error in the report slots that follow can stay
        unrewritten for good, though it is still corrected on the fly and flagged. Otherwise the
        engine needs a way to stop rescrubbing an entry whose rewritten word reads back in error.
-     - open in the RTL: shown in simulation at 24 and 12 lanes; the interface states that its
-       bounds are for one stuck entry and what two or more do
+     - closed in release 2.2: every 17th report slot is a claim slot with a hold of its own,
+       and the interface bounds every rewrite at 17 times ``LANES`` sweeps (bench cases
+       ``ecc_stuck_entries`` and ``ecc_stuck_column`` at 24 lanes, model tests at 24 and 12)
    * - 2
      - When the scrub's read-back and a sweep report come in the same cycle, the read-back
        takes ``ECC_SOURCE`` and the sweep's report never shows there. The interface does not
@@ -737,3 +738,116 @@ entry and says what more of them do.
      - None in the RTL. The interface should state it.
      - closed: the interface counts a sweep that a BIST cuts short; the rule shown in
        simulation over 47 to 60 BIST runs a run
+
+Review of release 2.2
+---------------------
+
+Release 2.2 numbers the sweep's report slots from the core reset and makes every slot whose
+number is a multiple of 17 a claim slot, whose correctable report waits in a claim hold that
+the update engine takes ahead of the scrub hold of release 2.1. The change was reviewed from
+the interface (AXI4-Lite port) and the specification (Update engine, Latency) first, and the
+scanner, the update engine, the BIST controller and their wiring in the top were read
+afterwards. Cases were then run at ``LANES`` = 24 and 12 in a short bench outside the
+repository, built from the RTL of the banks, scanner, update engine and BIST, with the presenter
+trees replaced by a load five cycles after the last candidates, the SRAM model's stuck-at fault
+and errors placed directly in the macro contents. The bench counted the reads issued since the
+core reset and matched the scanner's claim flag on every report. Two random runs at each lane
+count, each with a different stuck column and 300 phases of quiet sweeps with injected errors,
+table reads and writes, BISTs (23 to 35 a run) and core resets (23 to 31 a run), gave 705 to
+15,517 claim reports a run. No claim report found the claim hold full unless a table access had
+been open in the 40 cycles before it. Near table traffic 162 did so in the 24-lane run whose
+column puts every reset entry of its bank in error. No scrub lasted more than 16 cycles,
+and the bound was reached. With the table quiet a claim was rewritten at most 31 cycles after
+its report. Every scrub write-back equalled the entry's latest value, no hold was full after a
+core reset or when a March began, every BIST finished, and no scrub started during a March or
+an initialization. A correctable error alone in its banks was rewritten within 17 sweeps. The
+worst placement, an error whose other lanes are uncorrectable behind three stuck entries in the
+rows before, was rewritten in exactly the sweep that the rule predicts in 12 of 12 trials at
+each lane count, after up to 408 sweeps at 24 lanes and 204 at 12, so that bound is reached.
+Under bit 3 of bank 3 stuck at 0 all 64 correctable bank 16 entries of finding 1 of release 2.1
+were rewritten, within 56 sweeps at 24 lanes and 17 at 12. With 243 stuck and 247
+uncorrectable, source 284 was rewritten in the first sweep that reported it in 30 of 30 trials,
+so the bound of release 2.1 for one stuck entry still holds. The claim hold check failed, as it
+should, on an engine that takes the scrub hold first. The latency text was checked by reasoning
+from the measured sweep times. The full testbench, the model, the AXI path and the trees were
+not run. No fault of the RTL was found against the aim of the change. The findings below are
+gaps in the text of the interface, the specification and the integration notes, and each is
+closed by the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 32 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The interface's new example adds a stuck source 267 to the example above it and says that
+       the scrubs of 243 and 267 fill the engine and the scrub hold at the same point of every
+       sweep. In that example the uncorrectable source 247 shares row 10 with 243 and is
+       reported in about half the sweeps, in which 243 is not scrubbed. Source 308, written with
+       check bit 1 inverted in sweep 1, was then rewritten in sweep 1 through the scrub hold,
+       not in a claim slot. Without 247 it was dropped in sweeps 1 and 2 and rewritten in sweep
+       3, its first claim slot. The bound holds in both cases, but the example does not show
+       what it describes.
+     - low
+     - None in the RTL. The interface should take 247 out of this example, or say that it
+       holds without 247.
+     - closed by the text: the example now holds without 247; shown in simulation at 24
+       lanes
+   * - 2
+     - The bounds of 17 and 17 times ``LANES`` sweeps count whole sweeps without table access or
+       BIST, and hold only for consecutive ones. A table access does not move the slot count,
+       so the one sweep in 17 times ``LANES`` in which an entry's slot is a claim slot and its
+       lane is searched first stays where it is. An access open just before that report can
+       leave the claim hold full, and with a stuck column the scrub hold is full as well, so
+       the report is dropped (162 claim reports in one random run at 24 lanes). The
+       entry then waits another 17 times ``LANES`` sweeps, and a count that skips the sweeps
+       with an access can pass the bound. A BIST changes the slot count of the sweep it cuts
+       short, and its initialization clears every error that is not stuck.
+     - low
+     - None in the RTL. The interface should state the bounds for consecutive sweeps without
+       table access, counted again after a BIST, and say that a claim report lost to a table
+       access waits a further 17 or 17 times ``LANES`` sweeps.
+     - closed by the text: the interface counts consecutive sweeps from the last table access
+       or BIST and says that a lost claim waits for its next turn; lost claim reports shown in
+       simulation, the lost sweep argued by reading
+   * - 3
+     - A claim report waits up to 16 cycles for the scrub under way, and its own scrub then takes
+       up to 16 more, so the rewrite comes up to 31 cycles after the report (31 measured under a
+       stuck column at both lane counts). An error reported in the last rows of the 17th or the
+       17 times ``LANES``-th sweep is therefore rewritten in the next sweep. The scrub's own read,
+       which sets ``ERRORS`` and ``ECC_SOURCE`` again, comes up to 28 cycles after the report,
+       where the interface says about six, later when the scrub waited. A testbench needs both
+       figures to place its deadline and to predict ``ECC_SOURCE``.
+     - low
+     - None in the RTL. The interface should give the delay from a claim report to its rewrite
+       and to the scrub's read.
+     - closed by the text: the interface gives 28 and 31 cycles; the rewrite delay shown in
+       simulation, the read delay argued by reading
+   * - 4
+     - Under a stuck column the engine takes a bank every eighth cycle, as in release 2.1, and
+       the claim hold does not change that. Whole sweeps took at most 74 cycles at 24 lanes and
+       147 at 12. The specification's figure of about 154 cycles holds at 24 lanes (2 + 146 + 5
+       + 2, since 146 cycles with one stall in eight read 127 rows). It gives none for 12 lanes,
+       where the same count gives about 301 cycles against the 268 of an idle table.
+     - low
+     - None in the RTL. The specification (Latency) should give the 12-lane figure under a stuck
+       column.
+     - closed by the text: the specification gives about 301 cycles; sweep times shown in
+       simulation, latency argued from them
+   * - 5
+     - A BIST waits until the engine is idle, which now needs both holds empty, so under a stuck
+       column it waits for the scrub under way and two held scrubs, up to 48 cycles, before its
+       16 quiet cycles. From the start to the end pulse 659 cycles were measured with the table
+       idle and up to 705 at 24 lanes and 699 at 12 under a stuck column, about 46 cycles (two
+       ``tck`` periods) more. The integration notes (Memory BIST) size the wait of step 4 for
+       660 cycles with the table idle and say only that the wait is longer with a busy engine,
+       while a stuck column, the fault that the BIST is run to find, keeps the engine busy.
+     - low
+     - None in the RTL. The integration notes should give the longest wait with both holds
+       full, or size step 4 for it.
+     - closed by the text: the notes give up to 48 cycles more and 20 ``tck`` cycles in step 4;
+       shown in simulation at 24 and 12 lanes

@@ -761,13 +761,16 @@ compare in 2 cycles and ends in 1. Done is set 660 ``clk`` cycles after the sync
 start. With the table idle, the event ports' ready outputs fall on the fourth ``clk`` edge
 from the first one that samples the start pulse high, counting that edge as the first, and
 stay low for 659 edges. The AXI port opens 65 or 66 cycles after they rise, by the phase
-of ``cfg_clk``, when the table initialization that follows has ended. The wait is longer if the engine is
-busy at the start, for example during the 64-cycle initialization after ``rst_n``.
+of ``cfg_clk``, when the table initialization that follows has ended. The wait is longer if
+the engine is busy at the start: by up to 48 cycles while a scrub runs with both of its holds
+full, as a bit stuck in a bank's column keeps it, and by up to 64 cycles during the
+initialization after ``rst_n``.
 
 Done reaches ``tck`` through two flops, in 2 to 3 ``tck`` cycles. From the falling edge of
 ``tck`` in Update-DR of step 3 to the rising edge that leaves Capture-DR in step 6, at least
 663 ``clk`` periods and 3 ``tck`` periods must pass. With 851 ps and 20 ns, that takes 18
-``tck`` cycles in step 4, because steps 5 and 6 add 13 before the capture. A tester that
+``tck`` cycles in step 4, because steps 5 and 6 add 13 before the capture, and 20 when the
+engine is busy with scrubs at the start (711 ``clk`` periods). A tester that
 cannot be sure of these conditions repeats step 6 until done is 1.
 
 Step 6 shifts out fail[0] first and running last. The run is over when done is 1 and

@@ -608,30 +608,48 @@ later when the scrub waited, so it can set ``ecc_corrected`` again after a write
 cleared it, and put its own source back after a later report of the same sweep. When the
 sweep and the engine report in the same cycle, both set their flags and ``ECC_SOURCE``
 takes the sweep's report. A correctable report that the engine cannot take at once, because
-it is busy or a table access or the second step of a table write is due to start, is held,
-one at a time, and the engine takes the held scrub as soon as it is free, ahead of any
-later report. A report leads to no rewrite when it finds a scrub already held that the
-engine does not take in that cycle, or comes during a BIST, and a later sweep then reports
-the entry again. A correctable error stored by a table write is otherwise rewritten about
-one sweep and 13 cycles after that write, or sooner when a scrub of that entry was held
-across the write.
+it is busy or a table access or the second step of a table write is due to start, waits in
+one of two holds. The report slots, one for each cycle in which the sweep's report stage
+holds the banks read in a cycle (64 a sweep at LANES = 24, 128 at LANES = 12), are numbered
+from 0 after each core reset, across sweeps and BISTs, and a slot whose number is a multiple
+of 17 is a claim slot. A report in a claim slot waits in the claim hold, or in the scrub hold
+when the claim hold is full, and any other report in the scrub hold. When free, the engine
+takes the claim hold first, then the scrub hold, then a report arriving in that cycle, and a
+report that arrives as the engine empties its hold may take that hold. A report leads to no
+rewrite when it finds the holds that it may use full, or comes during a BIST, and a later
+sweep then reports the entry again. A correctable error stored by a table write is otherwise
+rewritten about one sweep and 13 cycles after that write, or sooner when a scrub of that
+entry was held across the write.
 
-While one entry keeps its error through every rewrite, as with a stuck bit, and the table
-takes no access from this port or the links, a correctable error elsewhere that is the only
-other correctable one is rewritten in the first sweep that reports it. That sweep comes
-within three sweeps when its banks hold no other error than the stuck entry's, and within
-LANES sweeps in any case. C such errors are all rewritten within C times LANES sweeps,
-since in every LANES sweeps at least one of them is. In the example above, a correctable
-source 284 (row 11, bank 20) is rewritten in the first sweep, although the scrub of source
-243 holds the engine when row 11 is reported. These bounds are for one such entry. With two
-or more, as a bit stuck in a whole bank gives, the scrubs of the stuck entries can keep the
-hold full whenever a given row is reported, so a correctable error elsewhere is still
-reported within LANES sweeps but may never be rewritten.
+A scrub lasts at most 16 cycles, because the engine takes the banks at most one cycle in
+eight, and claim slots are 17 slots apart. While the table takes no access from this port
+or the links, every correctable report in a claim slot is therefore rewritten, however many
+entries keep their errors through every rewrite, as entries over a stuck SRAM bit do. The
+slot numbers advance by 64 or 128 a sweep, and neither is a multiple of 17, so a given slot
+is a claim slot in one sweep of every 17. Since 17 is prime to LANES, it is a claim slot in
+a sweep that searches from a given lane first once in every 17 times LANES sweeps. Counting
+whole sweeps without table access or BIST, every correctable error is thus rewritten within
+17 sweeps when no other entry of its banks read in the same cycle is in error, and within
+17 times LANES sweeps (408 at LANES = 24, 204 at LANES = 12) in any case, whatever the
+number of errors and of entries that keep theirs. The sweeps are consecutive, counted from
+the last table access or BIST: a claim report that arrives while a table access keeps the
+engine busy can find its hold full and is then dropped, and the entry waits for its next
+turn. A claim's scrub reads the entry at most 28 cycles after the report and rewrites it at
+most 31 cycles after, so a report in the last rows of a sweep is rewritten early in the
+next. Reports outside claim slots are taken whenever a hold is free, so most errors are
+rewritten much sooner. With one entry that keeps
+its error, a correctable error elsewhere that is the only other correctable one is rewritten
+in the first sweep that reports it. In the example above, a correctable source 284 (row 11,
+bank 20) is rewritten in the first sweep, although the scrub of source 243 holds the engine
+when row 11 is reported. Without source 247, if source 267 (row 11, bank 3) also keeps an
+error over the stuck bit, the scrubs of sources 243 and 267 fill the engine and the scrub
+hold at the same point of every sweep, and a correctable source 308 (row 12, bank 20) is
+reported in every sweep and rewritten in the first sweep in which its slot is a claim slot.
 
 Through this port ``STATUS.table_busy`` shows only scrubs, because each ``STATUS`` read is
 itself the one access that the port serves. A scrub sets it from the cycle after the
 sweep's report, for 9 cycles when it writes the word back and for 5 when the word read
-again is clean or uncorrectable, longer when it waits in the hold or the engine waits for a
+again is clean or uncorrectable, longer when it waits in a hold or the engine waits for a
 bank. An entry with an uncorrectable error is never presented, and sets
 ``ERRORS.ecc_uncorrectable``. ``ECC_INJECT`` exists to test this: with it nonzero, every
 table write stores the codeword with those bits inverted.

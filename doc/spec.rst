@@ -335,11 +335,22 @@ corrects it and writes it back, and nothing else writes that entry between the r
 the write, because the engine serves one operation at a time. A scrub therefore cannot
 write back an older value over a newer table write (second review, case 5).
 
-A report that finds the engine busy waits in a hold of one, which the engine takes as soon
-as it is free. Without it the scrub of a stuck entry, which comes at the same point of
-every sweep, would make the reports of the next few rows find the engine busy in every
-sweep. A report that finds the hold full is dropped, and a later sweep finds the error
-again. The engine counts as busy while a scrub is held, so a BIST waits for it.
+A report that finds the engine busy waits in a hold. Without one, the scrub of a stuck entry,
+which comes at the same point of every sweep, would make the reports of the next few rows
+find the engine busy in every sweep. A single hold is not enough once two or more entries
+keep their errors, as under a bit stuck in a bank's column: their scrubs fill the engine and
+the hold at the same points of every sweep, and the same reports lose in every sweep. So the
+scanner numbers its report slots from reset, and every 17th slot is a claim slot whose
+correctable report waits in a claim hold of its own, which the engine takes first. A scrub
+takes at most 16 cycles, because the engine gets the banks at most once in eight cycles, so
+the claim hold is always empty again when the next claim slot comes. A sweep is 64 or 128
+slots, neither a multiple of 17, so the claim slots move from sweep to sweep, and since 17 is
+prime to ``LANES`` they also meet every search start. Every correctable error is then
+rewritten within 17 times ``LANES`` sweeps without table traffic, however many entries keep
+their errors. The interface (AXI4-Lite port) gives the rule and its bounds. Any other report
+waits in the scrub hold, and one that finds its holds full is dropped, since a later sweep
+finds the error again. The engine counts as busy while a scrub is held, so a BIST waits for
+it.
 
 After ``rst_n`` and after a BIST the engine writes the reset value into every row of every
 bank at once, 64 cycles with the sweep stopped, and clears T.
@@ -374,7 +385,7 @@ without table traffic. A scrub takes the banks for two cycles, its read and its 
 entry with a stuck bit stays correctable after every rewrite, so it is scrubbed in every
 sweep that reports it. That adds up to four cycles to the window, as many as the spare
 above. A bit stuck in a whole bank keeps the engine busy, so that the sweep runs at 7/8 of
-its rate and the bound becomes about 154 cycles. Each engine stall inside the window adds a
+its rate and the bound becomes about 154 cycles, or about 301 at ``LANES`` = 12. Each engine stall inside the window adds a
 cycle, at most one in eight, so the limit is measured with the table idle (finding 10). It
 also assumes that the same core has not accepted the source in the last two load intervals.
 Otherwise the stale-result rule can drop the first result once, and the event is presented
