@@ -2959,6 +2959,8 @@
     ecc_report_order();
     scrub_busy();
     ecc_stuck_bit();
+    ecc_stuck_entries();
+    ecc_stuck_column();
   endtask
 
   // Written masked with the mask bit, its check bits and one more check bit inverted, so each entry
@@ -3397,8 +3399,8 @@
     expect_table_clean("after the random stuck bits");
 
     // Case ecc-stuck-column: bit 3 of bank 3 stuck at 0, so every reset entry of bank 3 is in
-    // error, with an uncorrectable source 490 in row 20. A correctable source 1000 shows whether
-    // a scrub still gets through, for which the interface gives no bound.
+    // error, with an uncorrectable source 490 in row 20. Source 1000 shares its row with a stuck
+    // entry, so its bound of 17 times LANES sweeps is far off and it is only shown here.
     stuck_fault(3, 3, 0);
     axi_write(ADDR_ECC_INJECT, 32'h000_0003);
     table_write(490, entry(8'h50, 5, 1));
@@ -3423,6 +3425,243 @@
     table_write(490, RESET_DATA);
     table_write(1000, RESET_DATA);
     expect_table_clean("after the stuck bank");
+    axi_write(ADDR_ERRORS, 32'h7);
+  endtask
+
+  // Claim slots are this many report slots apart, and a correctable error alone in its row's
+  // banks is rewritten within as many whole sweeps without table access
+  localparam int CLAIM_SPACING = 17;
+  localparam int STUCK_DRAWS = 4;
+
+  // ECC_SOURCE read once every ROWS cycles until the given cycle, the values counted in stuck_values
+  task automatic source_poll_until(longint stop_at);
+    bit [31:0] data;
+    longint taken;
+    longint next;
+    next = cycle;
+    while (cycle < stop_at) begin
+      read_register_at(ADDR_ECC_SOURCE, data, taken);
+      if (stuck_values.exists(data)) stuck_values[data]++;
+      else stuck_values[data] = 1;
+      stuck_polls++;
+      next += ROWS;
+      if (next > stop_at) next = stop_at;
+      if (cycle < next) cycles(int'(next - cycle));
+    end
+  endtask
+
+  // The sweep under way when the last table access ends is not a whole one, so it is added
+  function automatic longint claim_deadline(longint written_at, int sweeps);
+    return written_at + longint'(sweeps + 1) * SWEEP_CYCLES_MAX + REPORT_CYCLES + SCRUB_CYCLES_MAX;
+  endfunction
+
+  task automatic ecc_stuck_entries();
+    bit [27:0] reset_word;
+    bit [27:0] word;
+    int banks [STUCK_DRAWS];
+    int bits [STUCK_DRAWS];
+    bit levels [STUCK_DRAWS];
+    int stuck_counts [STUCK_DRAWS];
+    int stuck_sources [STUCK_DRAWS][3];
+    bit [21:0] stuck_entries [STUCK_DRAWS][3];
+    int other_counts [STUCK_DRAWS];
+    int other_sources [STUCK_DRAWS][2];
+    bit [21:0] other_entries [STUCK_DRAWS][2];
+    bit [27:0] other_flips [STUCK_DRAWS][2];
+    int row;
+    int other_bank;
+    int flip_bit;
+    int named_308;
+    string draw;
+    bit [31:0] data;
+    bit [31:0] previous;
+    longint written_at;
+    longint polled_from;
+    watchdog_cycles = cycle + 40000;
+    reset_word = ecc_encode(RESET_DATA);
+
+    // Draws before any clock passes. Stuck entries sit in nearby rows of the stuck bank, and the
+    // other errors in rows just after them, in other banks, each alone in its row.
+    void'($urandom(3401));
+    for (int i = 0; i < STUCK_DRAWS; i++) begin
+      banks[i] = $urandom_range(BANKS - 1);
+      do bits[i] = $urandom_range(27);
+      while (bits[i] inside {13, 14, 15});
+      levels[i] = reset_word[bits[i]];
+      stuck_counts[i] = 2 + i % 2;
+      other_counts[i] = 1 + (i / 2) % 2;
+      row = $urandom_range(ROWS - 12);
+      for (int k = 0; k < stuck_counts[i]; k++) begin
+        stuck_sources[i][k] = source_at(row, banks[i]);
+        do begin
+          stuck_entries[i][k] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+          word = ecc_encode(stuck_entries[i][k]);
+        end while (word[bits[i]] == levels[i]);
+        row += $urandom_range(2, 1);
+      end
+      for (int k = 0; k < other_counts[i]; k++) begin
+        row += $urandom_range(2, 0);
+        do other_bank = $urandom_range(BANKS - 1);
+        while (other_bank == banks[i]);
+        other_sources[i][k] = source_at(row, other_bank);
+        other_entries[i][k] = entry($urandom_range(254), $urandom_range(CORES - 1), 1, 0, $urandom_range(63));
+        do flip_bit = $urandom_range(27);
+        while (flip_bit == 15);
+        other_flips[i][k] = 28'(1 << flip_bit);
+        row++;
+      end
+    end
+    stuck_table_reset();
+    expect_table_clean("ahead of the stuck entries case");
+
+    // Case ecc-stuck-entries: bit 16 of bank 3 stuck at 0 under sources 243 and 267 (rows 10
+    // and 11), and check bit 1 flipped in source 308 (row 12, bank 20), which is alone in its row
+    read_register(ADDR_ECC_SOURCE, previous);
+    stuck_fault(3, 16, 0);
+    table_write(243, 22'h012040);
+    table_write(267, 22'h012041);
+    axi_write(ADDR_ECC_INJECT, 32'h080_0000);
+    table_write(308, 22'h002011);
+    written_at = cycle;
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+
+    // ECC_SOURCE once a sweep for 48 sweeps, with no table access until the bound is long past
+    polled_from = cycle;
+    stuck_values.delete();
+    for (int k = 1; k <= 48; k++) begin
+      if (cycle < polled_from + k * ROWS) cycles(int'(polled_from + k * ROWS - cycle));
+      read_register(ADDR_ECC_SOURCE, data);
+      if (stuck_values.exists(data)) stuck_values[data]++;
+      else stuck_values[data] = 1;
+    end
+    if (!stuck_values_within(previous, 32'h0000_00f3, 32'h0000_010b, 32'h0000_0134))
+      fail($sformatf("ecc-stuck-entries: ECC_SOURCE read%s", stuck_values_text()));
+    named_308 = stuck_values.exists(32'h0000_0134) ? stuck_values[32'h0000_0134] : 0;
+    table_read(308, data);
+    expect_equal("ecc-stuck-entries: entry 308 after 48 sweeps", data, {4'h0, ecc_encode(22'h002011)});
+    $display("ecc-stuck-entries: ECC_SOURCE over 48 sweeps:%s; entry 308 read %08x", stuck_values_text(), data);
+
+    // The same error written again at other points of the slot count, each read at its bound
+    for (int k = 0; k < 4; k++) begin
+      cycles(5 + 23 * k);
+      axi_write(ADDR_ECC_INJECT, 32'h080_0000);
+      table_write(308, 22'h002011);
+      written_at = cycle;
+      axi_write(ADDR_ECC_INJECT, 0);
+      source_poll_until(claim_deadline(written_at, CLAIM_SPACING));
+      table_read(308, data);
+      expect_equal($sformatf("ecc-stuck-entries: entry 308 %0d sweeps after write %0d of its error", CLAIM_SPACING, k + 2),
+                   data, {4'h0, ecc_encode(22'h002011)});
+    end
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ecc-stuck-entries: ERRORS ECC bits", data & 3, 1);
+    stuck_fault(-1, 0, 0);
+    table_write(243, RESET_DATA);
+    table_write(267, RESET_DATA);
+    table_write(308, RESET_DATA);
+
+    // Random stuck bits under two or three entries, with one or two correctable errors nearby
+    for (int i = 0; i < STUCK_DRAWS; i++) begin
+      draw = $sformatf("bank %0d bit %0d stuck at %0d under sources", banks[i], bits[i], levels[i]);
+      for (int k = 0; k < stuck_counts[i]; k++) draw = {draw, $sformatf(" %0d", stuck_sources[i][k])};
+      draw = {draw, ", correctable"};
+      for (int k = 0; k < other_counts[i]; k++)
+        draw = {draw, $sformatf(" %0d (flip %07x)", other_sources[i][k], other_flips[i][k])};
+      stuck_fault(banks[i], bits[i], levels[i]);
+      for (int k = 0; k < stuck_counts[i]; k++) table_write(stuck_sources[i][k], stuck_entries[i][k]);
+      for (int k = 0; k < other_counts[i]; k++) begin
+        axi_write(ADDR_ECC_INJECT, 32'(other_flips[i][k]));
+        table_write(other_sources[i][k], other_entries[i][k]);
+      end
+      written_at = cycle;
+      axi_write(ADDR_ECC_INJECT, 0);
+      axi_write(ADDR_ERRORS, 32'h7);
+      stuck_values.delete();
+      source_poll_until(claim_deadline(written_at, CLAIM_SPACING));
+      for (int k = 0; k < other_counts[i]; k++) begin
+        table_read(other_sources[i][k], data);
+        expect_equal($sformatf("ecc-stuck-entries: entry %0d %0d sweeps after its write, %s", other_sources[i][k],
+                               CLAIM_SPACING, draw), data, {4'h0, ecc_encode(other_entries[i][k])});
+      end
+      read_register(ADDR_ERRORS, data);
+      expect_equal($sformatf("ecc-stuck-entries: ERRORS ECC bits, %s", draw), data & 3, 1);
+      stuck_fault(-1, 0, 0);
+      for (int k = 0; k < stuck_counts[i]; k++) table_write(stuck_sources[i][k], RESET_DATA);
+      for (int k = 0; k < other_counts[i]; k++) table_write(other_sources[i][k], RESET_DATA);
+    end
+    $display("ecc-stuck-entries: source 308 named in %0d of 48 ECC_SOURCE reads, %0d random draws", named_308, STUCK_DRAWS);
+    expect_table_clean("after the stuck entries case");
+    axi_write(ADDR_ERRORS, 32'h7);
+  endtask
+
+  task automatic ecc_stuck_column();
+    int alone [2];
+    int alone_clean [2];
+    bit [21:0] alone_entries [2];
+    int sources [8];
+    int rewritten;
+    bit [31:0] data;
+    longint written_at;
+    watchdog_cycles = cycle + 45000;
+    alone = '{980, 1089};
+    alone_clean = '{963, 1083};
+    alone_entries[0] = entry(8'h52, 8, 1);
+    alone_entries[1] = entry(8'h53, 9, 1);
+    stuck_table_reset();
+    expect_table_clean("ahead of the stuck column case");
+
+    // Case ecc-column-alone: bit 3 of bank 3 stuck at 0, so the reset entry of bank 3 is in error
+    // in every row. Rows 40 and 45 get bank 3 entries with priority bit 3 clear, which the stuck
+    // bit leaves clean, and a correctable error each in another bank.
+    stuck_fault(3, 3, 0);
+    table_write(alone_clean[0], entry(8'h40, 7, 1));
+    table_write(alone_clean[1], entry(8'h44, 7, 1));
+    axi_write(ADDR_ECC_INJECT, 32'h100_0000);
+    table_write(alone[0], alone_entries[0]);
+    table_write(alone[1], alone_entries[1]);
+    written_at = cycle;
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+    stuck_values.delete();
+    source_poll_until(claim_deadline(written_at, CLAIM_SPACING));
+    for (int k = 0; k < 2; k++) begin
+      table_read(alone[k], data);
+      expect_equal($sformatf("ecc-column-alone: entry %0d %0d sweeps after its write", alone[k], CLAIM_SPACING), data,
+                   {4'h0, ecc_encode(alone_entries[k])});
+    end
+
+    // Case ecc-column-shared: check bit 2 flipped in bank 16 of rows 20 to 27, each next to a
+    // stuck entry of bank 3, and read once 17 times LANES sweeps have passed
+    axi_write(ADDR_ECC_INJECT, 32'h100_0000);
+    for (int r = 20; r < 28; r++) begin
+      sources[r - 20] = source_at(r, 16);
+      table_write(sources[r - 20], 22'(22'h002011 + r));
+    end
+    written_at = cycle;
+    axi_write(ADDR_ECC_INJECT, 0);
+    axi_write(ADDR_ERRORS, 32'h7);
+    stuck_values.delete();
+    stuck_polls = 0;
+    source_poll_until(claim_deadline(written_at, CLAIM_SPACING * BANKS + 1));
+    rewritten = 0;
+    for (int r = 20; r < 28; r++) begin
+      table_read(sources[r - 20], data);
+      expect_equal($sformatf("ecc-column-shared: entry %0d %0d sweeps after the writes", sources[r - 20],
+                             CLAIM_SPACING * BANKS), data, {4'h0, ecc_encode(22'(22'h002011 + r))});
+      if (data == {4'h0, ecc_encode(22'(22'h002011 + r))}) rewritten++;
+    end
+    read_register(ADDR_ERRORS, data);
+    expect_equal("ecc-column-shared: ERRORS ECC bits", data & 3, 1);
+    $display("ecc-column-shared: %0d of 8 entries rewritten after %0d cycles, %0d ECC_SOURCE polls",
+             rewritten, cycle - written_at, stuck_polls);
+    stuck_fault(-1, 0, 0);
+    for (int k = 0; k < 2; k++) begin
+      table_write(alone_clean[k], RESET_DATA);
+      table_write(alone[k], RESET_DATA);
+    end
+    for (int k = 0; k < 8; k++) table_write(sources[k], RESET_DATA);
+    expect_table_clean("after the stuck column case");
     axi_write(ADDR_ERRORS, 32'h7);
   endtask
 
