@@ -82,9 +82,13 @@ clock_report $reports/clock_tree_built.rpt
 set root [$block findBTerm cfg_clk]
 lassign [box_center [$root getBBox]] root_x root_y
 set root_location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+# Each buffer adds one step, and the chain stops within half a step of the target, early
+# or late, since a fixed tolerance below it let the last buffer overshoot by nearly a step.
 set target [mean_register_latency clk slow]
+set latency [mean_register_latency cfg_clk slow]
+set step 0.0
 set balance_count 0
-while {[mean_register_latency cfg_clk slow] < $target - $balance_tolerance} {
+while {$latency < $target - $step / 2} {
   if {[incr balance_count] > $balance_buffers_max} {
     error "cts: cfg_clk still early after $balance_buffers_max delay buffers"
   }
@@ -93,7 +97,12 @@ while {[mean_register_latency cfg_clk slow] < $target - $balance_tolerance} {
   set_dont_touch $delay
   detailed_placement
   estimate_parasitics -placement
+  set previous $latency
+  set latency [mean_register_latency cfg_clk slow]
+  set step [expr {$latency - $previous}]
 }
+puts [format "cts: cfg_clk at %.1f ps against clk's %.1f ps after %d delay buffers of %.1f ps" \
+  $latency $target $balance_count $step]
 
 # Slew and load
 estimate_parasitics -placement

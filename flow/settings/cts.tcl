@@ -10,10 +10,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_sink_cluster 24
 
-# The cfg_clk tree is brought to the clk tree's mean insertion delay at the
-# slow corner by delay buffers at its root
+# The cfg_clk tree is brought to within half a buffer's delay of the clk tree's
+# mean insertion delay at the slow corner by delay buffers at its root
 set balance_buffer BUFx4_ASAP7_75t_L
-set balance_tolerance 8
 set balance_buffers_max 16
 
 # SRAM clock pins go onto the register tree after it is built
