@@ -4,11 +4,98 @@ Release history
 Adapazari-INTC was first released as the r12 layout (release 1.0). Releases 1.1 and 1.2 are
 functional ECOs, each on the final database of the release before it. Release 1.3 adds
 spare cells and changes no function, and release 1.4 is a fix made in metal alone on those
-spares. Release 2.0 is a new layout of RTL that holds all of their changes, and release 2.1
-is a new layout of RTL that mends the ECC report under a stuck SRAM bit. Each release is
+spares. Release 2.0 is a new layout of RTL that holds all of their changes, release 2.1
+is a new layout of RTL that mends the ECC report under a stuck SRAM bit, and release 2.2 is a
+new layout of RTL that rewrites every correctable error under any number of them. Each release is
 judged on its own sign-off configuration. Releases are listed newest first, and every figure
 names the run that gave it (``runs/index.rst``). The ECO steps of releases 1.1 to 1.4 run at
 commit be4fdd9.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the ECC scrub under two or more entries whose error outlasts the rewrite,
+such as a bit stuck in a bank's column, in a new layout, r15, with release 2.0's outline,
+banks, pins and bumps. It was judged on ``signoff/adapazari_intc.toml`` in two runs from
+clean clones: the whole ``make signoff`` s13 at commit 67c3518, whose own clock tree check
+failed on the layout as first routed, and, after the clock tree stage was mended, s14 at
+commit 1460eef, every check again on the mended layout but the five that look only at the RTL
+and the bench (SIGNOFF FAIL, only because ``goals`` lacked the bench's figures, with ``ir`` open). Run records r15 (the layout), s13 and s14 give the figures.
+
+What changed for the integrator:
+
+- The sweep's report slots are numbered from the core reset, and every 17th is a claim slot,
+  whose correctable report waits in a claim hold that the update engine takes first. Every
+  correctable error is now rewritten within 17 sweeps when it is alone in the banks read in
+  its cycle and within 17 times ``LANES`` sweeps in any case, however many entries keep their
+  errors (Interface, AXI4-Lite port). Before, with two or more such entries their scrubs kept
+  the engine and the single hold full at the same points of every sweep, and the reports after
+  them were never rewritten. No register or flag was added.
+- A BIST started while the engine is busy with scrubs waits up to 48 cycles more, and the TAP
+  procedure's wait then needs 20 ``tck`` cycles in step 4 in place of 18 (Integration notes,
+  Memory BIST).
+- Every layout-derived file of the hand-off changed: GDS, netlists, SPEF, timing models,
+  abstract, port timing and scan chain order. Outline, pin positions (all 317 pins), ports,
+  modes and the reset behaviour are release 2.1's.
+
+.. list-table:: Targets that release 2.2 moved, s14 on r15 (commit 1460eef), function checks from s13
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - measured
+     - check
+   * - ECC rewrites with stuck SRAM bits
+     - the interface's bounds
+     - ``ecc_stuck_entries`` and ``ecc_stuck_column`` pass; the ecc run fails on release 2.1's
+       RTL with 11 errors
+     - bench ``ecc``, model tests
+   * - core clock at SS, setup (every mode)
+     - 851 ps, slack >= 0
+     - +22.5 ps
+     - sign-off slack
+   * - hold at FF (every mode)
+     - slack >= 0
+     - +10.1 ps
+     - sign-off slack
+   * - placed cells
+     - about 82,000 (plan)
+     - 90,133, of which 777 spare and tie cells
+     - placement
+   * - static drop at sign-off's count
+     - 2.4%
+     - 4.7187% VDD, 5.1387% VSS
+     - sign-off ``ir``, open on ``tool:`` rows
+   * - sign-off in every mode at SS and FF
+     - SIGNOFF PASS
+     - SIGNOFF OPEN in s13 (ir only); SIGNOFF FAIL in s14 (goals, ir)
+     - s13 26 checks pass; s14 21 pass, own checks 8 of 8
+
+Weaknesses found in release 2.2:
+
+- The bench counts every sweep as 74 cycles, the longest that one engine stall in eight
+  allows, so its 17-sweep checks allow about 21 sweeps of an idle table and its 408-sweep
+  check about 475. It tries only a few of the 17 slot phases, runs at ``LANES`` = 24 alone,
+  and its new checks of ``ERRORS`` and of source 1089 did not fail on release 2.1's RTL.
+  Its allowance for a held scrub (``SCRUB_CYCLES_MAX``, 32 cycles) predates the claim hold,
+  behind which a report in the scrub hold can wait about 48 cycles; the checks that use it
+  have several sweeps of slack.
+- No test through the ports sees the holds' share of ``STATUS.table_busy``: a scrub waits in a
+  hold only while the engine is busy or a table access is due, and a ``STATUS`` read is such
+  an access, so the model's tests and the bench pass with that term left out.
+- The claim hold is free for every claim because a scrub lasts at most 16 cycles and claim
+  slots are 17 apart. The margin is one slot, so a change to the engine's grant spacing or to
+  the scrub's steps must keep that rule.
+- A table access just before a claim report can leave the claim hold full; the report is then
+  dropped and the entry waits for its next turn, up to a further 17 times ``LANES`` sweeps.
+- The placement holds the source state's rows in order through its first pass; nothing checks
+  that order in the placed design, and the flow was run at one density and one anchor layout.
+- The layout as released (after the clock tree fix) has no whole sign-off. s14 left out the
+  five function checks, which s13 passed on the same RTL and bench, and its ``goals`` check
+  failed because two goals are formulas of the bench's figures. A run of the bench with
+  ``goals`` on 1460eef was not made.
+- CI takes 3,989 s (c09, beside s14), set by sign-off's mutant check; the aim is 30 minutes.
 
 Release 2.1
 -----------
@@ -76,6 +163,7 @@ Weaknesses found in release 2.1:
   reported, and a correctable error there is then never rewritten, although it is reported
   and corrected on the fly. A column stuck at bit 3 of bank 3 left 32 of 64 correctable
   entries of bank 16 unrewritten over 200 sweeps (Design review, release 2.1, finding 1).
+  Closed in release 2.2 by the claim slots.
 - The bench checks the bounds as deadlines of whole sweeps, not the sweep numbers of the
   interface's example, which the ports do not show; those are checked in the model alone.
 - The reference model sets no error flag from a scrub's read or a table read, so the
@@ -88,7 +176,9 @@ Weaknesses found in release 2.1:
   has the case ``ecc_stuck_bit``; the aim is 30 minutes.
 - The flow's placement density is 0.75 after 0.80 left the global route 1 to 4 tracks over
   on three netlists of this release, with the second bank column's pin edge the tightest
-  place; the margin there is small.
+  place; the margin there is small. In release 2.2 the netlist laid the source state out in
+  a ring and overflowed at this density, and anchoring its rows leaves the global route at
+  97% at its tightest (r15).
 
 Release 2.0
 -----------

@@ -419,3 +419,43 @@ DRC is the router's own count. Commits name the RTL that the run used.
      - 0
      - 89,665
      - :doc:`c08-ci-release-2.1`
+   * - r15
+     - layout of release 2.2: claim slots for the ECC scrub, source state anchored through the first placement, cfg_clk balanced within half a buffer
+     - GDS (the first global route 15 tracks over; tree stage rerun after s13)
+     - +14.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 90,133
+     - :doc:`r15-release-2.2-layout`
+   * - s13
+     - whole sign-off of release 2.2's first layout, with --record
+     - sign-off, finished, SIGNOFF OPEN (ir on tool: rows); own clock tree check failed
+     - +30.4
+     - 0
+     - +10.1
+     -
+     - 0
+     - 90,142
+     - :doc:`s13-release-2.2-signoff`
+   * - s14
+     - layout checks of release 2.2 (r15 as released), --only all but lock, design, bench, coverage and mutants, with --record
+     - sign-off, finished, SIGNOFF FAIL (goals, without the bench's figures; ir on tool: rows); own checks 8 of 8
+     - +22.5
+     - 0
+     - +10.1
+     -
+     - 0
+     - 90,133
+     - :doc:`s14-release-2.2-layout-signoff`
+   * - c09
+     - CI from a fresh clone of release 2.2, beside s14: passed in 3,989 s
+     - GDS, function checks
+     - +14.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 90,133
+     - :doc:`c09-ci-release-2.2`

@@ -4,19 +4,19 @@ adapazari_intc,bench_events_per_kcycle,2000
 adapazari_intc,bench_latency_max_cycles,136
 adapazari_intc,bench_window_end_ns,22469
 adapazari_intc,bench_window_start_ns,5448
-adapazari_intc,cell_area_um2,12803.7
+adapazari_intc,cell_area_um2,12809.1
 adapazari_intc,core_area_um2,20156
 adapazari_intc,die_area_um2,20787
 adapazari_intc,excepted_endpoints,24438
 adapazari_intc,exceptions,20
-adapazari_intc,hold_slack_ns,0.010057
+adapazari_intc,hold_slack_ns,0.010079
 adapazari_intc,max_delays_ns,12.553
 adapazari_intc,period_ns,0.851
-adapazari_intc,power_mw,98.7038
-adapazari_intc,setup_slack_ns,0.030392
+adapazari_intc,power_mw,98.7084
+adapazari_intc,setup_slack_ns,0.022513
 adapazari_intc,synth_cells,83765
 adapazari_intc,timed_endpoints,146440
-adapazari_intc,wire_length_um,578783
+adapazari_intc,wire_length_um,576777
 adapazari_intc_eco,bench_cycles,19999
 adapazari_intc_eco,bench_events_per_kcycle,2000
 adapazari_intc_eco,bench_latency_max_cycles,136
